@@ -1,0 +1,140 @@
+Mankato-FRP design review
+=========================
+
+The plan was reviewed against the requirements before the RTL was written, and again when the crossing,
+framing, estimator and test-clock rules were settled. Each row gives the failing case, its severity, what
+the design does about it, and the testbench run or flow run that covers it. A run named here is a
+``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which
+of them have been run and with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Derotating by −2θ while the estimator adds 2θ back gives the loop a gain of 2. A constant phase of
+       0.4 rad at α = 1 would give 0.2, 0.6 and 1.4 rad over three integrations.
+     - serious
+     - R' = R · e^(+j2θ), so the measured LR* phase is ψ − 2θ and the estimator restores ψ.
+     - ``+test=rotation`` (residual phase to zero within three integrations)
+   * - 2
+     - A reset on one side of the register crossing repeats or invents an access, and a held MBIST start
+       restarts MBIST after a core reset.
+     - serious
+     - Toggles without reset, a receiver that realigns while either side is in reset, ``reg_ack`` held low
+       during a core reset and a cut access issued again afterwards.
+     - ``+test=resets`` (each reset alone at its minimum length in every cycle of a register and MBIST
+       transfer, and an access in the first cycle after it)
+   * - 3
+     - A plain clock multiplexer in capture gives a runt pulse and then a free-running clock.
+     - serious
+     - A clock controller at each functional root passes exactly two pulses after the synchronized fall
+       of ``scan_en``.
+     - capture-mode simulation counting root pulses (not yet written), and sign-off timing in the capture
+       mode
+   * - 4
+     - Registering ``scan_en``, ``test_mode`` and ``rst_n`` at the partition pins breaks every chain and
+       loses a reset with the clock stopped.
+     - serious
+     - These four inputs are buffered, not registered. The partition asserts ``rst_n`` asynchronously.
+     - scan shift simulation through every chain on the final netlists (not yet written), ``+test=resets``
+   * - 5
+     - A derotated full-scale sample overflows 16 bits (46,341 for 32767 + j32767 at 45°).
+     - serious
+     - R' is 17-bit I and Q with 17 × 17 multipliers.
+     - ``+test=fullscale`` against the model
+   * - 6
+     - A pair one cycle late breaks the macros' read and write alternation and loses an access.
+     - serious
+     - Pairs enter the partitions only on frame boundaries, and an assertion checks every macro in every
+       cycle.
+     - ``+test=stalls``, and the assertion in every run
+   * - 7
+     - A top grid on TopMetal2 alone cannot carry the supply down over the partitions within the top's
+       share.
+     - serious
+     - Partition supply pins at the ends of their TopMetal1 straps on the outer edge, joined by TopMetal2
+       rows along the north and south edges.
+     - sign-off ``ir`` at both levels (first full pass)
+   * - 8
+     - Power averaged over a workload that includes a dump understates sustained correlation by about 43%.
+     - serious
+     - The workload prints the steady correlation window, and power and IR drop are taken over it.
+     - ``+test=workload`` figures, sign-off ``power`` and ``ir``
+   * - 9
+     - A cell limit at twice the estimate, with the size check's 1.5 times on top, lets a partition outgrow
+       its outline.
+     - serious
+     - The specification's cell figures are two thirds of twice the estimate.
+     - sign-off ``size`` at each level
+   * - 10
+     - A 0.5 ns macro clock advance leaves all 240 SRAM address and data inputs of a partition short of
+       hold.
+     - minor
+     - An advance of about 0.9 ns, confirmed at the first routed timing.
+     - routed hold at both corners, and the hold-buffer area script
+   * - 11
+     - ``pair_cycles`` measured over a whole integration includes the dump stall.
+     - minor
+     - Measured from the first to the last accepted pair of one integration.
+     - ``+test=workload``
+   * - 12
+     - An early start of pulse leaves later gates unwritten, and the next pulse adds into old data.
+     - minor
+     - The written mask chooses write or add, and framing errors are counted and raise ``reg_irq``.
+     - ``+test=framing``
+   * - 13
+     - Nothing stops samples or an enable write while MBIST runs, and a lane access with BIST_EN high is
+       lost.
+     - minor
+     - A busy flag holds ``sample_ready`` low and blocks the sequencer and enable writes.
+     - ``+test=mbist``
+   * - 14
+     - Saturation after rounding can never act, and its dead logic would leave mutants that no test
+       catches.
+     - minor
+     - No saturation. The bound is stated in the plan.
+     - mutants in CI
+   * - 15
+     - The ``tdo`` path's 2.5 ns includes 1.5 ns of uncertainty.
+     - minor
+     - A 1.0 ns budget with the flop at the pin.
+     - sign-off timing of ``tdo`` in every mode
+   * - 16
+     - Switching the roots to ``tck`` through synchronizers makes the domains on one chain miss different
+       numbers of shift pulses, and a synchronized release lets extra pulses through with ``scan_en`` low.
+     - serious
+     - ``scan_en`` selects ``tck`` directly, and ``tck`` is stopped low for 100 ns around each change of
+       ``scan_en``.
+     - load, capture and unload simulation across the three domains (not yet written)
+   * - 17
+     - Short pulses (60 gates) either leave gates 60 to 63 with old contents in the dump or, if they do not
+       count, stop the integration from ending.
+     - serious
+     - An early start of pulse ends and counts the pulse. If that was the last pulse, the flagged pair waits
+       for the next integration. Gates that the integration never wrote dump as zero.
+     - ``+test=framing``
+   * - 18
+     - An asynchronous clear of a crossing's receiving flops by the other domain's reset can create a
+       request or a false acknowledge.
+     - serious
+     - No reset on the toggles. The other side's reset arrives through a two-flop synchronizer, and the
+       receiver realigns instead of clearing.
+     - ``+test=resets``
+   * - 19
+     - The altitude recursion has no defined start at gate 0, so gate 0 keeps a residual at α below 1.
+     - serious
+     - θ[0] = φ[0] / 2, a weak gate 0 keeps its angle, and later gates unwrap against the last strong gate.
+     - ``+test=rotation`` at shift 0 and shift 2
+   * - 20
+     - After a TAP reset during MBIST the old run's done matches a new start and passes a macro that was
+       never tested.
+     - serious
+     - The TAP reset stops the engine safely without done, a new start waits for the engine to be idle, and
+       done belongs to the run that the last start began.
+     - ``+test=resets`` (TAP reset during a run, then a new start on another mask)

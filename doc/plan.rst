@@ -1,0 +1,307 @@
+Mankato-FRP plan
+================
+
+Mankato-FRP forms the four polarization lag products of an incoherent-scatter radar receiver and tracks the
+Faraday rotation across altitude. Left- and right-circular samples arrive one pair per range gate, 64 gates
+per pulse. The top level ``frp_top`` derotates the right sample by the gate's current angle estimate and
+broadcasts each pair to four copies of one hardened lag partition, ``frp_partition``, which accumulate
+LL*, RR*, LR* and RL* for 64 gates and 24 lags. At the end of an integration the top dumps all 6,144
+accumulators to the packet framer, and the estimator updates the angle table from the LR* lag-0 products.
+
+The block is built in IHP SG13G2 and runs on a 155 MHz core clock, with a 50 MHz register port and a
+20 MHz TAP. It holds 24 single-port SRAM macros and is planned at about 134,000 cells. The ports,
+registers and their behaviour are specified in the Mankato-FRP interface document. This plan gives the
+arithmetic, the clocking, the floorplan and the budgets that the implementation is held to.
+
+Sizes
+-----
+
+The only size parameter is ``LANES``, the number of lag lanes in a partition (1 to 3), set in ``frp_pkg``.
+A partition takes one pair every 24 / ``LANES`` cycles, and each lane owns 24 / ``LANES`` lags and
+6 / ``LANES`` macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan at ``LANES`` = 3
+   * - Pair interval (one frame)
+     - 8 cycles, 19.4 million pairs per second (the receiver needs 5)
+   * - Cells per partition
+     - about 28,000
+   * - Cells at the top
+     - about 22,000
+   * - Macros
+     - 6 per partition, 24 in all
+   * - Dump
+     - 6,144 words in at most 6,200 cycles
+
+The cell counts measured at the first synthesis of each level, and the ``LANES`` setting chosen from them,
+are recorded in the run table (runs/ of this repository).
+
+Arithmetic
+----------
+
+The reference model (``model/frp_model.py``) is bit-exact with the RTL and is the authority on every
+rounding below. Angles are 16-bit codes. A phase code ``a`` stands for ``a`` × 2π / 65536, so it wraps
+at one turn. The table entry of a gate is the derotation phase, which is twice the gate's Faraday angle.
+
+Derotation
+~~~~~~~~~~
+
+The right sample is turned forward, R' = R · e^(+j·2θ). The measured LR* phase is then the true phase less
+2θ, and the estimator adds 2θ back, so the loop has unit gain (finding 1 of the design review).
+
+The rotation is a CORDIC. The top two bits of the code select a quarter turn, applied exactly by swapping
+and negating I and Q. The remaining angle, under 90°, is removed in 14 micro-rotations on 24-bit values
+with four guard bits, and the CORDIC gain is taken out by one multiplication by 39,797 / 65,536 with
+rounding half up. The pipeline does two micro-rotations a cycle. A rotation keeps the magnitude but can move
+a component past 16 bits, since 32767 + j32767 turned by 45° has an I of 46,341. R' is therefore carried
+as 17-bit I and Q, and L is sign-extended to match (finding 5).
+
+Lag products and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane forms x[g] · conj(y[g − k]) with 17 × 17 multipliers. A part of the product is at most 2^31 in
+magnitude, because |x| · |y| ≤ 2^31, so it fits 33 bits. It is rounded half up to 24 bits by dropping
+9 bits, which leaves at most 2^22, so no saturation is needed (finding 14). The sum is a 32-bit complex
+accumulator, and 256 pulses of full-scale products stay within 2^30. The window of y samples is cleared
+on gate 0, so a lag that reaches back before the pulse reads zero.
+
+The first product of each (gate, lag) in an integration is written instead of added. A 64-bit mask at the
+top records which gates the integration has written, and the dump sends zero for a gate that it never
+reached. A framing error can therefore never leave an old accumulator in a dump (finding 12).
+
+Estimator
+~~~~~~~~~
+
+The estimator takes the phase ψ and magnitude of each gate's LR* lag-0 word with an iterative CORDIC
+(16 micro-steps, well inside the 24 cycles that the dump spends on each gate). It adds the gate's current
+table code back, giving φ. A gate whose magnitude is below ``THRESHOLD`` is weak.
+
+The recursion runs upward in altitude on 24-bit unwrapped codes. Gate 0, when strong, is seeded with its own
+phase, so θ[0] = φ[0] / 2. A weak gate 0 keeps its angle. Each later strong gate unwraps its phase against
+the last strong gate (or against gate 0's angle if there was none) and then moves the angle by
+2^−shift of the difference, θ[g] = θ[g−1] + α (φ[g] / 2 − θ[g−1]). A weak gate keeps the angle of the gate
+below. At ``shift`` = 0 a constant rotation is removed after one integration. Below that gain, gate 0
+still starts from its own phase, so no gate carries a residual that never decays.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - core
+     - ``core_clk`` (partition ``clk``)
+     - 6.45 ns
+     - 0.194 ns
+     - datapath, sequencer, estimator, registers, MBIST engine
+   * - register
+     - ``reg_clk``
+     - 20 ns
+     - 0.6 ns
+     - register port front end
+   * - TAP
+     - ``tck``
+     - 50 ns
+     - 1.5 ns
+     - TAP controller, scan shift
+
+Hold uncertainty is 50 ps everywhere. Timing is signed off at the slow corner (1.08 V, 125 °C) with 5% OCV
+derates, and hold also at the fast corner.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+The core and register roots each have a clock controller. In shift, the root is ``tck`` through a
+multiplexer that ``scan_en`` selects directly, with no synchronizer. The tester stops ``tck`` low around
+every change of ``scan_en`` (100 ns each side), so every domain on a chain sees every shift pulse and no
+other. In capture, the controller synchronizes the fall of ``scan_en`` into its own clock and passes exactly
+two functional pulses through a clock gate, then holds the root low. The controller's few flops generate the
+test clocks and are the one listed exception to full scan.
+
+Macro clock advance
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM's slow-corner clock-to-DOUT is 5.2 ns of the 6.45 ns period, and its DIN hold is 1.03 ns at
+real slews. The macros are therefore clocked ahead of the lane registers. The advance covers DIN hold
+(1.03 ns) plus 50 ps of uncertainty and the OCV on the two clock branches, less the register's early
+clock-to-Q (0.34 ns), which gives about 0.9 ns. At that advance the DOUT path has 6.45 + 0.9 − 0.19 −
+5.2 ns, about 1.9 ns, for the wire to the ``rdata`` flops, and the address and enable paths keep over 3 ns.
+At the fast corner DOUT takes 1.85 ns and still holds the ``rdata`` flops. A 0.5 ns advance would leave
+all 240 address and data inputs of a partition needing a delay cell, about half the hold-buffer budget
+(finding 10). The figure is confirmed from the first routed timing.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The downconverter drives the sample pins from its last adder and uses 4.2 ns of the period, so 2.25 ns
+remain for the input buffer and the pin register's setup. Nothing stands before those flops. The result
+port leaves 3.55 ns and the register port 12 ns. ``tdo`` launches on the falling edge of ``tck``, so its
+path has 2.5 ns, of which 1.5 ns is uncertainty, leaving 1.0 ns for the clock, the flop at the pin and the
+port buffer (finding 15).
+
+Every partition port is registered on both sides of the boundary, so a boundary path runs from a top flop
+at the centre of the die to a partition pin flop within about 400 µm. The top's share and the partition's
+share of that cycle are derived in the Mankato-FRP timing budgets document.
+
+Resets and crossings
+--------------------
+
+Each domain's reset is asserted asynchronously and released through two flops in its own clock. In test
+mode each reset is taken straight from its port. The partition receives the core reset from the top's
+synchronizer and releases it through its own.
+
+The register port and the MBIST start and done cross between domains as toggles, with the address, data,
+mask and result held stable and qualified by the synchronized toggle. A toggle flop has no reset, so no
+reset can create a toggle edge. The receiving half synchronizes the toggle through three flops and keeps
+the last value it acted on. While either side is in reset, the receiver copies the synchronized toggle into
+that value instead of acting on it. The other side's reset reaches the receiver through a two-flop
+synchronizer, assertion included, so no asynchronous clear crosses a domain, and the shorter reset path
+makes the realignment win against a toggle that moves at the same time. A reset on one side can therefore
+neither invent nor repeat an access on the other.
+
+The register front end sees the core's reset through its synchronizer. While the core is in reset it keeps
+``reg_ack`` low, and it issues a cut access again once the core has left reset, so the core executes it
+exactly once on its cleared registers (finding 2). The TAP reset reaches the MBIST engine through a
+synchronizer in the core clock, so it stops a run even with ``tck`` stopped. The engine then drops the BIST
+enables with a guard cycle and clears the fail flags, and reports no done for that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What sets it
+   * - ``core_rst_n``
+     - 60 ns
+     - three ``reg_clk`` periods, so the register front end sees it
+   * - ``reg_rst_n``
+     - 40 ns
+     - two ``reg_clk`` periods for its own release
+   * - ``trst_n``
+     - 150 ns
+     - three ``tck`` periods, and many core periods for the MBIST engine
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Plan
+   * - Pair interval
+     - 8.0 cycles
+     - one pair per frame of 8 cycles, from a free-running frame counter
+   * - Dump
+     - 6,200 cycles
+     - 6,144 words at one a cycle plus the read latency, with reads issued against FIFO credits
+   * - Estimator
+     - 24 cycles a gate
+     - 16 CORDIC steps plus the update, under 24
+   * - MBIST, all macros
+     - 50,000 cycles
+     - March C− is 10 operations a word, 2,560 cycles for 256 words, plus guards and the TAP crossing
+
+Memories
+--------
+
+Each partition holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros (784.48 × 118.78 µm, 0.093 mm²) behind
+the ``sram_256x64`` wrapper. A word is one complex accumulator, and the address is the gate and the lag's
+rank among the four lags of its macro. The byte masks are tied high and A_DLY is tied to 1. A_CLK and
+A_BIST_CLK share the macro's gated clock.
+
+A lane's two macros alternate: in every cycle one reads and the other writes. The read of a lag is captured
+at E0, its data reaches ``rdata`` at E1, the sum at E2 and the write at E3. Three cycles is odd, so the write
+always lands on the other macro's read cycle. At three lanes lag parity chooses the macro. At two and one
+lanes the lags form chains of step 3, and each chain alternates between two macros, four lags to a macro.
+Pairs start only on frame boundaries, so the alternation holds across gaps in the input (finding 6). An
+assertion in every simulation checks that no macro gets two accesses in a cycle.
+
+MBIST uses each macro's own BIST port, so the functional pins carry no multiplexer.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle. A cross-shaped top region, with arms about 170 µm wide, divides it into four
+quadrants, and each quadrant holds one partition. The west arm holds the input registers and the
+derotator, the centre the broadcast registers and the result sequencer, the east arm the output FIFO and
+result port, the north arm the angle table and estimator, and the south arm the register port, TAP, MBIST
+engine and scan pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Partition cells
+     - 0.42 mm² (2,600 scan flops at 63.5 µm², 25,000 other cells at 10 µm²)
+   * - Partition macros
+     - 0.56 mm²
+   * - Partition core at 62% utilization
+     - 1.57 mm², about 1.45 × 1.10 mm
+   * - Die
+     - about 3.07 × 2.37 mm (1.30:1), 7.3 mm²
+   * - Top region
+     - about 0.90 mm², for about 22,000 cells
+
+Utilization is the standard cells and macros over the partition core, on the routed partition without
+fill. The outline is fixed at RTL freeze from the routed partition at 62%. The requirements' 6.6 mm² rests on
+macros of 0.08 mm², and the kit's macros are 0.093 mm², which is why the die comes out at about 7.3 mm².
+
+Inside a partition the six macros form a column along the outer edge, as three lane pairs. In each pair
+macro A (R0) has its pins facing down and macro B (MX) sits below it with its pins facing up. The lane's
+``rdata``, sum and write registers sit in the 80 µm channel between them, next to the DOUT pins. The
+multipliers, the window and the dump multiplexer sit on the inner side. The partition's 199 signal pins
+are on the edge that faces the horizontal arm, near the inner corner. The four copies are placed NW R0,
+NE MY, SW MX and SE R180, so each has its pins at the centre of the cross and its macros at the die's east
+or west edge.
+
+The top's pins follow the data flow. The 67 sample pins are on the west edge of the west arm, the 67 result
+pins on the east edge of the east arm, and the register port, TAP and scan pins (about 160) on the south
+edge of the south arm, on Metal2 and Metal4 at 0.96 µm.
+
+Partitions route on Metal1 to Metal5, with TopMetal1 for their grid. The top may use every layer, with
+TopMetal1 and TopMetal2 carrying power.
+
+Power
+-----
+
+There is one supply, VDD (the macros' VDDARRAY is tied to it), and VSS. At the typical corner sustained
+correlation is estimated at 0.45 W: 270 mW for 24 macros accessed every cycle and about 180 mW of logic.
+Scan shift at 20 MHz is estimated under 70 mW, so correlation sets the grid. A dump touches one macro at a
+time, so power and IR drop are taken over the steady correlation window of the workload, which the
+testbench prints as ``steady_start_ns`` and ``steady_end_ns`` (finding 8).
+
+The specification allows 2% per rail at 1.25 times the heavier load, which is 1.6% at the workload's own
+power. It is shared as 0.6% inside a partition and 1.0% at the top.
+
+Each partition has Metal1 followpins, Metal5 straps that cross the macros' Metal4 supply stripes, and
+full-height TopMetal1 straps. Its supply pins are only the ends of those straps along its outer edge, so the
+current's run down the straps counts in the partition's own share. Supply enters the top at six taps per
+rail on TopMetal2, three each on the north and south edges. The top joins each edge's taps with TopMetal2
+rows over the partitions' pin ends, and carries its own region's supply on TopMetal1 and TopMetal2 in the
+cross (finding 7).
+
+Test
+----
+
+Every flop is a scan flop except the clock controllers' flops. There are 32 chains. Each runs from a top
+segment through a lockup latch into one of a partition's eight chains, with a lockup latch wherever a chain
+changes clock domain. About 10,400 partition flops and 1,500 top flops give chains of about 370 flops, 325
+of them in the partition. Chains are ordered by location after placement, and no chain ends on a
+synchronizer's first stage. Clock gates use the kit's test-enabled cell, opened by ``scan_en``.
+
+The TAP follows IEEE 1149.1 with IDCODE, BYPASS and MBIST instructions. One March C− engine at the top
+drives the selected macros in parallel through the partitions' MBIST ports. Each partition compares the
+read data with the expected background and keeps a sticky fail flag per macro. MBIST starts only while the
+correlator is disabled and idle, and while it runs it holds the input, the sequencer and the enable
+(finding 13).
