@@ -1,0 +1,18 @@
+// Synchronizer chain of STAGES flops without reset, for toggles that a reset must not move
+module sync_cell_noreset #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], d};
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
