@@ -59,6 +59,10 @@ rounding half up. The pipeline does two micro-rotations a cycle. A rotation keep
 a component past 16 bits, since 32767 + j32767 turned by 45° has an I of 46,341. R' is therefore carried
 as 17-bit I and Q, and L is sign-extended to match (finding 5).
 
+The angle is held in whole codes inside the CORDIC, so the turn is within 4 codes (0.02°) of the
+table's angle and the magnitude within 2 LSB. At full scale that is up to 15 LSB on a component, far below
+what the estimator or the lag products can resolve, so no finer angle path is built.
+
 Lag products and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
