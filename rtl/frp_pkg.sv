@@ -26,10 +26,11 @@ package frp_pkg;
   // Derotator: a pair offered in cycle n leaves in cycle n + DEROTATOR_LATENCY
   localparam int DEROTATOR_LATENCY = 9;
 
-  // Cycles from the broadcast register to a pair's last accumulator write in a partition. We count
-  // the pin register (1), the window (1), three multiplier stages, the lane's lags in sequence
-  // (FRAME_CYCLES - 1) and E0 to E3 (4), and add 4 cycles of margin. The dump starts only after this.
-  localparam int PARTITION_DRAIN_CYCLES = FRAME_CYCLES + 12;
+  // Edges from the broadcast register's load to a pair's last accumulator write in a partition:
+  // the pin register (1), the frame start in the sequencer and window (1), the lane's lags in sequence
+  // (FRAME_CYCLES - 1), the macro request register (1) and E0 to E3 (4). The multipliers run beside
+  // the read and add nothing. We keep 2 cycles of margin, and the dump starts only after this.
+  localparam int PARTITION_DRAIN_CYCLES = FRAME_CYCLES + 8;
 
   // Partition dump read: rd_en/rd_addr at a clock edge, rd_data valid this many edges later
   localparam int READ_LATENCY = 4;

@@ -1,0 +1,72 @@
+// Operand window of the partition.
+// The window holds the last LAGS y samples, newest first, and is cleared when a pair for gate 0
+// arrives, so lags that reach back before the pulse read zero. Each lane picks y[g-k] for the
+// lag being issued, and x of the frame is held beside it for the multipliers.
+module sample_window
+  import frp_pkg::*;
+#(
+  parameter int LAG_BITS = $clog2(LAGS_PER_LANE),
+  parameter int PAIR_WIDTH = 2 * OPERAND_WIDTH
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  pair_valid,
+  input  logic [5:0]            pair_gate,
+  input  logic [PAIR_WIDTH-1:0] pair_x,
+  input  logic [PAIR_WIDTH-1:0] pair_y,
+  input  logic [LAG_BITS-1:0]   issue_lag,
+  output logic [PAIR_WIDTH-1:0] x_operand,
+  output logic [PAIR_WIDTH-1:0] y_operand [LANES]
+);
+
+  logic [PAIR_WIDTH-1:0] sample [LAGS];
+  logic [PAIR_WIDTH-1:0] frame_x;
+  logic [PAIR_WIDTH-1:0] lane_sample [LANES];
+  logic                  clear;
+
+  assign clear = pair_gate == 6'd0;
+
+  // Shift in the new y
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int lag = 0; lag < LAGS; lag++) begin
+        sample[lag] <= '0;
+      end
+      frame_x <= '0;
+    end else if (pair_valid) begin
+      sample[0] <= pair_y;
+      for (int lag = 1; lag < LAGS; lag++) begin
+        sample[lag] <= clear ? '0 : sample[lag-1];
+      end
+      frame_x <= pair_x;
+    end
+  end
+
+  // Lane pick
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sample[lane] = '0;
+      for (int lag = 0; lag < LAGS_PER_LANE; lag++) begin
+        if (issue_lag == LAG_BITS'(lag)) begin
+          lane_sample[lane] = sample[lane * LAGS_PER_LANE + lag];
+        end
+      end
+    end
+  end
+
+  // Operand registers
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      x_operand <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        y_operand[lane] <= '0;
+      end
+    end else begin
+      x_operand <= frame_x;
+      for (int lane = 0; lane < LANES; lane++) begin
+        y_operand[lane] <= lane_sample[lane];
+      end
+    end
+  end
+
+endmodule
