@@ -263,8 +263,9 @@ Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Setting ``CONTROL.enable`` starts the correlator as described above. Clearing it stops the input at once:
-an integration in progress is abandoned without a dump, the pairs already taken finish their accumulation,
-and ``STATUS.idle`` then rises. A dump that is running when ``enable`` is cleared finishes. ``reg_irq`` is
+an integration in progress is abandoned without a dump, pairs still waiting in the input buffer are
+dropped, pairs already in the derotator finish their accumulation, and ``STATUS.idle`` then rises. The
+dropped pairs would otherwise reach the partitions under the next integration's written mask. A dump that is running when ``enable`` is cleared finishes. ``reg_irq`` is
 registered in the ``reg_clk`` domain and follows ``IRQ_STATUS`` within four ``reg_clk`` cycles.
 
 Accesses that meet other activity
