@@ -1,0 +1,8 @@
+# Tool commands and their options, included by the Makefile
+
+# Synthesis: a Tcl script, with its settings in the environment
+SYNTH_CMD = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route: OpenROAD's command line and Tcl
+PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
