@@ -1,0 +1,19 @@
+# Lag partition, at-speed scan capture
+
+# Core clock, two pulses from the top's clock controller
+create_clock -name clk -period 6.45 [get_ports clk]
+set_clock_uncertainty -setup 0.194 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+# scan_en and test_mode change only while the clocks are stopped, so each mode holds them at its own values.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/frp_partition/common.sdc
+
+# Scan ports outside shift
+set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,22 @@
+# Lag partition, scan shift
+
+# TCK on the clock root
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 1.5 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+# scan_en and test_mode change only while the clocks are stopped, so each mode holds them at its own values.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/frp_partition/common.sdc
+
+# Scan chains
+# scan_in comes from the top's lockup latch, which passes data at the falling edge of TCK, so it arrives after
+# half a period plus the latch and the wire. scan_out leaves for the top's scan_out pins, whose own budget is
+# 45% of TCK.
+set_input_delay {*}$outside -max 27.5 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 25.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

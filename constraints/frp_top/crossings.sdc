@@ -1,0 +1,23 @@
+# frp_top clock domain crossings
+
+# Register port and MBIST handshakes
+# A request or acknowledge is a toggle through a three-stage synchronizer, resets and the interrupt pass two
+# stages, and the address, data, mask and results are held until the synchronized toggle selects them. Each
+# crossing is bounded to one core period, so held data settles at least two receiving cycles before it is
+# used. Hold has no meaning between unrelated clocks.
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# Scan ports outside shift
+# scan_in reaches only scan data pins, which scan_en = 0 deselects, and nothing samples scan_out. Both are
+# bounded like an asynchronous port, without a hold check.
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 6.45 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

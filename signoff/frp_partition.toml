@@ -1,0 +1,79 @@
+# Lag partition: implementation side of sign-off
+include = "signoff/frp_partition.limits.toml"
+design = "designs/frp_partition.json"
+
+[files]
+synth = "build/frp_partition/synth.v"
+def = "build/frp_partition/final.def"
+gds = "build/frp_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frp_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frp_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/frp_partition/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/frp_partition/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Boundary budgets, derived from the top in the timing budgets document. Every port is registered at its pin
+# on both sides, and the top's side carries the 1.5 mm run from the centre of the die.
+[[timing.port]]
+name = ["in_*", "rd_*", "bist_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan chains in shift: scan_in comes from the top's lockup latch after the falling edge of TCK, and scan_out
+# goes to the top's scan_out pins, which keep 45% of TCK outside.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 27.5]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The top's repeater drives every input, and every output sees the first 500 um of the top's wire.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 90.0
+
+# Resets and test controls
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted at once and released through the partition's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode rst_n reaches every flop straight from the pin, and the tester moves it only with the clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "changed only while TCK is stopped, and held by case analysis in every mode"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after placement"

@@ -1,0 +1,103 @@
+# frp_top: implementation side of sign-off
+include = "signoff/frp_top.limits.toml"
+design = "design.json"
+
+# The top holds about 22,000 cells beside four partition views, and its checks take several times as long as
+# the partition's.
+patience = 3
+
+[files]
+synth = "build/frp_top/synth.v"
+def = "build/frp_top/final.def"
+gds = "build/frp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frp_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frp_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/frp_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/frp_top/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "frp_partition"
+lef = "build/frp_partition/views/frp_partition.lef"
+gds = "build/frp_partition/final.gds"
+lib = { slow = "build/frp_partition/views/frp_partition_slow.lib", typical = "build/frp_partition/views/frp_partition_typ.lib", fast = "build/frp_partition/views/frp_partition_fast.lib" }
+
+# In shift the functional ports carry nothing, and the roots run on TCK. They keep their functional budgets.
+[[timing.port]]
+name = ["sample_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Register port and MBIST handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle", "*ack_toggle", "*start_toggle", "*done_toggle"]
+stages = 3
+reason = "request and acknowledge toggles, each through three flops without reset in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*access_write", "*access_addr", "*access_wdata", "*ack_rdata", "*start_mask", "*start_tag", "*done_refused", "*done_fail", "*done_tag"]
+reason = "held until the receiving side has seen the toggle that was sent after them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset*", "u_reg_reset*", "u_tap_reset*", "*irq"]
+reason = "each domain's released reset and the interrupt level reach the other clocks through two flops"
+
+# Resets and test controls
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "asserted at once and released through a two-flop synchronizer in each reset's own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the resets reach the flops straight from their ports, and the tester moves them only with the clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "changed only while TCK is stopped, and held by case analysis in every mode"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains, with their lockup latches, are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock root or enters a partition"
