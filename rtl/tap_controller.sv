@@ -1,0 +1,166 @@
+// IEEE 1149.1 TAP controller with IDCODE, BYPASS and the MBIST data register
+//
+// The state machine and shift registers run on the rising edge of tck and are reset by trst_n itself, so the
+// TAP follows tms from the first edge after the release, while tdo and tdo_en are registered on the falling
+// edge. An Update-DR of MBIST with the start bit set clears the status, holds the mask and flips the start
+// toggle towards the core. A done from the core is taken only if it carries the tag of the last start, so a
+// run that ended as a new start left is never reported.
+module tap_controller
+  import frp_pkg::*;
+(
+  input  logic                    tck,
+  input  logic                    trst_n,
+  input  logic                    rst_n,
+  input  logic                    tms,
+  input  logic                    tdi,
+  output logic                    tdo,
+  output logic                    tdo_en,
+
+  output logic                    start_toggle,
+  output logic [TOTAL_MACROS-1:0] start_mask,
+  output logic [1:0]              start_tag,
+
+  input  logic                    done_request,
+  output logic                    done_take,
+  input  logic                    done_refused,
+  input  logic [TOTAL_MACROS-1:0] done_fail,
+  input  logic [1:0]              done_tag
+);
+
+  // Test-Logic-Reset and Run-Test/Idle differ in one bit. The only move at the first edge after trst_n rises
+  // is between them, so a release close to that edge ends in one state or the other.
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET = 4'd0,
+    RUN_TEST_IDLE = 4'd1,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t state;
+  tap_state_t next_state;
+  logic [IR_WIDTH-1:0] instruction;
+  logic [IR_WIDTH-1:0] instruction_shift;
+  logic [31:0] data_shift;
+  logic mbist_done;
+  logic mbist_refused;
+  logic [TOTAL_MACROS-1:0] mbist_fail;
+  logic start;
+
+  // TAP state machine
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: next_state = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN: next_state = tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR: next_state = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: next_state = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: next_state = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: next_state = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: next_state = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: next_state = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN: next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: next_state = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: next_state = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: next_state = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: next_state = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: next_state = tms ? UPDATE_IR : SHIFT_IR;
+      default: next_state = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // Instruction register
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+      instruction_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        CAPTURE_IR: instruction_shift <= 4'b0101;
+        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[IR_WIDTH-1:1]};
+        UPDATE_IR: instruction <= instruction_shift;
+        default: ;
+      endcase
+    end
+  end
+
+  // Data registers share one shift register, entered at the selected register's top bit
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      data_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE: data_shift <= IDCODE;
+        IR_MBIST: data_shift <= {6'b0, mbist_refused, mbist_done, mbist_fail};
+        default: data_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (instruction)
+        IR_IDCODE: data_shift <= {tdi, data_shift[31:1]};
+        IR_MBIST: data_shift <= {6'b0, tdi, data_shift[MBIST_DR_WIDTH-1:1]};
+        default: data_shift <= {31'b0, tdi};
+      endcase
+    end
+  end
+
+  // Serial output on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+      tdo_en <= 1'b0;
+    end else begin
+      tdo <= (state == SHIFT_IR) ? instruction_shift[0] : data_shift[0];
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
+    end
+  end
+
+  // MBIST status
+  assign start = (state == UPDATE_DR) && (instruction == IR_MBIST) && data_shift[TOTAL_MACROS];
+  assign done_take = done_request;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_refused <= 1'b0;
+      mbist_fail <= '0;
+    end else if (start) begin
+      mbist_done <= 1'b0;
+      mbist_refused <= 1'b0;
+      mbist_fail <= '0;
+    end else if (done_request && (done_tag == start_tag)) begin
+      mbist_done <= 1'b1;
+      mbist_refused <= done_refused;
+      mbist_fail <= done_fail;
+    end
+  end
+
+  // Start toggle and held mask and tag, never reset
+  always_ff @(posedge tck) begin
+    if (start) begin
+      start_toggle <= !start_toggle;
+      start_mask <= data_shift[TOTAL_MACROS-1:0];
+      start_tag <= start_tag + 2'd1;
+    end
+  end
+
+endmodule
