@@ -109,7 +109,7 @@ of them have been run and with what result.
      - Switching the roots to ``tck`` through synchronizers makes the domains on one chain miss different
        numbers of shift pulses, and a synchronized release lets extra pulses through with ``scan_en`` low.
      - serious
-     - ``scan_en`` selects ``tck`` directly, and ``tck`` is stopped low for 100 ns around each change of
+     - ``scan_en`` selects ``tck`` directly, and ``tck`` is stopped low for 150 ns around each change of
        ``scan_en``.
      - load, capture and unload simulation across the three domains (not yet written)
    * - 17
@@ -138,3 +138,24 @@ of them have been run and with what result.
      - The TAP reset stops the engine safely without done, a new start waits for the engine to be idle, and
        done belongs to the run that the last start began.
      - ``+test=resets`` (TAP reset during a run, then a new start on another mask)
+   * - 21
+     - A core reset that starts within about two ``reg_clk`` cycles of the core's acknowledge cannot be
+       seen by the register side before ``reg_ack`` rises, so ``reg_ack`` can rise while the core is in
+       reset, for an access that was executed before it. The first wording forbade that outright.
+     - minor
+     - The specification now holds ``reg_ack`` low from the moment the register side has seen the reset,
+       within three ``reg_clk`` cycles, and lets an acknowledge sent before the reset complete.
+     - ``+test=resets``
+   * - 22
+     - Toggle flops without reset stay unknown in a four-state simulation, so the register port and MBIST
+       never answer there, although silicon would.
+     - minor
+     - Each side's reset clears its own toggles. The receiver's two-flop view of that reset beats the
+       three-flop view of the cleared toggle, so it realigns first.
+     - four-state simulation after reset, and ``+test=resets``
+   * - 23
+     - With a two-pair input buffer, pairs after the last pulse's gate 63 were taken before the dump,
+       against the interface.
+     - minor
+     - The input stage limits ``sample_ready`` to the pairs that the last pulse still needs.
+     - ``+test=workload``

@@ -140,7 +140,8 @@ until it is taken.
 
 ``sample_ready`` stays low while the core is in reset, while the correlator is disabled, while MBIST runs,
 from the end of an integration's last pulse until its dump and the angle update have ended, and while the
-input buffer is full.
+input buffer is full. No pair after gate 63 of an integration's last pulse is taken before the dump has
+ended. The input resumes once the dump's last word has left and the angle update has ended.
 
 Integration and framing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,8 +155,9 @@ Framing errors are counted in ``FRAME_ERRORS`` and set ``IRQ_STATUS.framing``:
 
 - Early start of pulse. The pulse ends at the gate before the flagged pair, and counts as a pulse of the
   integration. The flagged pair starts the next pulse as gate 0. If the pulse that ended was the last of
-  the integration, the flagged pair is the first pair of the next integration: it is taken only after the
-  dump and the angle update, and is derotated with the new table.
+  the integration, the flagged pair is the first pair of the next integration. It can already have been
+  taken, because the block cannot see the flag before it takes the pair. It then waits in the input buffer
+  until the dump and the angle update have ended, and is derotated with the new table.
 - Late start of pulse. After gate 63, pairs without ``sample_sop`` are taken and discarded until a pair
   with ``sample_sop`` arrives. The first discarded pair counts one error.
 
@@ -265,8 +267,10 @@ Enabling and disabling
 Setting ``CONTROL.enable`` starts the correlator as described above. Clearing it stops the input at once:
 an integration in progress is abandoned without a dump, pairs still waiting in the input buffer are
 dropped, pairs already in the derotator finish their accumulation, and ``STATUS.idle`` then rises. The
-dropped pairs would otherwise reach the partitions under the next integration's written mask. A dump that is running when ``enable`` is cleared finishes. ``reg_irq`` is
-registered in the ``reg_clk`` domain and follows ``IRQ_STATUS`` within four ``reg_clk`` cycles.
+dropped pairs would otherwise reach the partitions under the next integration's written mask. A dump
+that is running when ``enable`` is cleared finishes. ``reg_irq`` is registered in the ``reg_clk`` domain
+and follows ``IRQ_STATUS`` within four ``reg_clk`` cycles, so it rises within eight ``reg_clk`` cycles of
+a framing error or of a dump's last word.
 
 Accesses that meet other activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,8 +341,10 @@ Macro ``i`` is partition ``i / 6`` (0 LL, 1 RR, 2 LR, 3 RL) and its macro ``i % 
 owns macros ``2j`` and ``2j + 1`` at three lanes. An update with ``start`` set begins a run on the masked
 macros: ``done``, ``refused`` and all fail bits clear, and when the run has ended ``done`` sets, with
 ``fail[i]`` set for each masked macro that read back a wrong value. An update without ``start`` changes
-nothing. A start that arrives while an earlier run is still ending waits until the engine is idle, and
-``done`` always belongs to the run that the last start began.
+nothing. A start that arrives while an earlier run is going or still ending waits until the engine is
+idle, the earlier run then reports nothing, and ``done`` always belongs to the run that the last start
+began. A refused start reports done within 1 µs. A core reset leaves the MBIST register's ``done`` and fail
+bits as the TAP last received them.
 
 The run is March C− with solid backgrounds over all 256 words of every masked macro, in parallel. All 24
 macros take about 2,700 core cycles, well inside the limit of 50,000.
@@ -350,8 +356,10 @@ Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously and released through a
-synchronizer in its own clock. No port accepts a transfer while the logic behind it is in reset, and an
-access in the first cycle after the release is handled normally.
+synchronizer in its own clock, except the TAP's state machine and instruction register, which IEEE 1149.1
+has leave Test-Logic-Reset on the first ``tck`` edge after ``trst_n`` rises. No port accepts a transfer
+while the logic behind it is in reset. A request offered in the first cycle after a reset's release (a pair,
+``reg_req`` or ``tms``) is held until the block takes it, and is then handled normally.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +372,10 @@ access in the first cycle after the release is handled normally.
      - 60 ns
      - Clears the core and all four partitions, the angle table and every register. ``sample_ready`` and
        ``result_valid`` fall at once. A dump in progress is cut short without ``result_last``. A running
-       MBIST run stops without reporting done. ``reg_ack`` cannot rise while the core is in reset, and a
-       register access that the reset cuts is executed exactly once after the core leaves reset, on the
-       cleared registers.
+       MBIST run stops without reporting done. The register side sees the core reset within three
+       ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until the core has left reset, and an access
+       that the reset cut is executed exactly once after that, on the cleared registers. An access whose
+       acknowledge the core had sent before the reset completes with ``reg_ack``.
    * - ``reg_rst_n``
      - 40 ns
      - Clears the register port's front end: ``reg_ack``, ``reg_rdata`` and ``reg_irq`` fall. The core
@@ -381,9 +390,9 @@ access in the first cycle after the release is handled normally.
 The minimum lengths cover the synchronizer through which the other domains see the reset: three
 ``reg_clk`` periods for ``core_rst_n`` and three ``tck`` periods for ``trst_n``.
 
-Across every clock crossing (register request and acknowledge, MBIST start and done) a request is a toggle
-that a reset never moves. The receiving half realigns to the sender's toggle while either side is in reset,
-so a reset on one side can neither invent nor repeat an access on the other.
+Across every clock crossing (register request and acknowledge, MBIST start and done) a request is a toggle.
+A reset clears only its own side's toggles, and the receiving half realigns to the sender's toggle while
+either side is in reset, so a reset on one side can neither invent nor repeat an access on the other.
 
 Scan and test modes
 -------------------
@@ -413,8 +422,8 @@ Scan and test modes
      - 0
      - As func, with the memories' BIST ports in use.
 
-The tester changes ``scan_en`` only with ``tck`` stopped low, and keeps ``tck`` stopped for 100 ns after
-each change. On the fall of ``scan_en`` each root's controller waits for its synchronizer and passes
+The tester changes ``scan_en`` only with ``tck`` stopped low, and keeps ``tck`` stopped for 150 ns after
+each change (the capture pulses come on the fourth and fifth ``reg_clk`` edges after the fall). On the fall of ``scan_en`` each root's controller waits for its synchronizer and passes
 exactly two functional pulses, then holds the root low until ``scan_en`` rises. In test mode the
 asynchronous resets are taken straight from their ports. The scan chains run from ``scan_in[k]`` to
 ``scan_out[k]``, and their order is in the scan definition file written with each layout.

@@ -125,7 +125,7 @@ Clock controllers
 
 The core and register roots each have a clock controller. In shift, the root is ``tck`` through a
 multiplexer that ``scan_en`` selects directly, with no synchronizer. The tester stops ``tck`` low around
-every change of ``scan_en`` (100 ns each side), so every domain on a chain sees every shift pulse and no
+every change of ``scan_en`` (150 ns each side), so every domain on a chain sees every shift pulse and no
 other. In capture, the controller synchronizes the fall of ``scan_en`` into its own clock and passes exactly
 two functional pulses through a clock gate, then holds the root low. The controller's few flops generate the
 test clocks and are the one listed exception to full scan.
@@ -163,17 +163,19 @@ mode each reset is taken straight from its port. The partition receives the core
 synchronizer and releases it through its own.
 
 The register port and the MBIST start and done cross between domains as toggles, with the address, data,
-mask and result held stable and qualified by the synchronized toggle. A toggle flop has no reset, so no
-reset can create a toggle edge. The receiving half synchronizes the toggle through three flops and keeps
-the last value it acted on. While either side is in reset, the receiver copies the synchronized toggle into
-that value instead of acting on it. The other side's reset reaches the receiver through a two-flop
-synchronizer, assertion included, so no asynchronous clear crosses a domain, and the shorter reset path
-makes the realignment win against a toggle that moves at the same time. A reset on one side can therefore
-neither invent nor repeat an access on the other.
+mask and result held stable and qualified by the synchronized toggle. A reset clears only its own side's
+toggle flops. The receiving half synchronizes the toggle through three flops and keeps the last value it
+acted on. While either side is in reset, and for four cycles after, the receiver copies the synchronized
+toggle into that value instead of acting on it. The other side's reset reaches the receiver through a
+two-flop synchronizer, assertion included, so no asynchronous clear crosses a domain. Because the reset
+takes two flops and the cleared toggle three, the realignment always starts first. A reset on one side can
+therefore neither invent nor repeat an access on the other.
 
-The register front end sees the core's reset through its synchronizer. While the core is in reset it keeps
-``reg_ack`` low, and it issues a cut access again once the core has left reset, so the core executes it
-exactly once on its cleared registers (finding 2). The TAP reset reaches the MBIST engine through a
+The register front end sees the core's reset through its synchronizer, within three ``reg_clk`` cycles.
+From then until the core has left reset it keeps ``reg_ack`` low, and it issues a cut access again once
+the core is out, so the core executes it exactly once on its cleared registers (finding 2). An
+acknowledge that the core sent just before its reset can still arrive first, since no synchronizer can
+see a reset sooner, and that access then completes normally. The TAP reset reaches the MBIST engine through a
 synchronizer in the core clock, so it stops a run even with ``tck`` stopped. The engine then drops the BIST
 enables with a guard cycle and clears the fail flags, and reports no done for that run.
 
