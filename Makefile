@@ -40,7 +40,8 @@ all: frp_partition-place
 
 help:
 	@echo "make LEVEL-STAGE, with LEVEL frp_partition or frp_top and STAGE one of"
-	@echo "  synth floorplan macros pins scan_swap pdn place image"
+	@echo "  synth floorplan macros (partition) partitions (top) pins scan_swap pdn place image,"
+	@echo "or frp_partition-abstract for the partition's LEF and timing views"
 
 FORCE:
 .NOTINTERMEDIATE:
@@ -67,31 +68,71 @@ $(B)/%/synth_counts.txt: $(B)/%/synth.v scripts/cell_counts.py
 	$(PYTHON) scripts/cell_counts.py $< $(SLOW_LIB_FILES) > $@
 	@sed '/^$$/q' $@
 
-# Layout: each stage reads the database of the one before and writes its own
+# Layout: each stage reads the database of the one before and writes its own. The top also reads
+# the partition's LEF and its slow timing view.
+VIEWS = $(B)/frp_partition/views
+VIEW_LEFS_frp_top = $(VIEWS)/frp_partition.lef
+VIEW_LIBS_frp_top = $(VIEWS)/frp_partition_slow.lib
+
 define layout_stage
-$(B)/%/$(1).sha: $(B)/%/$(2) FORCE
-	@$$(STAMP) $$@ $$(LAYOUT_$$*)/$(1).tcl flow/open_stage.tcl $$< $$(SDC_$$*) $$(wildcard constraints/$$*/*.sdc) \
-	  $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(SLOW_LIB_FILES) -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
+$(B)/$(1)/$(2).sha: $(B)/$(1)/$(3) $(VIEW_LEFS_$(1)) $(VIEW_LIBS_$(1)) FORCE
+	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl $$< $$(SDC_$(1)) $$(wildcard constraints/$(1)/*.sdc) \
+	  $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(SLOW_LIB_FILES) $$(VIEW_LEFS_$(1)) $$(VIEW_LIBS_$(1)) \
+	  -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
 
-$(B)/%/$(1).odb: $(B)/%/$(1).sha
+$(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).sha
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	DESIGN_NAME=$$* RESULTS_DIR=$$(@D) REPORTS_DIR=$$(@D)/reports SDC_FILE=$$(SDC_$$*) \
-	  $$(PNR_CMD) $$(LAYOUT_$$*)/$(1).tcl > $$(@D)/logs/$(1).log 2>&1 || (tail -20 $$(@D)/logs/$(1).log; exit 1)
+	DESIGN_NAME=$(1) RESULTS_DIR=$$(@D) REPORTS_DIR=$$(@D)/reports SDC_FILE=$$(SDC_$(1)) \
+	  ADDITIONAL_LEFS="$$(ADDITIONAL_LEFS) $$(VIEW_LEFS_$(1))" SLOW_LIB_FILES="$$(SLOW_LIB_FILES) $$(VIEW_LIBS_$(1))" \
+	  $$(PNR_CMD) $$(LAYOUT_$(1))/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 || (tail -20 $$(@D)/logs/$(2).log; exit 1)
 
-%-$(1): $(B)/%/$(1).odb ;
+$(1)-$(2): $(B)/$(1)/$(2).odb ;
 endef
 
-$(eval $(call layout_stage,floorplan,synth.v))
-$(eval $(call layout_stage,macros,floorplan.odb))
-$(eval $(call layout_stage,pins,macros.odb))
-$(eval $(call layout_stage,scan_swap,pins.odb))
-$(eval $(call layout_stage,pdn,scan_swap.odb))
-$(eval $(call layout_stage,place,pdn.odb))
+$(eval $(call layout_stage,frp_partition,floorplan,synth.v))
+$(eval $(call layout_stage,frp_partition,macros,floorplan.odb))
+$(eval $(call layout_stage,frp_partition,pins,macros.odb))
+$(eval $(call layout_stage,frp_partition,scan_swap,pins.odb))
+$(eval $(call layout_stage,frp_partition,pdn,scan_swap.odb))
+$(eval $(call layout_stage,frp_partition,place,pdn.odb))
+
+$(eval $(call layout_stage,frp_top,floorplan,synth.v))
+$(eval $(call layout_stage,frp_top,partitions,floorplan.odb))
+$(eval $(call layout_stage,frp_top,pins,partitions.odb))
+$(eval $(call layout_stage,frp_top,scan_swap,pins.odb))
+$(eval $(call layout_stage,frp_top,pdn,scan_swap.odb))
+$(eval $(call layout_stage,frp_top,place,pdn.odb))
+
+# Partition views for the top: one session a corner, since with several corners loaded a view takes
+# the slow corner's clock-to-output; the slow session also writes the LEF
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
+
+$(B)/frp_partition/abstract_%.sha: $(B)/frp_partition/place.odb FORCE
+	@$(STAMP) $@ flow/partition/abstract.tcl $< $(SDC_frp_partition) $(wildcard constraints/frp_partition/*.sdc) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEW_LIBS_$*) -- "$(PNR_CMD)"
+
+define abstract_run
+	@mkdir -p $(B)/frp_partition/logs $(VIEWS)
+	DESIGN_NAME=frp_partition RESULTS_DIR=$(B)/frp_partition SDC_FILE=$(SDC_frp_partition) VIEWS_DIR=$(VIEWS) \
+	  CORNER=$(1) CORNER_LIB_FILES="$(VIEW_LIBS_$(1))" $(2) \
+	  $(PNR_CMD) flow/partition/abstract.tcl > $(B)/frp_partition/logs/abstract_$(1).log 2>&1 \
+	  || (tail -20 $(B)/frp_partition/logs/abstract_$(1).log; exit 1)
+endef
+
+$(VIEWS)/frp_partition.lef $(VIEWS)/frp_partition_slow.lib &: $(B)/frp_partition/abstract_slow.sha
+	$(call abstract_run,slow,LEF_FILE=$(VIEWS)/frp_partition.lef)
+
+$(VIEWS)/frp_partition_%.lib: $(B)/frp_partition/abstract_%.sha
+	$(call abstract_run,$*)
+
+frp_partition-abstract: $(VIEWS)/frp_partition.lef $(foreach corner,slow typ fast,$(VIEWS)/frp_partition_$(corner).lib) ;
 
 %-synth: $(B)/%/synth.v $(B)/%/synth_counts.txt ;
 
 # Placement picture, drawn by OpenROAD from the placed DEF
 %-image: $(B)/%/place.png ;
 $(B)/%/place.png: $(B)/%/place.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(@D)/place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(@D)/place.def IMAGE_FILE=$@ ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(@D)/logs/image.log 2>&1

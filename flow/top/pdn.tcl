@@ -1,0 +1,111 @@
+# Power grid: Metal1 rails and TopMetal1 straps in the cross, TopMetal2 rows along the north and south
+# edges over the partitions' supply pins, and six taps a rail
+set previous scan_swap
+source flow/open_stage.tcl
+
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top region
+# The cross draws about 25 mA (its share of the logic's 180 mW), so the partitions' strap size serves:
+# TopMetal1 straps of 10 um at a 40 um pitch. pdngen leaves them out over the partitions, whose own
+# TopMetal1 straps lie there.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
+
+# TopMetal2 rows
+# The partitions' supply pins are the outer 20 um of their TopMetal1 straps, at the die's north and south
+# edges. Each edge gets a VDD and a VSS row of 8 um, 2 um apart, inside that band, and a third pair
+# runs along the middle of the horizontal arm, where it crosses the top's TopMetal1 straps. The three
+# pairs stand one pitch apart, from 1 um above the south edge to 1 um below the north one. The offset
+# counts to the middle of the first row.
+set row_width 8.0
+set row_spacing 2.0
+set row_margin 1.0
+set row_pitch [expr {($die_height - 2 * $row_margin - 2 * $row_width - $row_spacing) / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spacing -pitch $row_pitch \
+  -offset [expr {$row_margin + $row_width / 2}] -number_of_straps 3 -starts_with POWER -extend_to_boundary
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions: the rows join their TopMetal1 supply pins and nothing else
+define_pdn_grid -name partitions -macro -cells frp_partition -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Taps: three a rail on each of the north and south rows, at a sixth, a half and five sixths of the
+# width, each 40 um long
+set tap_length 40.0
+set top_metal [[$block getTech] findLayer TopMetal2]
+set band [ord::microns_to_dbu 20.0]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType $type
+  set taps 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal} {
+        continue
+      }
+      if {[$box yMin] > $band && [$box yMax] < [$die yMax] - $band} {
+        continue
+      }
+      foreach share {0.16667 0.5 0.83333} {
+        set x [ord::microns_to_dbu [expr {round($share * $die_width / 0.005) * 0.005}]]
+        set half [ord::microns_to_dbu [expr {$tap_length / 2}]]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $top_metal [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr taps
+      }
+    }
+  }
+  puts "$name: $taps taps on TopMetal2"
+  if {$taps != 6} {
+    error "$name has $taps taps, not 6"
+  }
+}
+
+# Every partition's supply pins are joined
+set bottom_metal [[$block getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "frp_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach via [$swire getWires] {
+        if {![$via isVia] || [$via getBlockVia] eq "NULL"} {
+          continue
+        }
+        if {[[$via getBlockVia] getBottomLayer] eq $bottom_metal
+            && [$via xMin] >= [$box xMin] && [$via xMax] <= [$box xMax]
+            && [$via yMin] >= [$box yMin] && [$via yMax] <= [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    puts "[$inst getName] $name: $vias TopMetal1 to TopMetal2 vias"
+    if {$vias == 0} {
+      error "[$inst getName] $name is not joined to the TopMetal2 rows"
+    }
+  }
+}
+
+write_db $::env(RESULTS_DIR)/pdn.odb

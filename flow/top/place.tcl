@@ -1,0 +1,248 @@
+# Placement in the cross, scan chains into the partitions, and the first timing
+set previous pdn
+source flow/open_stage.tcl
+set_routing_layers -signal Metal2-Metal5
+set db [ord::get_db]
+
+# Global placement
+# Rows exist only in the cross, and the partitions are fixed blocks, so the cells stay in the top region.
+# Cells take under half of its rows; 0.6 keeps each arm's logic near its pins.
+global_placement -timing_driven -density 0.6
+
+# Scan chains
+# Chain k runs from scan_in[k] through a segment of top flops and a lockup latch into scan_in[k % 8] of
+# partition k / 8, whose scan_out[k % 8] drives scan_out[k]. Where the segment changes clock root it has
+# another lockup latch. The flops are halved by x, then by y, so
+# that each partition's eight segments lie in its own quarter of the cross, then by x, y and x again.
+set partitions {u_part_ll u_part_rr u_part_lr u_part_rl}
+set flops {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set parts [list $flops]
+foreach axis {1 2 1 2 1} {
+  set halves {}
+  foreach part $parts {
+    set sorted [lsort -integer -index $axis $part]
+    set middle [expr {[llength $sorted] / 2}]
+    lappend halves [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+  }
+  set parts $halves
+}
+
+# The quarters come west-south, west-north, east-south, east-north, with eight parts each
+set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Lockup latch, open while its clock is low: it takes the bit of the flop before it at the falling edge
+# and holds it through the next rising edge, so flops on a later tree still see it. Its reset is tied off.
+proc lockup_latch {block name data_net clock_net x y} {
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect $clock_net
+  set tie_net [odb::dbNet_create $block "${name}_reset"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  set latch_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $latch_net
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $latch_net
+}
+
+# Clock root of each flop: in shift all run on TCK, but through separate trees
+set roots [dict create]
+foreach {root cells} [list \
+    core [all_registers -rise_clock core_clk -cells] \
+    reg [all_registers -rise_clock reg_clk -cells] \
+    tck_fall [all_registers -fall_clock tck -cells]] {
+  foreach cell $cells {
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      dict set roots [sta::sta_to_db_inst $cell] $root
+    }
+  }
+}
+foreach flop $flops {
+  if {![dict exists $roots [lindex $flop 0]]} {
+    dict set roots [lindex $flop 0] tck
+  }
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach name $partitions {
+  set partition [$block findInst $name]
+  set index [lsearch $partitions $name]
+  set quarter [dict get $quarters $name]
+  set north [expr {[[$partition getBBox] yMin] > [$die yMax] / 2}]
+
+  # The quarter's parts and the partition's scan inputs, each in order of x
+  set order {}
+  foreach part [lrange $parts [expr {8 * $quarter}] [expr {8 * $quarter + 7}]] {
+    set sum 0
+    foreach flop $part {
+      incr sum [lindex $flop 1]
+    }
+    lappend order [list [expr {$sum / [llength $part]}] $part]
+  }
+  set inputs {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set iterm [$partition findITerm "scan_in\[$bit\]"]
+    lappend inputs [list $bit [lindex [centre [$iterm getBBox]] 0]]
+  }
+  set inputs [lsort -integer -index 1 $inputs]
+
+  foreach entry [lsort -integer -index 0 $order] input $inputs {
+    set part [lindex $entry 1]
+    set bit [lindex $input 0]
+    set chain [expr {8 * $index + $bit}]
+    set scan_in [$partition findITerm "scan_in\[$bit\]"]
+    set scan_out [$partition findITerm "scan_out\[$bit\]"]
+
+    # Within a segment the flops go by clock root, those on TCK's falling edge first, then TCK, the
+    # register root and the core root, each root's flops by nearest neighbour back from the partition's
+    # pin, so that the segment ends beside it
+    lassign [centre [$scan_in getBBox]] x y
+    set ordered {}
+    foreach root {core reg tck tck_fall} {
+      set group {}
+      foreach flop $part {
+        if {[dict get $roots [lindex $flop 0]] eq $root} {
+          lappend group $flop
+        }
+      }
+      set run {}
+      while {[llength $group] > 0} {
+        set best 0
+        set best_distance -1
+        set position 0
+        foreach flop $group {
+          set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+          incr position
+        }
+        lassign [lindex $group $best] inst x y
+        set group [lreplace $group $best $best]
+        set run [linsert $run 0 $inst]
+      }
+      set ordered [concat $run $ordered]
+    }
+
+    # A lockup latch follows the last flop of each rising-edge root, the last one into the partition
+    set previous_net [port_net $block "scan_in\[$chain\]"]
+    $scan_in disconnect
+    set latches 0
+    foreach inst $ordered next [lrange $ordered 1 end] {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous_net
+      set previous_net [[$inst findITerm Q] getNet]
+      set root [dict get $roots $inst]
+      if {$root ne "tck_fall" && ($next eq "" || [dict get $roots $next] ne $root)} {
+        set latch_name [expr {$next eq "" ? "scan_lockup_$chain" : "scan_lockup_${chain}_$latches"}]
+        if {$next eq ""} {
+          lassign [centre [$scan_in getBBox]] latch_x latch_y
+          set latch_y [expr {$north ? $latch_y - [ord::microns_to_dbu 6.0] : $latch_y + [ord::microns_to_dbu 6.0]}]
+        } else {
+          lassign [centre [$inst getBBox]] latch_x latch_y
+        }
+        set previous_net [lockup_latch $block $latch_name $previous_net [[$inst findITerm CLK] getNet] $latch_x $latch_y]
+        incr latches
+      }
+    }
+    $scan_in connect $previous_net
+
+    # The partition's scan_out drives the port; the RTL's tie and its buffer go
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$out getNet]
+    $out disconnect
+    $out connect [$scan_out getNet]
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set input_net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
+        set old_net $input_net
+      } else {
+        set old_net NULL
+      }
+    }
+
+    puts $report "chain $chain: [llength $ordered] top flops, $latches lockup latches, $name scan_in\[$bit\]"
+    foreach inst $ordered {
+      puts $report "  [$inst getName] ([dict get $roots $inst])"
+    }
+    puts "scan chain $chain: [llength $ordered] top flops and $latches lockup latches into $name scan_in\[$bit\]"
+  }
+}
+close $report
+
+# Port buffers, electrical repair and setup
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports at the slow corner, with wires estimated from the placement and ideal clocks
+estimate_parasitics -placement
+report_design_area > $::env(REPORTS_DIR)/place_area.txt
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set utilization [format "top region: cells %.0f um2 in rows of %.0f um2, %.1f%%" $cell_area $row_area \
+  [expr {100.0 * $cell_area / $row_area}]]
+puts $utilization
+set area_report [open $::env(REPORTS_DIR)/place_area.txt a]
+puts $area_report $utilization
+close $area_report
+report_worst_slack -max -digits 3 > $::env(REPORTS_DIR)/place_slack.txt
+report_tns -max -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
+report_worst_slack -min -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.txt
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+write_db $::env(RESULTS_DIR)/place.odb
+write_def $::env(RESULTS_DIR)/place.def
