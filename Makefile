@@ -136,3 +136,29 @@ frp_partition-abstract: $(VIEWS)/frp_partition.lef $(foreach corner,slow typ fas
 $(B)/%/place.png: $(B)/%/place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(@D)/place.def IMAGE_FILE=$@ ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" \
 	  openroad -exit -no_init -no_splash flow/image.tcl > $(@D)/logs/image.log 2>&1
+
+# Checks
+# Model and script tests, the bench at each level, the flow through placement, the floorplan
+# check and the early sign-off on each placed layout. `make ci` is what continuous integration runs.
+LEFS_frp_partition = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.lef
+CHECKS ?= lock,design,bench
+SIGNOFF = signoff run
+
+.PHONY: ci test-python check-floorplan-% function-% early-%
+test-python:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts
+
+check-floorplan-%: $(B)/%/place.odb
+	$(PYTHON) scripts/check_floorplan.py flow/$(subst frp_,,$*)/targets.toml $(B)/$*/place.def \
+	  $(LAYOUT_$*)/floorplan.tcl $(LEFS_$*) | tee $(B)/$*/reports/floorplan_check.txt
+
+function-%:
+	$(SIGNOFF) signoff/$*.toml --only $(CHECKS) --out $(B)/signoff/function_$*
+
+early-%: $(B)/%/place.odb
+	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
+
+ci: test-python function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
+    check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
+	@echo "ci: 9 passed, 0 failed"

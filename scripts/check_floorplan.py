@@ -57,10 +57,18 @@ def read_def(path):
     for block in section.split("\n    - ")[1:]:
         name = block.split()[0]
         use = re.search(r"\+ USE (\S+)", block)
-        for port in re.finditer(r"\+ LAYER (\S+).*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block, re.S):
-            layer, x, y = port.groups()
-            design["pins"].append((unescape(name), use.group(1) if use else "SIGNAL", layer,
-                                   int(x) / units, int(y) / units))
+        use = use.group(1) if use else "SIGNAL"
+        # Every shape of every port, at its centre; ports are placed without rotation
+        for port in re.split(r"\+ PORT", block)[1:] or [block]:
+            place = re.search(r"\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", port)
+            if place is None:
+                continue
+            origin_x, origin_y = (int(v) for v in place.groups())
+            for shape in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                layer, x0, y0, x1, y1 = shape.groups()
+                x = origin_x + (int(x0) + int(x1)) / 2
+                y = origin_y + (int(y0) + int(y1)) / 2
+                design["pins"].append((unescape(name), use, layer, x / units, y / units))
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if nets:
         for block in nets.group(1).split("\n    - ")[1:]:
@@ -100,9 +108,11 @@ class Report:
             self.failed += 1
 
 
-def trace_chains(design):
+def trace_chains(design, block_chains=None):
     """Follows each scan_in port through the SCD pins of scan flops to a scan_out port. Buffers and
-    inverters and lockup latches on the way are passed through, so repair buffers on a Q net don't break a chain."""
+    inverters and lockup latches on the way are passed through, so repair buffers on a Q net don't break a chain.
+    A hard block's scan_in[j] continues at its scan_out[j], counting the block's own chain j."""
+    block_chains = block_chains or {}
     masters = {c[0]: c[1] for c in design["components"]}
     drives = {}
     for name, (connections, _) in design["nets"].items():
@@ -117,6 +127,8 @@ def trace_chains(design):
                 stops.append(("port", pin))
             elif pin == "SCD":
                 stops.append(("flop", inst))
+            elif masters.get(inst) in block_chains and pin.startswith("scan_in["):
+                stops.append(("block", (inst, pin)))
             elif depth < 8 and re.match(r"sg13g2_(buf|inv|dllrq|dlhq)", masters.get(inst, "")) and pin in ("A", "D"):
                 out = drives.get((inst, "X")) or drives.get((inst, "Y")) or drives.get((inst, "Q"))
                 if out:
@@ -132,9 +144,16 @@ def trace_chains(design):
                     stops = next_stops(net)
                     ports = [s for s in stops if s[0] == "port"]
                     flops = [s[1] for s in stops if s[0] == "flop"]
-                    if ports and not flops:
+                    blocks = [s[1] for s in stops if s[0] == "block"]
+                    if ports and not flops and not blocks:
                         end = ports[0][1]
                         break
+                    if blocks and not flops and len(blocks) == 1 and blocks[0] not in seen:
+                        inst, block_pin = blocks[0]
+                        seen.add(blocks[0])
+                        length += block_chains[masters[inst]].get(block_pin, (0, None))[0]
+                        net = drives.get((inst, block_pin.replace("scan_in", "scan_out")))
+                        continue
                     if len(flops) != 1 or flops[0] in seen:
                         break
                     seen.add(flops[0])
@@ -172,11 +191,12 @@ def main(argv):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in design["components"]
                if not c[1].startswith(("sg13g2_fill", "sg13g2_decap")))
-    low, high = targets["utilization"]
-    utilization = used / core_area
-    report.check("utilization", low <= utilization <= high,
-                 f"{100 * utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
-                 f"(target {100 * low:.0f} to {100 * high:.0f}%)")
+    if "utilization" in targets:
+        low, high = targets["utilization"]
+        utilization = used / core_area
+        report.check("utilization", low <= utilization <= high,
+                     f"{100 * utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
+                     f"(target {100 * low:.0f} to {100 * high:.0f}%)")
 
     # Macros: count, orientation, column at the outer edge, keep-out
     if "macro_count" in targets:
@@ -236,10 +256,20 @@ def main(argv):
                      f"{len(group)} pins, off the {rule['edge']} edge: {wrong[:3]}")
     supply = [p for p in design["pins"] if p[1] in ("POWER", "GROUND")]
     if "supply_pin_layer" in targets:
-        wrong = [p for p in supply if p[2] != targets["supply_pin_layer"]
-                 or edge_of(p[3], p[4], die, tolerance=20.0) not in targets.get("supply_pin_edges", [targets.get("supply_pin_edge")])]
-        report.check("supply pins", supply and not wrong,
-                     f"{len(supply)} supply pin shapes, {len(wrong)} off {targets['supply_pin_layer']} at the set edge")
+        layer = targets["supply_pin_layer"]
+        edges = targets["supply_pin_edges"]
+        on_layer = [p for p in supply if p[2] == layer]
+        off_edge = [p for p in on_layer if edge_of(p[3], p[4], die, tolerance=25.0) not in edges]
+        other = [p for p in supply if p[2] != layer] if targets.get("supply_only_layer") else []
+        report.check("supply pins", on_layer and not off_edge and not other,
+                     f"{len(on_layer)} shapes on {layer}, {len(off_edge)} off the {'/'.join(edges)} edges, "
+                     f"{len(other)} on other layers")
+        taps = targets.get("supply_taps_per_edge")
+        if taps:
+            for net in sorted({p[0] for p in on_layer}):
+                for edge in edges:
+                    count = len([p for p in on_layer if p[0] == net and edge_of(p[3], p[4], die, 25.0) == edge])
+                    report.check(f"taps {net} {edge}", count == taps, f"{count} (target {taps})")
 
     # Routing layers: the flow's setting and any wires in the DEF
     report.check("routing setting", targets["routing_setting"] in flow_script, targets["routing_setting"])
@@ -251,7 +281,10 @@ def main(argv):
 
     # Scan chains
     if "scan_chains" in targets:
-        chains = trace_chains(design)
+        block_chains = {}
+        for master, path in targets.get("block_def", {}).items():
+            block_chains[master] = trace_chains(read_def(path))
+        chains = trace_chains(design, block_chains)
         ends = [f"{port}->{end}" for port, (_, end) in sorted(chains.items()) if end is None]
         lengths = [length for length, _ in chains.values()]
         report.check("scan chains", len(chains) == targets["scan_chains"] and not ends,

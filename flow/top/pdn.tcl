@@ -55,6 +55,11 @@ foreach {name type} {VDD POWER VSS GROUND} {
   }
   $bterm setIoType INOUT
   $bterm setSigType $type
+
+  # pdngen leaves pins at every strap end on the die's edge; supply enters only at the taps
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   set taps 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
