@@ -160,5 +160,15 @@ early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
 
 ci: test-python function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
-    check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
-	@echo "ci: 9 passed, 0 failed"
+    frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
+	@echo "ci: 11 passed, 0 failed"
+
+# Placed timing in every mode, each in a session of its own
+MODES = func shift capture mbist
+%-modes: $(B)/%/place.odb
+	@for mode in $(MODES); do \
+	  DESIGN_NAME=$* RESULTS_DIR=$(B)/$* MODE=$$mode ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" \
+	    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_$*)" \
+	    $(PNR_CMD) flow/mode_timing.tcl > $(B)/$*/reports/place_$$mode.txt 2>&1 || exit 1; \
+	  grep '^mode ' $(B)/$*/reports/place_$$mode.txt || { tail -5 $(B)/$*/reports/place_$$mode.txt; exit 1; }; \
+	done

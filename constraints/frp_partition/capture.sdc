@@ -12,6 +12,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/frp_partition/common.sdc
 
+# Reset in test mode
+# Here rst_n reaches all 2,600 flops straight from the pin through a buffer tree, not just the synchronizer.
+# The top's own bound on core_rst_n is one core period to every flop of the die, and its run to this pin
+# takes about 2 ns, so the partition gets 4.4 ns for the tree.
+set_max_delay 4.4 -ignore_clock_latency -from [get_ports rst_n]
+
 # Scan ports outside shift
 set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
