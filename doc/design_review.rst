@@ -26,8 +26,9 @@ of them have been run and with what result.
      - A reset on one side of the register crossing repeats or invents an access, and a held MBIST start
        restarts MBIST after a core reset.
      - serious
-     - Toggles without reset, a receiver that realigns while either side is in reset, ``reg_ack`` held low
-       during a core reset and a cut access issued again afterwards.
+     - Toggles that only their own side's reset clears, a receiver that realigns while either side is in
+       reset, ``reg_ack`` held low once the register side has seen a core reset, and a cut access issued
+       again afterwards.
      - ``+test=resets`` (each reset alone at its minimum length in every cycle of a register and MBIST
        transfer, and an access in the first cycle after it)
    * - 3
@@ -123,8 +124,8 @@ of them have been run and with what result.
      - An asynchronous clear of a crossing's receiving flops by the other domain's reset can create a
        request or a false acknowledge.
      - serious
-     - No reset on the toggles. The other side's reset arrives through a two-flop synchronizer, and the
-       receiver realigns instead of clearing.
+     - Each toggle is cleared only by its own side's reset. The other side's reset arrives through a
+       two-flop synchronizer, and the receiver realigns instead of clearing.
      - ``+test=resets``
    * - 19
      - The altitude recursion has no defined start at gate 0, so gate 0 keeps a residual at α below 1.

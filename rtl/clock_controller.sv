@@ -6,6 +6,7 @@
 // is low at those times, so the multiplexer never switches between two high clocks.
 module clock_controller (
   input  logic func_clk,
+  input  logic rst_n,
   input  logic tck,
   input  logic test_mode,
   input  logic scan_en,
@@ -18,22 +19,31 @@ module clock_controller (
   logic gated_clk;
   logic test_clk;
 
-  // These flops make the test clocks themselves, so they have no reset and sit on no scan chain
-  sync_cell_noreset #(
-    .STAGES(2)
+  // These flops make the test clocks themselves, so they sit on no scan chain. They are cleared by the
+  // domain's reset port, not by its synchronizer, which runs on the root that they make.
+  sync_cell #(
+    .STAGES(2),
+    .RESET_VALUE(1'b0)
   ) u_scan_sync (
     .clk(func_clk),
+    .rst_n(rst_n),
     .d(scan_en),
     .q(scan_seen)
   );
 
-  always_ff @(posedge func_clk) begin
-    scan_last <= scan_seen;
+  always_ff @(posedge func_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_last <= 1'b0;
+    end else begin
+      scan_last <= scan_seen;
+    end
   end
 
   // Capture window, two cycles from the fall
-  always_ff @(posedge func_clk) begin
-    if (scan_seen) begin
+  always_ff @(posedge func_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_window <= 2'b00;
+    end else if (scan_seen) begin
       pulse_window <= 2'b00;
     end else if (scan_last) begin
       pulse_window <= 2'b11;

@@ -50,6 +50,8 @@ module core_datapath
   logic                       accept;
   logic                       flush;
   logic                       pop;
+  logic                       last_pulse_open;
+  logic [6:0]                 pairs_left;
   logic                       slot;
   logic [4:0]                 frame_phase;
   logic                       head_valid;
@@ -94,6 +96,8 @@ module core_datapath
     .accept(accept),
     .flush(flush),
     .pop(pop),
+    .last_pulse_open(last_pulse_open),
+    .pairs_left(pairs_left),
     .slot(slot),
     .frame_phase(frame_phase),
     .head_valid(head_valid),
@@ -118,6 +122,8 @@ module core_datapath
     .accept(accept),
     .flush(flush),
     .pop(pop),
+    .last_pulse_open(last_pulse_open),
+    .pairs_left(pairs_left),
     .issue_valid(issue_valid),
     .issue_gate(issue_gate),
     .issue_first(issue_first),

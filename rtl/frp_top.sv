@@ -133,6 +133,7 @@ module frp_top
   // Clock controllers
   clock_controller u_core_clock (
     .func_clk(core_clk),
+    .rst_n(core_rst_n),
     .tck(tck),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -141,6 +142,7 @@ module frp_top
 
   clock_controller u_reg_clock (
     .func_clk(reg_clk),
+    .rst_n(reg_rst_n),
     .tck(tck),
     .test_mode(test_mode),
     .scan_en(scan_en),

@@ -17,6 +17,8 @@ module input_stage
   input  logic                       accept,
   input  logic                       flush,
   input  logic                       pop,
+  input  logic                       last_pulse_open,
+  input  logic [6:0]                 pairs_left,
   output logic                       slot,
   output logic [4:0]                 frame_phase,
   output logic                       head_valid,
@@ -103,10 +105,20 @@ module input_stage
   // A pair can still land from the pin register and from an edge at which ready is high now,
   // so ready rises only if the buffer has room for both and one more.
   logic [2:0] committed;
+  logic       sop_held;
+  logic       pulse_wants;
   logic       ready_next;
 
   assign committed = 3'(count) - 3'(pop) + 3'(pin_taken) + 3'(sample_ready);
-  assign ready_next = accept && !flush && committed < 3'(DEPTH);
+
+  // In the last pulse of an integration ready also rises only for a pair that the pulse still needs. A taken
+  // pair's start-of-pulse flag is seen a cycle late, so ready stays low in the cycle after it could have
+  // taken one, and a held flagged pair ends the pulse early, so nothing more is wanted.
+  assign sop_held = (pin_taken && pin_sop) || (count != 2'd0 && buffer_sop[read_pointer]) ||
+                    (count == 2'd2 && buffer_sop[!read_pointer]);
+  assign pulse_wants = !last_pulse_open || (!sample_ready && !sop_held && 7'(committed) < pairs_left);
+
+  assign ready_next = accept && !flush && committed < 3'(DEPTH) && pulse_wants;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

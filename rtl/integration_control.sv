@@ -20,6 +20,8 @@ module integration_control
   output logic              accept,
   output logic              flush,
   output logic              pop,
+  output logic              last_pulse_open,
+  output logic [6:0]        pairs_left,
   output logic              issue_valid,
   output logic [5:0]        issue_gate,
   output logic              issue_first,
@@ -217,6 +219,11 @@ module integration_control
       framing_error <= early || late_error;
     end
   end
+
+  // Pairs that the last pulse still needs after this edge. While the last pulse is open the input stage takes
+  // no more than these, so no pair after gate 63 is taken before the dump.
+  assign last_pulse_open = integration_active && in_pulse && last_pulse;
+  assign pairs_left = 7'(GATES) - 7'(gate_count) - 7'(issue_valid);
 
   // Input and status
   assign accept = enable && !mbist_busy && state_next == RUN;

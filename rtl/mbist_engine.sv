@@ -252,11 +252,16 @@ module mbist_engine
     end
   end
 
-  // Done toggle and held result, never reset
-  always_ff @(posedge clk) begin
-    if (report) begin
+  // Done toggle, and the result held beside it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_toggle <= 1'b0;
+    end else if (report) begin
       done_toggle <= !done_toggle;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if ((state == REPORT) && !waiting) begin
       done_refused <= run_refused;
       done_fail <= run_fail;

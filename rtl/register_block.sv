@@ -95,10 +95,17 @@ module register_block
     end
   end
 
-  // Acknowledge and held read data, never reset
+  // Acknowledge toggle, and the read data held beside it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_toggle <= 1'b0;
+    end else if (execute && command_respond) begin
+      ack_toggle <= !ack_toggle;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (execute && command_respond) begin
-      ack_toggle <= !ack_toggle;
       ack_rdata <= read_value;
     end
   end

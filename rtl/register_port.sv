@@ -3,7 +3,8 @@
 // A request seen on reg_req latches the access and flips the request toggle towards the core, and the core's
 // acknowledge toggle returns with the read data held beside it. reg_ack then stays high until the host drops
 // reg_req. If the core is seen in reset while we wait, the core has dropped the access. We then return to IDLE,
-// where the held-high reg_req sends the same access again once the core is seen out of reset.
+// where the held-high reg_req sends the same access again once the core is seen out of reset. Our own reset
+// clears the request toggle, and the core realigns to it.
 module register_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -52,8 +53,12 @@ module register_port (
       request_seen <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
+      request_toggle <= 1'b0;
     end else begin
       request_seen <= reg_req;
+      if (start) begin
+        request_toggle <= !request_toggle;
+      end
       case (state)
         IDLE: begin
           if (start) begin
@@ -80,17 +85,17 @@ module register_port (
     end
   end
 
-  // Held access and request toggle, never reset
+  // Held access, qualified by the request toggle
   always_ff @(posedge clk) begin
     if (start) begin
       access_write <= reg_write;
       access_addr <= reg_addr;
       access_wdata <= reg_wdata;
-      request_toggle <= !request_toggle;
     end
   end
 
   // Interrupt
+  // The synchronizer's last flop drives the pin, so reg_irq is registered and no later than it must be.
   sync_cell #(
     .STAGES(2),
     .RESET_VALUE(1'b0)
@@ -101,12 +106,6 @@ module register_port (
     .q(irq_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_irq <= 1'b0;
-    end else begin
-      reg_irq <= irq_sync;
-    end
-  end
+  assign reg_irq = irq_sync;
 
 endmodule

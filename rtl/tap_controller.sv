@@ -154,12 +154,20 @@ module tap_controller
     end
   end
 
-  // Start toggle and held mask and tag, never reset
+  // Start toggle and tag, cleared by our reset only, and the mask held beside them
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      start_toggle <= 1'b0;
+      start_tag <= '0;
+    end else if (start) begin
+      start_toggle <= !start_toggle;
+      start_tag <= start_tag + 2'd1;
+    end
+  end
+
   always_ff @(posedge tck) begin
     if (start) begin
-      start_toggle <= !start_toggle;
       start_mask <= data_shift[TOTAL_MACROS-1:0];
-      start_tag <= start_tag + 2'd1;
     end
   end
 

@@ -1,10 +1,10 @@
 // Receiving half of a toggle handshake between asynchronous clocks
 //
-// A request is a change of the sender's toggle flop, which no reset moves. We synchronize the toggle through
-// three flops without reset and compare it with a seen copy, so a change is one request until it is taken.
-// While our own domain is in reset, for a few cycles after its release, and while the sender's domain is in
-// reset as seen through a two-stage synchronizer, the seen copy follows the toggle every cycle and no request
-// is passed on, so a reset on either side can neither invent nor repeat a request.
+// A request is a change of the sender's toggle flop, which only the sender's own reset clears. We synchronize
+// the toggle through three flops without reset and compare it with a seen copy, so a change is one request
+// until it is taken. While our own domain is in reset, while the sender's domain is in reset as seen through a
+// two-stage synchronizer, and for a few cycles after either, the seen copy follows the toggle every cycle and
+// no request is passed on, so a reset on either side can neither invent nor repeat a request.
 module toggle_receiver #(
   parameter int SETTLE_STAGES = 4
 ) (
@@ -19,13 +19,14 @@ module toggle_receiver #(
 );
 
   logic toggle_sync;
+  logic sender_released;
   logic sender_ready;
   logic own_ready;
   logic seen;
 
-  // The toggle passes three flops and the sender's reset only two. A toggle made in the sender's last cycle
-  // before its reset therefore arrives no earlier than the reset and is realigned, and a toggle made after
-  // the sender's release arrives after the realignment has stopped.
+  // The toggle passes three flops and the sender's reset only two. A toggle that the sender's reset clears
+  // therefore arrives no earlier than the reset and is realigned, and a toggle made after the sender's
+  // release arrives after the realignment has stopped.
   sync_cell_noreset #(
     .STAGES(3)
   ) u_toggle_sync (
@@ -41,8 +42,24 @@ module toggle_receiver #(
     .clk(clk),
     .rst_n(rst_n),
     .d(sender_rst_n),
-    .q(sender_ready)
+    .q(sender_released)
   );
+
+  // The sender's release is held back a few more cycles. A reset that our clock samples only once would
+  // otherwise end the realignment before the cleared toggle has come through.
+  logic [SETTLE_STAGES-1:0] sender_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sender_settle <= '0;
+    end else if (!sender_released) begin
+      sender_settle <= '0;
+    end else begin
+      sender_settle <= {sender_settle[SETTLE_STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign sender_ready = sender_settle[SETTLE_STAGES-1];
 
   // Our own release is held back a few more cycles, so a toggle that the sender made just before it saw
   // our reset is absorbed rather than taken as the answer to a later request.
@@ -57,7 +74,7 @@ module toggle_receiver #(
   );
 
   assign blocked = !own_ready || !sender_ready;
-  assign sender_in_reset = !sender_ready;
+  assign sender_in_reset = !sender_released;
   assign request = (toggle_sync != seen) && !blocked;
 
   // Seen copy, realigned while blocked
