@@ -146,6 +146,9 @@ module frp_tb;
 
   always @(posedge tck) tck_rise_time = $realtime;
 
+  realtime irq_rise_time = 0;
+  always @(posedge reg_irq) irq_rise_time = $realtime;
+
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -223,6 +226,7 @@ module frp_tb;
         feed_prefix--;
       end else begin
         taken_time[feed_next] = core_edge_time;
+        check_input_stall(feed_next);
         feed_next++;
       end
       sample_valid = 1'b0;
@@ -263,6 +267,15 @@ module frp_tb;
     feed_on = 1'b1;
   endfunction
 
+  // Offers the next pair at once, outside the core_clk cycle (for a pair in the first cycle after a reset)
+  function automatic void feed_offer_now();
+    sample_valid = 1'b1;
+    sample_sop = case_memory[PAIR_BASE + feed_next][64];
+    sample_left = case_memory[PAIR_BASE + feed_next][63:32];
+    sample_right = case_memory[PAIR_BASE + feed_next][31:0];
+    offer_prefix = 1'b0;
+  endfunction
+
   // Stops offering; a pair on offer is withdrawn only where the test says so
   function automatic void feed_stop(bit withdraw = 1'b1);
     feed_on = 1'b0;
@@ -284,6 +297,7 @@ module frp_tb;
   logic [63:0] dump_words [WORDS];
   int dumps_done = 0;
   int dumps_cut = 0;
+  realtime dump_end_time [int];
   realtime first_offer_time = 0;
   realtime first_word_time = 0;
   realtime last_word_time = 0;
@@ -351,6 +365,7 @@ module frp_tb;
 
   function automatic void finish_dump();
     check(word_count == WORDS && last_seen, $sformatf("dump ended after %0d words, result_last %b", word_count, last_seen));
+    dump_end_time[dumps_done] = core_edge_time;
     dumps_done++;
     if (expect_dump >= 0) begin
       compare_dump(expect_dump);
@@ -421,6 +436,21 @@ module frp_tb;
         end
       end
     end
+  endfunction
+
+  // A pair beyond the last pulse of a case integration waits until that integration's dump has ended. The
+  // pair that ends such a pulse early by its sample_sop is not beyond it, so it can be taken.
+  function automatic void check_input_stall(int pair);
+    int number;
+    if (expect_dump < 0) return;
+    number = -1;
+    for (int dump = 0; dump < int'(case_header(H_DUMPS)); dump++) begin
+      if (pair >= int'(case_memory[dump_base(dump) + 3][63:0])) number = dump;
+    end
+    if (number < 0) return;
+    check(dumps_done > case_dumps_base + number && dump_end_time[case_dumps_base + number] < core_edge_time,
+          $sformatf("pair %0d of %s taken at %0.1f ns (%0.0f cycles after pair %0d), before dump %0d had ended",
+                    pair, case_name, core_edge_time, (core_edge_time - taken_time[pair - 1]) / core_period, pair - 1, number));
   endfunction
 
   task automatic wait_dumps(int count, int limit_cycles, string what);
@@ -563,6 +593,17 @@ module frp_tb;
     check(status[0] === 1'b1, $sformatf("%s: STATUS.idle did not rise (STATUS %h)", what, status));
   endtask
 
+  // reg_irq rises within eight reg_clk cycles of an event that sets an enabled status bit, and not before it
+  task automatic check_irq_after(realtime event_time, string what);
+    while ($realtime < event_time + 8.0 * REG_PERIOD + 0.1) @(posedge core_clk);
+    if (irq_rise_time > event_time) begin
+      note($sformatf("reg_irq rose %0.1f ns after %s, at reg_clk edge %0d", irq_rise_time - event_time, what,
+                     int'($ceil((irq_rise_time - event_time) / REG_PERIOD - 0.0001))));
+    end
+    check(reg_irq === 1'b1 && irq_rise_time > event_time && irq_rise_time <= event_time + 8.0 * REG_PERIOD + 0.01,
+          $sformatf("reg_irq after %s at %0.1f ns: last rose at %0.1f ns, now %b", what, event_time, irq_rise_time, reg_irq));
+  endtask
+
   // Register writes that a case schedules against pairs or dumps
   bit events_done = 1'b0;
 
@@ -617,17 +658,53 @@ module frp_tb;
     check(status[24] === 1'b1, $sformatf("MBIST done not set after %0d scans", scans));
   endtask
 
-  // A refused start reports done and refused within a few scans, long before a run could end
-  task automatic mbist_expect_refused(string what);
-    logic [25:0] status;
+  // Polls until done, checking that nothing else is reported before it
+  task automatic mbist_wait_quiet(int limit_scans, output logic [25:0] status, output realtime capture, input string what);
     int scans;
     scans = 0;
     do begin
       mbist_scan(1'b0, '0, status);
+      capture = tap.capture_time;
+      if (!status[24]) check(status === 26'h0, $sformatf("%s: MBIST status %h before done", what, status));
       scans++;
-    end while (!status[24] && scans < 4);
-    check(status === {2'b11, 24'h0}, $sformatf("MBIST status %h in %0d scans after %s", status, scans, what));
-    if (scans > 1) note($sformatf("refused start after %s seen at scan %0d", what, scans));
+    end while (!status[24] && scans < limit_scans);
+    check(status[24] === 1'b1, $sformatf("%s: MBIST done not set after %0d scans", what, scans));
+  endtask
+
+  // A second start whose Update-DR comes `offset` tck periods after the first's, while the first run ends
+  task automatic mbist_start_at_end(int offset);
+    logic [25:0] status;
+    realtime first;
+    realtime second;
+    realtime capture;
+    string what;
+    what = $sformatf("a start %0d tck periods after the one before", offset);
+    mbist_scan(1'b1, 24'h000FFF, status);
+    first = tap.update_time;
+    mbist_scan(1'b1, 24'hFFF000, status, 1'b1);
+    while (tck_rise_time + 2.0 * TCK_PERIOD < first + real'(offset) * TCK_PERIOD - 0.5) tap.steps(1'b0, 1);
+    tap.steps(1'b1, 2);
+    tap.steps(1'b0, 1);
+    second = tap.update_time;
+    check(second == first + real'(offset) * TCK_PERIOD, $sformatf("%s: Update-DR at %0.1f ns, planned %0.1f ns", what, second, first + real'(offset) * TCK_PERIOD));
+
+    // the earlier run's done would be seen now; the later run cannot have ended before the second capture
+    mbist_capture_at(first + real'(mbist_visible + 1) * TCK_PERIOD, status, capture);
+    check(status === 26'h0, $sformatf("%s: MBIST status %h as the earlier run ends", what, status));
+    mbist_capture_at(second + real'(mbist_visible - 8) * TCK_PERIOD, status, capture);
+    check(status === 26'h0, $sformatf("%s: MBIST status %h before the later run can have ended", what, status));
+    mbist_wait_quiet(100, status, capture, what);
+    check(status === {2'b01, 24'h0}, $sformatf("%s: MBIST status %h at the end", what, status));
+  endtask
+
+  // A refused start reports done and refused within 1 us of the falling edge of tck in Update-DR
+  task automatic mbist_expect_refused(string what);
+    logic [25:0] status;
+    realtime start;
+    realtime capture;
+    start = tap.update_time + TCK_PERIOD / 2.0;
+    mbist_capture_at(start + 1000.0, status, capture);
+    check(status === {2'b11, 24'h0}, $sformatf("MBIST status %h captured %0.0f ns after %s", status, capture - start, what));
   endtask
 
   // Idle in Run-Test/Idle so that the next Capture-DR falls on the first rising edge of tck at or after `when`
@@ -671,8 +748,7 @@ module frp_tb;
     $display("FIGURE steady_start_ns %0.1f", taken_time[LAGS]);
     $display("FIGURE steady_end_ns %0.1f", taken_time[pairs - 1]);
 
-    reg_cycles(6);
-    check(reg_irq === 1'b1, "reg_irq is low after a dump with IRQ_ENABLE.dump_done set");
+    check_irq_after(last_word_time, "the dump's last word");
     host.read_check(A_IRQ_STATUS, 32'h2, "IRQ_STATUS");
     host.read_check(A_DUMP_COUNT, 32'h1, "DUMP_COUNT");
     host.read_check(A_FRAME_ERRORS, 32'(case_header(H_FRAME_ERRORS)), "FRAME_ERRORS");
@@ -701,8 +777,10 @@ module frp_tb;
     ready_random = 1'b1;
     host.write(A_CONTROL, 32'h3);
     pairs = int'(case_memory[dump_base(0) + 3][63:0]);
-    feed_start(0, pairs, 1'b1, 3 + random_below(20));
+    feed_start(0, int'(case_header(H_PAIRS)), 1'b1, 3 + random_below(20));
     wait_dumps(case_dumps_base + 1, 80000, "stalls");
+    check(feed_next == pairs, $sformatf("%0d pairs taken before the dump ended under stalls, expected %0d", feed_next, pairs));
+    wait_taken(int'(case_header(H_PAIRS)), 4000, "next integration after the dump under stalls");
     host.read_check(A_DUMP_COUNT, 32'h1, "DUMP_COUNT");
     host.read_check(A_FRAME_ERRORS, 32'h0, "FRAME_ERRORS after pairs ahead of the first start of pulse");
     check_table(dump_base(0) + DUMP_TABLE_NEW, "angle table after the dump");
@@ -725,8 +803,8 @@ module frp_tb;
 
   // framing: early and late start of pulse, FRAME_ERRORS and the interrupt
   task automatic test_framing();
-    realtime irq_time;
-    int first_error;
+    // the flagged pairs of the three early starts, then the first discarded pair of each late start
+    int error_pairs [5] = '{33, 117, 137, 201, 270};
     power_on();
     load_case("framing");
     program_case(1'b0);
@@ -734,19 +812,18 @@ module frp_tb;
     expect_dump = 0;
     case_dumps_base = dumps_done;
     host.write(A_CONTROL, 32'h3);
-    first_error = 3 + 30;
     feed_start(0, int'(case_header(H_PAIRS)));
 
-    // the interrupt follows the first early start of pulse
-    irq_time = 0;
-    while (irq_time == 0 && feed_next < first_error + 20) begin
-      @(posedge core_clk);
-      if (reg_irq === 1'b1) irq_time = $realtime;
+    // the interrupt follows each framing error, and is cleared before the next one
+    foreach (error_pairs[number]) begin
+      wait (feed_next > error_pairs[number]);
+      check_irq_after(taken_time[error_pairs[number]], $sformatf("the framing error at pair %0d", error_pairs[number]));
+      if (number == $size(error_pairs) - 1) break;
+      host.write(A_IRQ_STATUS, 32'h1);
+      reg_cycles(5);
+      check(reg_irq === 1'b0 && feed_next <= error_pairs[number + 1],
+            $sformatf("reg_irq %b after clearing IRQ_STATUS.framing, %0d pairs taken", reg_irq, feed_next));
     end
-    check(irq_time > taken_time[first_error],
-          $sformatf("reg_irq rose at %0.1f ns, before the early start of pulse was taken at %0.1f ns", irq_time, taken_time[first_error]));
-    check(irq_time != 0 && irq_time < taken_time[first_error] + 6.0 * REG_PERIOD + 24.0 * core_period,
-          $sformatf("reg_irq rose at %0.1f ns, long after the early start of pulse at %0.1f ns", irq_time, taken_time[first_error]));
 
     wait_dumps(case_dumps_base + 3, 40000, "framing");
     wait_taken(int'(case_header(H_PAIRS)), 2000, "pairs after the last dump");
@@ -919,9 +996,7 @@ module frp_tb;
     wait_taken(1, 200, "first start of pulse");
     feed_start(0, 1);
     wait_taken(1, 200, "second start of pulse");
-    core_cycles(20);
-    reg_cycles(5);
-    check(reg_irq === 1'b1, "reg_irq is low after a framing error with its enable set");
+    check_irq_after(taken_time[0], "an early start of pulse");
     host.read_check(A_FRAME_ERRORS, 32'h1, "FRAME_ERRORS after one early start of pulse");
     host.read_check(A_IRQ_STATUS, 32'h1, "IRQ_STATUS after a framing error");
     host.write(A_IRQ_STATUS, 32'h0);
@@ -1068,6 +1143,7 @@ module frp_tb;
   // resets: each reset alone, in traffic and in every cycle of a crossing
   int mbist_visible = 0;
   int trial_outcomes [2] = '{0, 0};
+  int cut_outcomes [3] = '{0, 0, 0};
 
   task automatic resets_in_traffic();
     logic [31:0] data;
@@ -1096,6 +1172,7 @@ module frp_tb;
     host.claim();
     host.request_now(1'b0, A_CONTROL, '0);
     feed_start(0, int'(case_header(H_PAIRS)));
+    feed_offer_now();
     host.wait_ack(data, ok);
     check(ok && data === 32'h0, $sformatf("CONTROL read in the first cycle after a core reset: ack %b data %h", ok, data));
     host.finish();
@@ -1108,6 +1185,13 @@ module frp_tb;
     for (int gate = 0; gate < all_gates; gate++) begin
       if (case_code(TABLE_BASE + gate) != 0) host.read_check(A_ANGLE + 16'(gate), 32'h0, $sformatf("ANGLE[%0d] after a core reset", gate));
     end
+
+    // the pair held since the release starts the integration once the correlator is enabled
+    expect_dump = 0;
+    case_dumps_base = dumps_done;
+    program_case(1'b1);
+    wait_dumps(case_dumps_base + 1, 20000, "integration from the pair offered at a core reset's release");
+    expect_dump = -1;
     feed_stop(1'b1);
 
     // core reset while pairs flow
@@ -1155,8 +1239,9 @@ module frp_tb;
     wait_idle(20, "after resets in traffic");
   endtask
 
-  // Each reset at its minimum length, starting in every reg_clk cycle of a register transfer
-  task automatic core_reset_in_transfer(int offset, bit write_access);
+  // A core reset starting in every reg_clk cycle of a register transfer. The access is cut when reg_ack has not
+  // risen within three reg_clk cycles of the reset's start, and must then run once after it.
+  task automatic core_reset_in_transfer(int offset, bit write_access, real length);
     logic [31:0] marker;
     logic [31:0] data;
     bit ok;
@@ -1171,15 +1256,21 @@ module frp_tb;
     fork
       begin
         #(reset_at - $realtime);
-        pulse_core_reset(CORE_RESET_MIN);
+        pulse_core_reset(length);
       end
     join_none
     host.wait_ack(data, ok);
     check(ok, $sformatf("core reset %0d cycles into a %s: never acknowledged", offset, write_access ? "write" : "read"));
-    cut = host.ack_rise_time > reset_at;
+    cut = host.ack_rise_time > reset_at + 3.0 * REG_PERIOD;
+    cut_outcomes[cut ? 2 : (host.ack_rise_time > reset_at ? 1 : 0)]++;
+    if (cut) begin
+      check(host.ack_rise_time > reset_at + length,
+            $sformatf("core reset of %0.0f ns %0d cycles into a %s: reg_ack rose %0.1f ns after its start", length, offset,
+                      write_access ? "write" : "read", host.ack_rise_time - reset_at));
+    end
     host.finish();
     host.give_back();
-    while ($realtime < reset_at + CORE_RESET_MIN + 1.0) reg_cycles(1);
+    while ($realtime < reset_at + length + 1.0) reg_cycles(1);
     if (write_access) begin
       host.read_check(A_THRESHOLD, cut ? marker : 32'h0,
                       $sformatf("THRESHOLD after a core reset %0d cycles into its write (cut %b)", offset, cut));
@@ -1276,13 +1367,21 @@ module frp_tb;
     logic [31:0] data;
     bit ok;
     for (int offset = 0; offset < transfer_cycles; offset++) begin
-      core_reset_in_transfer(offset, 1'b1);
-      core_reset_in_transfer(offset, 1'b0);
+      core_reset_in_transfer(offset, 1'b1, CORE_RESET_MIN);
+      core_reset_in_transfer(offset, 1'b0, CORE_RESET_MIN);
+    end
+
+    // longer core resets, which the register side sees well before they end
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      core_reset_in_transfer(offset, 1'b1, CORE_RESET_MIN + 4.0 * REG_PERIOD);
+      core_reset_in_transfer(offset, 1'b0, CORE_RESET_MIN + 4.0 * REG_PERIOD);
     end
     for (int offset = 0; offset < transfer_cycles; offset++) begin
       reg_reset_in_transfer(offset, 1'b0);
       reg_reset_in_transfer(offset, 1'b1);
     end
+    note($sformatf("accesses with a core reset: %0d acknowledged before it, %0d in its first three reg_clk cycles, %0d cut",
+                   cut_outcomes[0], cut_outcomes[1], cut_outcomes[2]));
     for (int offset = 0; offset < transfer_cycles; offset++) tap_reset_in_transfer(offset);
 
     // a core reset alone, then a read in the first reg_clk cycle after it
@@ -1636,18 +1735,28 @@ module frp_tb;
     mbist_wait_done(100, status, capture);
     check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h after one macro per partition", status));
 
-    // a start while a run is going: done comes from the later start only
+    // a core reset leaves done and the fail bits as the TAP last received them
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_cycles(4);
+    mbist_scan(1'b0, '0, status);
+    check(status[24:0] === {1'b1, 24'h0}, $sformatf("MBIST status %h after a core reset that followed a run", status));
+
+    // a start while a run is going: the earlier run reports nothing, and done comes from the later start
     mbist_scan(1'b1, 24'h00FFFF, status);
     first_update = tap.update_time;
     while ($realtime < first_update + run_time / 2.0) core_cycles(8);
     mbist_scan(1'b1, 24'hFF0000, status);
     update = tap.update_time;
     mbist_capture_at(first_update + run_time + 2.0 * TCK_PERIOD, status, capture);
-    check(status[24] === 1'b0, "done set when the run that a later start followed would have ended");
-    mbist_wait_done(100, status, capture);
+    check(status === 26'h0, $sformatf("MBIST status %h when the run that a later start followed would have ended", status));
+    mbist_wait_quiet(100, status, capture, "a start during a run");
     check(capture - update > run_time - 40.0 * TCK_PERIOD,
           $sformatf("done %0.0f ns after the later start, a whole run takes %0.0f ns", capture - update, run_time));
     check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h after a start during a run", status));
+
+    // a start while the earlier run is ending, in each tck cycle before its done is seen
+    mbist_calibrate();
+    for (int offset = mbist_visible - 6; offset < mbist_visible; offset++) mbist_start_at_end(offset);
 
     // refused while the correlator is enabled
     host.write(A_INTEGRATION, 32'hFF);
@@ -1675,6 +1784,10 @@ module frp_tb;
     wait_dumps(case_dumps_base + 1, 20000, "dump with a refused MBIST start");
     feed_stop(1'b1);
     wait_idle(20, "after the dump");
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_cycles(4);
+    mbist_scan(1'b0, '0, status);
+    check(status[24:0] === {1'b1, 24'h0}, $sformatf("MBIST status %h after a core reset that followed a refused start", status));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1711,7 +1824,7 @@ module frp_tb;
       "resets": watchdog_us = 6000.0;
       "reset_all": watchdog_us = 200.0;
       "tap": watchdog_us = 200.0;
-      "mbist": watchdog_us = 600.0;
+      "mbist": watchdog_us = 1000.0;
       default: watchdog_us = 1.0;
     endcase
     case (test_name)

@@ -24,6 +24,9 @@ module reg_host
   realtime ack_time;
   realtime ack_rise_time;
   realtime last_latency;
+  realtime core_reset_time;
+  realtime clock_rise_time;
+  realtime clock_period;
   int accesses;
 
   initial begin
@@ -40,13 +43,25 @@ module reg_host
     ack_time = 0;
     ack_rise_time = 0;
     last_latency = 0;
+    core_reset_time = 0;
+    clock_rise_time = 0;
+    clock_period = 0;
   end
 
   // Port checks
+  always @(posedge reg_clk) begin
+    clock_period = $realtime - clock_rise_time;
+    clock_rise_time = $realtime;
+  end
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+
+  // The register side may not have seen a core reset yet in the first three reg_clk cycles after it starts
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
     if (monitor_on) begin
-      check(core_rst_n === 1'b1, "reg_ack rose while the core was in reset");
+      check(core_rst_n === 1'b1 || $realtime <= core_reset_time + 3.0 * clock_period + 0.01,
+            $sformatf("reg_ack rose %0.1f ns after the core reset started, with the core still in reset", $realtime - core_reset_time));
       check(reg_req === 1'b1, "reg_ack rose without a request");
     end
   end
