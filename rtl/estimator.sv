@@ -70,6 +70,13 @@ module estimator (
 
   assign table_read_addr = gate;
 
+  // The table read gets a cycle of its own, since the gate is held for the whole CORDIC run
+  logic [15:0] gate_angle;
+
+  always_ff @(posedge clk) begin
+    gate_angle <= table_read_data;
+  end
+
   cordic_vector u_cordic (
     .clk(clk),
     .rst_n(rst_n),
@@ -113,8 +120,8 @@ module estimator (
       result_gate <= '0;
     end else if (cordic_done) begin
       above_threshold <= (magnitude >= {3'b000, threshold_latched});
-      phase_raw <= phase + table_read_data;
-      angle_old <= table_read_data;
+      phase_raw <= phase + gate_angle;
+      angle_old <= gate_angle;
       gate_zero <= (gate == '0);
       result_gate <= gate;
     end
