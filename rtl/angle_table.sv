@@ -44,7 +44,7 @@ module angle_table
   assign register_read_angle = angle[register_gate];
 
   // Write check
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       single_writer: assert (!(register_write && estimator_write));
     end

@@ -115,7 +115,7 @@ module cordic_vector (
   assign phase = z;
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       load_when_idle: assert (!load || (state == IDLE));
     end

@@ -241,7 +241,7 @@ module core_datapath
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       broadcast_on_frame: assert (!part_in_valid || frame_phase == 5'(BROADCAST_PHASE));
       dump_seen: assert (!dump_start_seen || dump_busy);

@@ -69,7 +69,7 @@ module dump_read
   end
 
   // Dump lags stop at LAGS-1
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (reset_n) begin
       lag_range: assert (!request_valid || lag_in_range);
     end

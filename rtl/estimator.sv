@@ -213,7 +213,7 @@ module estimator (
   end
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       word_when_ready: assert (!accept || (!cordic_busy && !word_loaded));
       start_when_idle: assert (!start || !busy);

@@ -142,7 +142,7 @@ module input_stage
   assign slot = frame_phase == 5'(FRAME_CYCLES - 1);
 
   // Buffer checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       no_overflow: assert (!push || pop || count < 2'(DEPTH));
       pop_with_pair: assert (!pop || head_valid);

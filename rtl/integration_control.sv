@@ -235,7 +235,7 @@ module integration_control
   assign angle_hold = estimator_busy || (estimate && (state == DRAIN || state == DUMP_START));
 
   // Issue check
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       issue_on_slot: assert (!issue_valid || slot);
     end

@@ -154,7 +154,7 @@ module lag_lane
 
     // One access per macro and cycle
     assign requests = {read_request[macro], write_request[macro], dump_read[macro], bist_access};
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge clk) begin
       if (reset_n) begin
         single_access: assert ((requests & (requests - 4'd1)) == 4'd0);
       end

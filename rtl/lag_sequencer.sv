@@ -97,7 +97,7 @@ module lag_sequencer
   assign retire_first = stage_first[RETIRE_STAGES-1];
 
   // Pairs only on frame boundaries
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (reset_n) begin
       frame_boundary: assert (!pair_valid || !started || last_lag);
     end

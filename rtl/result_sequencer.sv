@@ -236,7 +236,7 @@ module result_sequencer
   end
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       fifo_no_overflow: assert (!capture_valid || pop || (fifo_count < COUNT_WIDTH'(FIFO_DEPTH)));
       credits_bounded: assert (credits_used <= COUNT_WIDTH'(FIFO_DEPTH));

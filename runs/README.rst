@@ -1,0 +1,135 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner (1.08 V, 125 °C) with 5% OCV
+and 3% setup uncertainty, with ideal clocks and wires estimated from placement, since no level has a
+clock tree yet. Hold at the partition is before the planned 0.9 ns macro clock advance. No level has
+been globally or detail routed, so overflow and DRC are not yet measured ("none yet").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - ``f33d486``
+     - partition
+     - synthesis
+     - +0.09 (estimate)
+     - 0
+     - 
+     - none yet
+     - none yet
+     - 329,291 µm² cells, 23,525 cells
+     - 01_first_synthesis
+   * - 2
+     - ``9b32a9e``
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - none yet
+     - none yet
+     - 397,495 µm² cells, 25,588 cells
+     - 01_first_synthesis
+   * - 3
+     - ``3bdf5f0``
+     - partition
+     - placement, no setup repair
+     - −0.63
+     - not recorded
+     - −0.67
+     - none yet
+     - none yet
+     - 61%
+     - 02_partition_placement
+   * - 4
+     - ``3bdf5f0``
+     - partition
+     - placement
+     - +0.347
+     - 0
+     - −0.673
+     - none yet
+     - none yet
+     - 61.6%
+     - 02_partition_placement
+   * - 5
+     - ``aa6de23``
+     - top
+     - placement, supply pins at strap ends
+     - +0.522
+     - 0
+     - +0.228
+     - none yet
+     - none yet
+     - 48.3% of the cross
+     - 03_top_placement
+   * - 6
+     - ``9c290e3``
+     - partition
+     - placement, every mode
+     - −0.958 (shift, capture)
+     - −294.4
+     - −0.673
+     - none yet
+     - none yet
+     - 61.6%
+     - 04_mode_timing
+   * - 7
+     - ``301febf``
+     - partition
+     - placement, every mode
+     - +0.240 (shift, capture)
+     - 0
+     - −0.673
+     - none yet
+     - none yet
+     - 61.6%
+     - 04_mode_timing
+   * - 8
+     - ``264cb23``
+     - top
+     - placement, every mode
+     - +0.054 (func)
+     - 0
+     - +0.230
+     - none yet
+     - none yet
+     - 47.9% of the cross
+     - 05_estimator_path
+   * - 9
+     - ``d4958af``
+     - partition
+     - placement, every mode
+     - +0.240 (shift, capture), +0.347 (func, mbist)
+     - 0
+     - −0.673
+     - none yet
+     - none yet
+     - 61.6%, 23,525 cells
+     - 02_partition_placement
+   * - 10
+     - ``d4958af``
+     - top
+     - placement, every mode
+     - +0.335 (func), +0.336 (shift)
+     - 0
+     - +0.237
+     - none yet
+     - none yet
+     - 47.9% of the cross, 25,599 cells
+     - 05_estimator_path
+
+Pictures: ``partition_place.png`` and ``top_place.png`` are the placements of runs 9 and 10. In the top's
+picture the partitions are drawn covered by their TopMetal1 strap pins.
