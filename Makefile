@@ -142,7 +142,7 @@ $(B)/%/place.png: $(B)/%/place.odb
 # check and the early sign-off on each placed layout. `make ci` is what continuous integration runs.
 LEFS_frp_partition = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.lef
-CHECKS ?= lock,design,bench
+CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF = signoff run
 
 .PHONY: ci test-python check-floorplan-% function-% early-%
