@@ -96,8 +96,9 @@ Partition boundary
 Every partition port except ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is registered at its pin, and
 so is the top's end of it. A boundary path therefore runs from one flop to another in one core cycle. The top
 drives the operands, dump reads and MBIST controls from registers at the centre of the die and collects
-``rd_data`` and ``bist_fail`` there, so the path crosses the top's region and part of the partition, and we
-allow about 1.5 mm of wire for it. We estimate each side's need at the slow corner from the kit's Liberty
+``rd_data`` and ``bist_fail`` there. The partitions' pins sit at the inner corners, within about 400 µm of
+those registers in the plan's floorplan, but the pins span 220 µm of each edge and the top's placer is free
+inside the cross, so we allow about 1.5 mm of wire and keep the margin. We estimate each side's need at the slow corner from the kit's Liberty
 and the router's wire figures (0.17 fF and 2.1 Ω per µm), with a ``sg13g2_buf_4`` repeater every 500 µm.
 
 .. list-table::
