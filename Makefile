@@ -145,9 +145,19 @@ LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.l
 CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF = signoff run
 
-.PHONY: ci test-python check-floorplan-% function-% early-%
+.PHONY: ci test-python check-clocks check-floorplan-% function-% early-%
 test-python:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts
+
+# Root pulses of both clock controllers in func, shift and capture, against the tester's protocol
+CLOCK_BENCH = rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_controller.sv tb/kit_cells.sv \
+              tests/clock/clock_controller_tb.sv
+check-clocks:
+	@mkdir -p $(B)/clock_bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module clock_controller_tb \
+	  --Mdir $(B)/clock_bench $(CLOCK_BENCH) > $(B)/clock_bench/build.log 2>&1 || (tail -20 $(B)/clock_bench/build.log; exit 1)
+	$(B)/clock_bench/Vclock_controller_tb | tee $(B)/clock_bench/run.log
+	@grep -v '^-' $(B)/clock_bench/run.log | tail -1 | grep -qx 'BENCH PASS'
 
 check-floorplan-%: $(B)/%/place.odb
 	$(PYTHON) scripts/check_floorplan.py flow/$(subst frp_,,$*)/targets.toml $(B)/$*/place.def \
@@ -159,9 +169,9 @@ function-%:
 early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
 
-ci: test-python function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
+ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # Placed timing in every mode, each in a session of its own
 MODES = func shift capture mbist

@@ -36,7 +36,7 @@ of them have been run and with what result.
      - serious
      - A clock controller at each functional root passes exactly two pulses after the synchronized fall
        of ``scan_en``.
-     - capture-mode simulation counting root pulses (not yet written), and sign-off timing in the capture
+     - ``make check-clocks`` (root pulses in func, shift and capture), and sign-off timing in the capture
        mode
    * - 4
      - Registering ``scan_en``, ``test_mode`` and ``rst_n`` at the partition pins breaks every chain and
