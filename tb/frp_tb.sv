@@ -10,6 +10,7 @@ module frp_tb;
   localparam real REG_RESET_MIN = 40.0;
   localparam real TAP_RESET_MIN = 150.0;
   localparam real CORDIC_GAIN = 1.6468;
+  localparam int FRAME_CYCLES = 8;
 
   // Clocks
   real core_period = 6.45;
@@ -720,6 +721,7 @@ module frp_tb;
   task automatic test_workload();
     logic [31:0] data;
     int pairs;
+    int longest;
     real pair_cycles;
     power_on();
     load_case("workload");
@@ -747,6 +749,15 @@ module frp_tb;
     note($sformatf("first result word offered at %0.1f ns and taken at %0.1f ns", first_offer_time, first_word_time));
     $display("FIGURE steady_start_ns %0.1f", taken_time[LAGS]);
     $display("FIGURE steady_end_ns %0.1f", taken_time[pairs - 1]);
+
+    // sample_valid stays high, so no pair of the integration waits longer than one frame
+    longest = 1;
+    for (int pair = 2; pair < pairs; pair++) begin
+      if (taken_time[pair] - taken_time[pair - 1] > taken_time[longest] - taken_time[longest - 1]) longest = pair;
+    end
+    check(taken_time[longest] - taken_time[longest - 1] < (real'(FRAME_CYCLES) + 0.5) * core_period,
+          $sformatf("pair %0d taken %0.0f cycles after the one before, with sample_valid held high", longest,
+                    (taken_time[longest] - taken_time[longest - 1]) / core_period));
 
     check_irq_after(last_word_time, "the dump's last word");
     host.read_check(A_IRQ_STATUS, 32'h2, "IRQ_STATUS");
@@ -1237,6 +1248,33 @@ module frp_tb;
     host.write(A_CONTROL, 32'h0);
     feed_stop(1'b1);
     wait_idle(20, "after resets in traffic");
+
+    // register-port reset while an ANGLE write waits for the angle update, then a read at once
+    program_case(1'b0);
+    expect_dump = 0;
+    case_dumps_base = dumps_done;
+    host.write(A_CONTROL, 32'h3);
+    feed_start(0, int'(case_header(H_PAIRS)));
+    wait (word_count > 0);
+    host.claim();
+    host.request(1'b1, A_ANGLE + 16'd5, 32'h0000_1357);
+
+    // An access that is not held completes in about ten reg_clk cycles, so by twelve the write has crossed
+    reg_cycles(12);
+    check(reg_ack === 1'b0, "ANGLE write in a dump acknowledged before the angle update ended");
+    pulse_reg_reset(REG_RESET_MIN, 1'b1);
+    host.request_now(1'b0, A_THRESHOLD, '0);
+    host.wait_ack(data, ok);
+    check(ok && data === 32'(case_header(H_THRESHOLD)),
+          $sformatf("THRESHOLD read after a register-port reset cut a waiting ANGLE write: ack %b data %h", ok, data));
+    host.finish();
+    host.give_back();
+    wait_dumps(case_dumps_base + 1, 20000, "dump with a register-port reset");
+    host.read_check(A_ANGLE + 16'd5, 32'h0000_1357, "ANGLE[5] after its write lost the acknowledge to a register-port reset");
+    shadow_known = 1'b0;
+    host.write(A_CONTROL, 32'h0);
+    feed_stop(1'b1);
+    wait_idle(20, "after a register-port reset in a dump");
   endtask
 
   // A core reset starting in every reg_clk cycle of a register transfer. The access is cut when reg_ack has not
@@ -1740,6 +1778,20 @@ module frp_tb;
     reg_cycles(4);
     mbist_scan(1'b0, '0, status);
     check(status[24:0] === {1'b1, 24'h0}, $sformatf("MBIST status %h after a core reset that followed a run", status));
+
+    // a core reset in a run stops it: the core is idle at once, takes the enable, and no done follows
+    mbist_scan(1'b1, 24'hFFFFFF, status);
+    update = tap.update_time;
+    while ($realtime < update + run_time / 3.0) core_cycles(8);
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_cycles(4);
+    host.read_check(A_STATUS, 32'h1, "STATUS after a core reset in an MBIST run");
+    host.write(A_CONTROL, 32'h1);
+    host.read_check(A_CONTROL, 32'h1, "CONTROL after an enable write that followed a core reset in an MBIST run");
+    host.write(A_CONTROL, 32'h0);
+    wait_idle(20, "after a core reset in an MBIST run");
+    mbist_capture_at(update + run_time + 8.0 * TCK_PERIOD, status, capture);
+    check(status === 26'h0, $sformatf("MBIST status %h after the time a run that a core reset stopped would have ended", status));
 
     // a start while a run is going: the earlier run reports nothing, and done comes from the later start
     mbist_scan(1'b1, 24'h00FFFF, status);
