@@ -14,13 +14,15 @@ SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO).lef
 SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(PLATFORM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(PLATFORM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 
 # Synthesis maps no scan flops (the scan swap places them), no delay cells (hold repair),
 # and no clock gate of its own (the clock gate wrapper instantiates the test-enabled one)
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 
-export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES DONT_USE_CELLS THREADS
+export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS THREADS
 
 # Levels
 RTL_PACKAGE = rtl/frp_pkg.sv
@@ -41,6 +43,7 @@ all: frp_partition-place
 help:
 	@echo "make LEVEL-STAGE, with LEVEL frp_partition or frp_top and STAGE one of"
 	@echo "  synth floorplan macros (partition) partitions (top) pins scan_swap pdn place image,"
+	@echo "  cts route gds (partition),"
 	@echo "or frp_partition-abstract for the partition's LEF and timing views"
 
 FORCE:
@@ -78,7 +81,7 @@ define layout_stage
 $(B)/$(1)/$(2).sha: $(B)/$(1)/$(3) $(VIEW_LEFS_$(1)) $(VIEW_LIBS_$(1)) FORCE
 	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl $$< $$(SDC_$(1)) $$(wildcard constraints/$(1)/*.sdc) \
 	  $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(SLOW_LIB_FILES) $$(VIEW_LEFS_$(1)) $$(VIEW_LIBS_$(1)) \
-	  -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
+	  $$(STAGE_INPUTS_$(2)) -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).sha
 	@mkdir -p $$(@D)/logs $$(@D)/reports
@@ -95,6 +98,20 @@ $(eval $(call layout_stage,frp_partition,pins,macros.odb))
 $(eval $(call layout_stage,frp_partition,scan_swap,pins.odb))
 $(eval $(call layout_stage,frp_partition,pdn,scan_swap.odb))
 $(eval $(call layout_stage,frp_partition,place,pdn.odb))
+
+# Clock tree and routing, after the stages that continuous integration runs. Hold is repaired at the fast
+# corner too, and the routed layout is streamed with the kit's cell and macro layouts.
+STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl
+$(eval $(call layout_stage,frp_partition,cts,place.odb))
+STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl
+$(eval $(call layout_stage,frp_partition,route,cts.odb))
+
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds
+$(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py $@ $(@D)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_partition) -- $(GDS_FILES) \
+	  > $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+
+frp_partition-gds: $(B)/frp_partition/final.gds ;
 
 $(eval $(call layout_stage,frp_top,floorplan,synth.v))
 $(eval $(call layout_stage,frp_top,partitions,floorplan.odb))
@@ -173,12 +190,14 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
 	@echo "ci: $(words $^) passed, 0 failed"
 
-# Placed timing in every mode, each in a session of its own
+# Timing in every mode, each in a session of its own: of the placement, or of a later stage with
+# MODES_STAGE=cts or MODES_STAGE=route
 MODES = func shift capture mbist
-%-modes: $(B)/%/place.odb
+MODES_STAGE ?= place
+%-modes: $(B)/%/$(MODES_STAGE).odb
 	@for mode in $(MODES); do \
-	  DESIGN_NAME=$* RESULTS_DIR=$(B)/$* MODE=$$mode ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" \
+	  DESIGN_NAME=$* RESULTS_DIR=$(B)/$* MODE=$$mode STAGE=$(MODES_STAGE) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" \
 	    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_$*)" \
-	    $(PNR_CMD) flow/mode_timing.tcl > $(B)/$*/reports/place_$$mode.txt 2>&1 || exit 1; \
-	  grep '^mode ' $(B)/$*/reports/place_$$mode.txt || { tail -5 $(B)/$*/reports/place_$$mode.txt; exit 1; }; \
+	    $(PNR_CMD) flow/mode_timing.tcl > $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt 2>&1 || exit 1; \
+	  grep '^mode ' $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt || { tail -5 $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt; exit 1; }; \
 	done

@@ -1,0 +1,139 @@
+# Clock tree with the macros clocked ahead of the lane registers, then repair at both corners
+
+# Placed database at the slow and fast corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+source flow/partition/clock_arrivals.tcl
+
+# Macro and register branches
+# The six macro clock gates and the registers each hang on a branch of their own from the port, and each
+# branch gets a tree of its own, so that the builder does not balance the macros against the registers.
+set macro_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+if {[llength $macro_gates] != 6} {
+  error "expected 6 macro clock gates, found [llength $macro_gates]"
+}
+set gate_pins [get_pins -of_objects $macro_gates -filter "lib_pin_name == CLK"]
+set macro_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gate_pins -buffer_name clk_macro_root \
+  -net_name clk_macro]
+set register_pins {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ne [get_full_name $macro_root]} {
+    lappend register_pins $pin
+  }
+}
+puts "clock branches: [llength $gate_pins] macro gates, [llength $register_pins] registers"
+set register_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_pins \
+  -buffer_name clk_register_root -net_name clk_register]
+detailed_placement
+
+# Trees
+# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well
+estimate_parasitics -placement
+set register_net [[[sta::sta_to_db_inst $register_root] findITerm X] getNet]
+set macro_net [[[sta::sta_to_db_inst [lindex $macro_gates 0]] findITerm CLK] getNet]
+clock_tree_synthesis -clk_nets [list [$register_net getName] [$macro_net getName]] -sink_clustering_size 8
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Macro clock advance
+# The tree's own insertion delay is short of the 0.9 ns that the macros need ahead of the registers, so
+# buffers go in front of the register tree's root until the mean register arrival is that far behind the
+# macros' clock pins at the slow corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set advance_target 0.9
+for {set step 0} {$step < 24} {incr step} {
+  set advance [expr {[mean [register_arrivals slow]] - [mean [macro_arrivals slow]]}]
+  puts [format "macro clock advance %.3f ns after %d delay buffers" $advance $step]
+  if {$advance >= $advance_target - 0.03} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [get_full_name $register_root]/A] \
+    -buffer_name clk_register_delay -net_name clk_register_delay
+  estimate_parasitics -placement
+}
+if {$advance < $advance_target - 0.03} {
+  error [format "macro clock advance %.3f ns, short of %.1f ns" $advance $advance_target]
+}
+detailed_placement
+
+# Setup and hold repair against the budgets of the built tree
+# Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
+proc cell_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+proc new_cell_area {block before} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+set before [cell_names $block]
+repair_timing -hold -hold_margin 0.03
+set hold_area [new_cell_area $block $before]
+
+# Shift is repaired after the functional mode, because only in test mode does rst_n reach every flop, with a
+# 4.4 ns bound, and the scan chains run on TCK. With a 50 ns clock the repair would otherwise size functional
+# paths down or take their buffers out, so here it may only add buffers and size cells up.
+read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+estimate_parasitics -placement
+repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+set before [cell_names $block]
+repair_timing -hold -hold_margin 0.03 -skip_size_down
+set hold_area [expr {$hold_area + [new_cell_area $block $before]}]
+read_sdc $::env(SDC_FILE)
+
+detailed_placement
+check_placement -verbose
+
+# Reports in the functional mode
+estimate_parasitics -placement
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set report [open $::env(REPORTS_DIR)/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $report [format "%s setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+puts $report [clock_summary {slow fast}]
+puts $report [format "hold cells %.0f um2, %.2f%% of %.0f um2 of cells" $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/cts_summary.txt]
+report_design_area > $::env(REPORTS_DIR)/cts_area.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/cts_electrical.txt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def

@@ -1,0 +1,121 @@
+# Global and detailed routing, antenna repair and filler cells
+
+# Clock tree database at the slow and fast corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Global routing
+# The tracks are those of the floorplan. Metal2 is kept the emptiest, since crowding it slows detailed
+# routing most, and the upper layers take the long wires.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -verbose
+
+# Slew and load repair on the global routes
+# Long wires to weak gates pass their slew limit only once the routes are known. A net that crosses a macro
+# on Metal5 can read 30% more slew in sign-off's extraction than here, so the limits are kept with a margin.
+# Functional setup and hold are left as they are: on global routes setup reads about 0.9 ns worse than after
+# extraction, and fast-corner hold 0.25 ns.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "global route %s: setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 20
+
+# That repair can lengthen the test-mode reset tree, which shift and capture bound to 4.4 ns from rst_n to
+# every flop, so the shift constraints are mended here too, by adding cells and sizing up alone. The reset
+# tree reads up to 0.45 ns better on global routes than extracted, hence the margin.
+read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+estimate_parasitics -global_routing
+repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 0.5
+read_sdc $::env(SDC_FILE)
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+
+# Fill before detailed routing, without decap cells, whose Metal1 breaks the kit's rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed routing
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+  -verbose 1
+
+# Setup and hold on the extracted wires
+# Once routed, the register tree's spread grows from about 50 ps to 150 ps, most of it at the lane registers
+# in the channels between the macros, whose clock wires cross the macros on Metal5. One round of repair on
+# the extracted wires, routed incrementally, mends the paths that this costs. Sign-off's own extraction reads
+# these paths about 0.25 ns worse, hence the setup margin.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.35
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+  -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
+
+# The router's antenna cure fills the gaps beside its diodes with decap cells as well: each becomes the
+# fill cell of its width, which has the same rails and no other Metal1
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_decap_(\d+)$} [$master getName] -> width]} {
+    $inst swapMaster [$db findMaster sg13g2_fill_$width]
+    puts "[$inst getName]: [$master getName] becomes sg13g2_fill_$width"
+  }
+}
+
+# Reports from extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+report_design_area > $::env(REPORTS_DIR)/route_area.txt
+set report [open $::env(REPORTS_DIR)/route_slack.txt w]
+foreach corner {slow fast} {
+  puts $report [format "%s setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/route_slack.txt]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/route_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/route_electrical.txt
+
+source flow/partition/clock_arrivals.tcl
+set report [open $::env(REPORTS_DIR)/route_clock.txt w]
+puts $report [clock_summary {slow fast}]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/route_clock.txt]
+report_design_area
+
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/final.def

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS, with the kit's cell and macro layouts in place of their LEF views.
+
+Usage: stream_gds.py OUT.gds DEF MAP LEF.. -- GDS..
+"""
+import sys
+
+import klayout.db as db
+
+
+def main():
+    out, def_file, map_file, *rest = sys.argv[1:]
+    cut = rest.index("--")
+    lefs, libraries = rest[:cut], rest[cut + 1:]
+
+    # Cell layouts, looked up by each LEF macro's name
+    layouts = []
+    for name in libraries:
+        layout = db.Layout()
+        layout.read(name)
+        layouts.append(layout)
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.map_file = map_file
+    config.macro_layouts = layouts
+    config.macro_resolution_mode = 2
+    config.produce_cell_outlines = False
+    layout = db.Layout()
+    layout.read(def_file, options)
+
+    # Every cell that the DEF places must have come with a drawn layout
+    top = layout.top_cell()
+    empty = []
+    for index in top.each_child_cell():
+        cell = layout.cell(index)
+        if cell.is_empty() and cell.child_cells() == 0:
+            empty.append(cell.name)
+    if empty:
+        sys.exit(f"stream_gds: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
+
+    layout.write(out)
+    print(f"{out}: top cell {top.name}, {top.child_cells()} cells below it")
+
+
+if __name__ == "__main__":
+    main()
