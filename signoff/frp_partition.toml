@@ -23,8 +23,11 @@ sdc = ["constraints/frp_partition/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/frp_partition/mbist.sdc"]
 
+# Our own SRAM model, so that the MBIST test can place a stuck cell. Its fault package is listed first
+# because the model imports it.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_pkg.sv", "tb/sram_model.sv"]
 
 # Boundary budgets, derived from the top in the timing budgets document. Every port is registered at its pin
 # on both sides, and the top's side carries the 1.5 mm run from the centre of the die.

@@ -27,8 +27,11 @@ sdc = ["constraints/frp_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/frp_top/mbist.sdc"]
 
+# Our own SRAM model, so that the MBIST test can place a stuck cell. Its fault package is listed first
+# because the model imports it.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_pkg.sv", "tb/sram_model.sv"]
 
 [[macro]]
 name = "frp_partition"

@@ -1779,6 +1779,28 @@ module frp_tb;
     mbist_scan(1'b0, '0, status);
     check(status[24:0] === {1'b1, 24'h0}, $sformatf("MBIST status %h after a core reset that followed a run", status));
 
+    // a cell of macro 13 (partition LR, macro 1) stuck at 1 at the top address, which every r0 element reads
+    sram_fault_pkg::inject(13, 255, 37, 1'b1);
+    mbist_scan(1'b1, 24'hFFFFFF, status);
+    mbist_wait_done(100, status, capture);
+    check(status === {2'b01, 24'h002000}, $sformatf("MBIST status %h with a stuck cell in macro 13", status));
+    mbist_scan(1'b1, 24'hFFDFFF, status);
+    mbist_wait_done(100, status, capture);
+    check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h with a stuck cell in macro 13 outside the mask", status));
+
+    // one faulty read per macro, each in one March element. Element e reads the top address in the cell's
+    // access 2e, so the cell works until then and fails that read only, against the element's background.
+    sram_fault_pkg::clear();
+    for (int macro = 0; macro < 24; macro++) begin
+      int element;
+      element = 1 + macro % 5;
+      sram_fault_pkg::inject(macro, 255, (macro * 11) % 64, element % 2 == 1, 2 * element - 1, 1);
+    end
+    mbist_scan(1'b1, 24'hFFFFFF, status);
+    mbist_wait_done(100, status, capture);
+    check(status === {2'b01, 24'hFFFFFF}, $sformatf("MBIST status %h with one faulty read in every macro", status));
+    sram_fault_pkg::clear();
+
     // a core reset in a run stops it: the core is idle at once, takes the enable, and no done follows
     mbist_scan(1'b1, 24'hFFFFFF, status);
     update = tap.update_time;

@@ -7,17 +7,17 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/frp_tb_verilator}
 jobs=${JOBS:-4}
 period_ns=${PERIOD_NS:-6.45}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 cd "$root"
 mkdir -p "$build"
 
-# RTL with the package first, the kit-cell models, the SRAM model, then the bench
+# RTL with the package first, the kit-cell models, the SRAM model, then the bench. The SRAM model is our own
+# in place of the kit's, because it can hold a stuck cell for the MBIST test; its fault package goes first.
 rtl=(rtl/frp_pkg.sv)
 for file in rtl/*.sv; do
   [[ $file == rtl/frp_pkg.sv ]] || rtl+=("$file")
 done
-sources=("${rtl[@]}" tb/kit_cells.sv "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+sources=("${rtl[@]}" tb/kit_cells.sv tb/sram_fault_pkg.sv tb/sram_model.sv)
 
 verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module frp_tb -o frp_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \

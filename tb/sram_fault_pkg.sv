@@ -1,0 +1,32 @@
+// Stuck cells for the SRAM model
+`timescale 1ns / 1ps
+
+package sram_fault_pkg;
+
+  // One cell per macro, macros numbered 0 to 23 as in the MBIST data register. A cell works for its first
+  // fault_delay accesses after the last inject or clear, then stays stuck for fault_span accesses (0 for
+  // good), so that a fault can be placed where only one March element reads it.
+  bit fault_on      [24] = '{default: 1'b0};
+  int fault_address [24] = '{default: 0};
+  int fault_bit     [24] = '{default: 0};
+  bit fault_value   [24] = '{default: 1'b0};
+  int fault_delay   [24] = '{default: 0};
+  int fault_span    [24] = '{default: 0};
+  int fault_epoch = 0;
+
+  function automatic void inject(int macro, int address, int bit_index, bit value, int delay = 0, int span = 0);
+    fault_on[macro] = 1'b1;
+    fault_address[macro] = address;
+    fault_bit[macro] = bit_index;
+    fault_value[macro] = value;
+    fault_delay[macro] = delay;
+    fault_span[macro] = span;
+    fault_epoch++;
+  endfunction
+
+  function automatic void clear();
+    fault_on = '{default: 1'b0};
+    fault_epoch++;
+  endfunction
+
+endpackage
