@@ -8,12 +8,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/frp_tb_poppy}
 period_ns=${PERIOD_NS:-6.45}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 cd "$root"
 mkdir -p "$build"
 
-# RTL with the package first, the kit-cell models, the SRAM model, then the bench
+# RTL with the package first, the kit-cell models, the SRAM model, then the bench. The SRAM model is our own
+# in place of the kit's, because it can hold a stuck cell for the MBIST test; its fault package goes first.
 {
   echo "+define+FUNCTIONAL"
   echo "rtl/frp_pkg.sv"
@@ -21,8 +21,8 @@ mkdir -p "$build"
     [[ $file == rtl/frp_pkg.sv ]] || echo "$file"
   done
   echo "tb/kit_cells.sv"
-  echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "tb/sram_fault_pkg.sv"
+  echo "tb/sram_model.sv"
   echo "-f tb/frp_tb.f"
 } > "$build/files.f"
 
