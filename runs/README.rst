@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Timing is at the slow corner (1.08 V, 125 °C) with 5% OCV
 and 3% setup uncertainty, with ideal clocks and wires estimated from placement, since no level has a
 clock tree yet. Hold at the partition is before the planned 0.9 ns macro clock advance. No level has
-been globally or detail routed, so overflow and DRC are not yet measured ("none yet").
+been routed before run 12, so overflow and DRC were not measured before it ("none yet").
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +130,29 @@ been globally or detail routed, so overflow and DRC are not yet measured ("none 
      - none yet
      - 47.9% of the cross, 25,599 cells
      - 05_estimator_path
+
+   * - 11
+     - ``08bdbfb``
+     - partition
+     - clock tree
+     - +0.281
+     - 0
+     - +0.163 slow, +0.031 fast
+     - 
+     - 
+     - 0.84% hold cells
+     - 06_partition_cts_route
+   * - 12
+     - ``08bdbfb``
+     - partition
+     - detailed route
+     - +0.147 (sign-off, slack check)
+     - 0
+     - +0.035 fast (sign-off)
+     - 3,351 tracks at global route
+     - 0
+     - 62%
+     - 06_partition_cts_route
 
 Pictures: ``partition_place.png`` and ``top_place.png`` are the placements of runs 9 and 10. In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.
