@@ -50,15 +50,7 @@ foreach bterm [$block getBTerms] {
 }
 set chains [lsort -integer -index 1 $chains]
 
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
+source flow/scan.tcl
 
 # A chain never ends on a synchronizer's first stage (stage[0] of the sync cell), since its
 # output would then reach a port straight from a metastable flop

@@ -35,15 +35,7 @@ foreach axis {1 2 1 2 1} {
 # The quarters come west-south, west-north, east-south, east-north, with eight parts each
 set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
 
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
+source flow/scan.tcl
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
