@@ -38,3 +38,26 @@ proc swap_to_scan_twin {block inst scan_enable} {
   [$inst findITerm SCE] connect $scan_enable
   [$inst findITerm SCD] connect [$q getNet]
 }
+
+# Flops ({inst x y} each) in nearest-neighbour order, starting from the one nearest to (x, y)
+proc nearest_neighbour_order {flops x y} {
+  set path {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lassign $flop inst x y
+    set flops [lreplace $flops $best $best]
+    lappend path $flop
+  }
+  return $path
+}

@@ -58,21 +58,8 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach entry $chains part $parts {
   lassign $entry chain x y
   set ordered {}
-  while {[llength $part] > 0} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach flop $part {
-      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lassign [lindex $part $best] inst x y
-    set part [lreplace $part $best $best]
-    lappend ordered $inst
+  foreach flop [nearest_neighbour_order $part $x $y] {
+    lappend ordered [lindex $flop 0]
   }
   if {[regexp {\.stage\\?\[0\\?\]} [[lindex $ordered end] getName]]} {
     set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]

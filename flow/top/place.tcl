@@ -121,20 +121,8 @@ foreach name $partitions {
         }
       }
       set run {}
-      while {[llength $group] > 0} {
-        set best 0
-        set best_distance -1
-        set position 0
-        foreach flop $group {
-          set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-          if {$best_distance < 0 || $distance < $best_distance} {
-            set best $position
-            set best_distance $distance
-          }
-          incr position
-        }
-        lassign [lindex $group $best] inst x y
-        set group [lreplace $group $best $best]
+      foreach flop [nearest_neighbour_order $group $x $y] {
+        lassign $flop inst x y
         set run [linsert $run 0 $inst]
       }
       set ordered [concat $run $ordered]
