@@ -73,23 +73,12 @@ foreach entry $chains part $parts {
     set previous_net [[$inst findITerm Q] getNet]
   }
 
-  # The chain's last Q drives scan_out; the RTL's tie on that port goes
+  # The chain's last Q drives scan_out; the RTL's tie on that port goes, with any buffer on it
   set out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out getNet]
   $out disconnect
   $out connect $previous_net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set drivers [$old_net getITerms]
-    if {[llength $drivers] == 1} {
-      set tie [[lindex $drivers 0] getInst]
-      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
-  }
+  remove_dead_drivers $old_net
   puts $report "chain $chain: [llength $ordered] flops"
   foreach inst $ordered {
     puts $report "  [$inst getName]"

@@ -157,22 +157,7 @@ foreach name $partitions {
     set old_net [$out getNet]
     $out disconnect
     $out connect [$scan_out getNet]
-    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
-      set input_net NULL
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input_net [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
-        set old_net $input_net
-      } else {
-        set old_net NULL
-      }
-    }
+    remove_dead_drivers $old_net
 
     puts $report "chain $chain: [llength $ordered] top flops, $latches lockup latches, $name scan_in\[$bit\]"
     foreach inst $ordered {
