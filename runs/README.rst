@@ -154,5 +154,17 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - 62%
      - 06_partition_cts_route
 
+   * - 13
+     - ``0bd1ba8``
+     - partition
+     - whole sign-off
+     - +0.147
+     - 0
+     - +0.035 fast
+     - 3,351 tracks at global route
+     - 0 router, 2 NW.b1 in the deck
+     - 410,970 µm² cells
+     - 08_partition_first_signoff
+
 Pictures: ``partition_place.png`` and ``top_place.png`` are the placements of runs 9 and 10. In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.
