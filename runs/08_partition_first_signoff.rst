@@ -39,3 +39,21 @@ Figures of this run: 23,519 synthesized cells, 410,970 µm² of cells in a 1,571
 signal wire, 89.5 mW over the steady correlation window of the workload (15,593 to 27,512 ns). Static IR
 drop passed at the partition's 0.6% share, with the supply fed at its 71 TopMetal1 pin shapes on the north
 edge.
+
+Second whole run
+----------------
+
+After both fixes the partition was routed again and signed off with ``--record`` (flow of commit
+``fdd9689``, 20 minutes). 26 checks passed, gatesim and structure among them, and the run wrote
+``runs/signoff.csv``, which the sign-off command generates and which is committed as written. The verdict
+lines are in ``runs/signoff/frp_partition_second_run.txt``.
+
+.. code-block:: text
+
+   FAIL  electrical   29 of 37 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst load_slew8854/X 335.7 fF (at most 300),
+         load_slew8878/X 319.3 fF (at most 300)
+   SIGNOFF FAIL frp_partition (not signed off): 26 passed; failed: electrical; open: drc
+
+The placement moved a little once the dead tie buffers were gone, and two repair buffers now drive more
+than the kit's 300 fF at the slow corner. This and the two NW.b1 markers stand in signoff/pending.

@@ -166,5 +166,17 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - 410,970 µm² cells
      - 08_partition_first_signoff
 
+   * - 14
+     - ``fdd9689``
+     - partition
+     - whole sign-off, recorded
+     - +0.147 or better
+     - 0
+     - met, both corners
+     - not reread
+     - 0 router, 2 NW.b1 in the deck
+     - 2 capacitance misses
+     - 08_partition_first_signoff
+
 Pictures: ``partition_place.png`` and ``top_place.png`` are the placements of runs 9 and 10. In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.
