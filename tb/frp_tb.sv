@@ -1877,6 +1877,15 @@ module frp_tb;
     scan_en = 1'b0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Power-up reset edge
+    // A two-state random start can leave the reset ports low already, and then no falling edge reaches the
+    // asynchronous resets before the first clock edge. The resets are therefore released for the first
+    // half nanosecond and then asserted, which is before any clock rises.
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0.5;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     trst_n = 1'b0;
