@@ -6,3 +6,6 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # Place and route: OpenROAD's command line and Tcl
 PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# Netlist simulation: one bench on the final netlists, in four states from X, with the kit's cell models
+NETSIM_CMD = tools/netsim.sh
