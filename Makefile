@@ -190,6 +190,47 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
 	@echo "ci: $(words $^) passed, 0 failed"
 
+# Final netlists: the chains traced and shifted, MBIST through the TAP, and the control outputs from an
+# unknown start. The top's netlist is read with each partition instance filled in by the partition's.
+# Each check writes a report under $(B)/reports that ends in PASS or FAIL. MBIST_FAULT=13:255:37:1 puts
+# a stuck cell into macro 13 (macro:address:bit:value), a run that must fail.
+FINAL_NETLIST_frp_top ?= $(B)/frp_top/final.v
+FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/final.v
+NETSIM = $(B)/netsim
+SCAN_DIR = $(B)/scan
+CELL_MODELS = $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
+NETSIM_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) $(FINAL_NETLIST_frp_top)
+SCAN_DEFINITIONS = $(PYTHON) scripts/scan_definitions.py --top $(FINAL_NETLIST_frp_top) \
+  --partition $(FINAL_NETLIST_frp_partition) --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v
+MBIST_FAULT ?=
+
+.PHONY: scan-shift mbist-netlist xcheck netlist-checks
+scan-shift:
+	@mkdir -p $(SCAN_DIR) $(B)/reports
+	@$(SCAN_DEFINITIONS) --out $(SCAN_DIR) --report $(B)/reports/scan_shift.txt \
+	  || { echo "scan-shift: FAIL" | tee -a $(B)/reports/scan_shift.txt; exit 1; }
+	@$(NETSIM_CMD) scan-shift $(NETSIM)/scan_shift $(B)/reports/scan_shift.txt scan_shift_tb $(NETSIM_FILES) \
+	  tests/netlist/scan_shift_tb.sv +lengths=$(SCAN_DIR)/scan_lengths.hex
+
+mbist-netlist:
+	@mkdir -p $(B)/reports
+	@echo "MBIST through the TAP on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" > $(B)/reports/mbist_netlist.txt
+	@$(NETSIM_CMD) mbist-netlist $(NETSIM)/mbist $(B)/reports/mbist_netlist.txt mbist_tb $(NETSIM_FILES) \
+	  tb/frp_tb_pkg.sv tb/tap_host.sv tests/netlist/mbist_tb.sv $(if $(MBIST_FAULT),+fault=$(MBIST_FAULT))
+
+# The X check shifts zeros through the longest traced chain before it reads scan_out
+xcheck:
+	@mkdir -p $(NETSIM)/xcheck $(B)/reports
+	@echo "Control outputs from an unknown start on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
+	  > $(B)/reports/xcheck.txt
+	@$(SCAN_DEFINITIONS) --out $(NETSIM)/xcheck --report $(NETSIM)/xcheck/chains.txt > /dev/null \
+	  || { echo "chains not traced" >> $(B)/reports/xcheck.txt; echo "xcheck: FAIL" | tee -a $(B)/reports/xcheck.txt; exit 1; }
+	@$(NETSIM_CMD) xcheck $(NETSIM)/xcheck $(B)/reports/xcheck.txt xcheck_tb $(NETSIM_FILES) \
+	  tests/netlist/xcheck_tb.sv +lengths=$(NETSIM)/xcheck/scan_lengths.hex
+
+netlist-checks:
+	@status=0; for check in scan-shift mbist-netlist xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
 # Timing in every mode, each in a session of its own: of the placement, or of a later stage with
 # MODES_STAGE=cts or MODES_STAGE=route
 MODES = func shift capture mbist
