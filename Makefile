@@ -242,3 +242,114 @@ MODES_STAGE ?= place
 	    $(PNR_CMD) flow/mode_timing.tcl > $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt 2>&1 || exit 1; \
 	  grep '^mode ' $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt || { tail -5 $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt; exit 1; }; \
 	done
+
+# Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
+# latest layout: routed once it has its SPEF, else placed, with wires estimated from the placement. Each
+# prints its figures and a PASS or FAIL line; `make -k metrics` runs them all. Any input can be given on the
+# command line, such as METRICS_PARTITION_SPEF_slow with sign-off's extraction at that corner.
+METRICS = $(B)/metrics
+METRICS_TOP_ROUTED = $(wildcard $(B)/frp_top/final.spef)
+METRICS_PARTITION_DB ?= $(B)/frp_partition/route.odb
+METRICS_PARTITION_DEF ?= $(B)/frp_partition/final.def
+METRICS_PARTITION_SPEF ?= $(B)/frp_partition/final.spef
+METRICS_TOP_DB ?= $(if $(METRICS_TOP_ROUTED),$(B)/frp_top/route.odb,$(B)/frp_top/place.odb)
+METRICS_TOP_DEF ?= $(if $(METRICS_TOP_ROUTED),$(B)/frp_top/final.def,$(B)/frp_top/place.def)
+METRICS_TOP_SPEF ?= $(if $(METRICS_TOP_ROUTED),$(B)/frp_top/final.spef,$(METRICS)/frp_top_estimated.spef)
+METRICS_PARTITION_SPEF_slow ?= $(METRICS_PARTITION_SPEF)
+METRICS_PARTITION_SPEF_fast ?= $(METRICS_PARTITION_SPEF)
+METRICS_TOP_SPEF_slow ?= $(METRICS_TOP_SPEF)
+METRICS_TOP_SPEF_fast ?= $(METRICS_TOP_SPEF)
+METRICS_LEFS = $(LEFS_frp_top)
+CORNER_LIBS_slow = $(SLOW_LIB_FILES)
+CORNER_LIBS_fast = $(FAST_LIB_FILES)
+
+.PHONY: flat-timing metrics metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilization metrics-clocks metrics-ir
+# The netlists are written afresh each time (a few seconds), and the layout stages are never remade from here
+$(METRICS)/frp_partition.v: FORCE
+	@mkdir -p $(@D)
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" DATABASE=$(METRICS_PARTITION_DB) NETLIST_FILE=$@ \
+	  $(PNR_CMD) flow/flat_netlist.tcl > $(METRICS)/netlist_partition.log 2>&1 || (tail -5 $(METRICS)/netlist_partition.log; exit 1)
+
+$(METRICS)/frp_top.v: FORCE
+	@mkdir -p $(@D)
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" DATABASE=$(METRICS_TOP_DB) NETLIST_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(METRICS_TOP_ROUTED),,ESTIMATED_SPEF=$(METRICS)/frp_top_estimated.spef) \
+	  $(PNR_CMD) flow/flat_netlist.tcl > $(METRICS)/netlist_top.log 2>&1 || (tail -5 $(METRICS)/netlist_top.log; exit 1)
+
+$(METRICS)/frp_top_estimated.spef: $(METRICS)/frp_top.v ;
+
+# One session a mode and corner
+FLAT_RUNS = $(foreach corner,slow fast,$(foreach mode,$(MODES),$(METRICS)/flat/$(mode)_$(corner).txt))
+$(METRICS)/flat/%.txt: $(METRICS)/frp_partition.v $(METRICS)/frp_top.v $(METRICS_TOP_SPEF) FORCE
+	@mkdir -p $(@D)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  CORNER_LIB_FILES="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" \
+	  PARTITION_NETLIST=$(METRICS)/frp_partition.v TOP_NETLIST=$(METRICS)/frp_top.v \
+	  PARTITION_SPEF=$(METRICS_PARTITION_SPEF_$(lastword $(subst _, ,$*))) TOP_SPEF=$(METRICS_TOP_SPEF_$(lastword $(subst _, ,$*))) \
+	  $(PNR_CMD) flow/flat_timing.tcl > $@ 2>&1 || (tail -5 $@; exit 1)
+
+flat-timing: $(FLAT_RUNS)
+	@echo "partition $(METRICS_PARTITION_DB) with $(METRICS_PARTITION_SPEF_slow) (slow) and $(METRICS_PARTITION_SPEF_fast) (fast)"
+	@echo "top $(METRICS_TOP_DB) with $(METRICS_TOP_SPEF_slow) (slow) and $(METRICS_TOP_SPEF_fast) (fast)"
+	@$(PYTHON) scripts/flat_summary.py $^ > $(METRICS)/flat_timing.txt; status=$$?; cat $(METRICS)/flat_timing.txt; exit $$status
+
+metrics-hold:
+	$(PYTHON) scripts/hold_cells.py $(METRICS_PARTITION_DEF) $(METRICS_TOP_DEF) -- $(METRICS_LEFS)
+
+metrics-scan-chains:
+	$(PYTHON) scripts/scan_metrics.py chains $(METRICS_PARTITION_DEF) $(METRICS_TOP_DEF) -- $(METRICS_LEFS)
+
+metrics-scan-wiring:
+	$(PYTHON) scripts/scan_metrics.py wiring $(METRICS_PARTITION_DEF) $(METRICS_TOP_DEF) -- $(METRICS_LEFS)
+
+metrics-utilization:
+	$(PYTHON) scripts/utilization.py flow/partition/targets.toml $(METRICS_PARTITION_DEF) -- $(LEFS_frp_partition)
+
+metrics-clocks:
+	@mkdir -p $(METRICS)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; spef=$(METRICS_PARTITION_SPEF_slow); \
+	  else libs="$(FAST_LIB_FILES)"; spef=$(METRICS_PARTITION_SPEF_fast); fi; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" DATABASE=$(METRICS_PARTITION_DB) SPEF_FILE=$$spef \
+	    SDC_FILE=constraints/frp_partition/func.sdc $(PNR_CMD) flow/clock_metrics.tcl > $(METRICS)/clocks_$$corner.txt 2>&1 \
+	    || { tail -5 $(METRICS)/clocks_$$corner.txt; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_summary.py $(METRICS)/clocks_slow.txt $(METRICS)/clocks_fast.txt
+
+# IR drop at both levels in scan shift and in the correlation workload. A level's workload power is its
+# sign-off power report (power/instances.tsv of its sign-off run); without one, a stated estimate stands in and
+# the check fails. Each partition instance at the top draws the partition's total of the same case. OpenROAD
+# itself runs these steps, since the place-and-route tool can't take an instance's power.
+METRICS_PARTITION_POWER ?= $(B)/signoff/frp_partition/power/instances.tsv
+METRICS_TOP_POWER ?= $(B)/signoff/frp_top/power/instances.tsv
+IR_TABLE_frp_partition_shift = $(METRICS)/ir/frp_partition_shift.tsv
+IR_TABLE_frp_top_shift = $(METRICS)/ir/frp_top_shift.tsv
+IR_TABLE_frp_partition_correlation = $(or $(wildcard $(METRICS_PARTITION_POWER)),$(METRICS)/ir/frp_partition_estimate.tsv)
+IR_TABLE_frp_top_correlation = $(or $(wildcard $(METRICS_TOP_POWER)),$(METRICS)/ir/frp_top_estimate.tsv)
+IR_ENV_frp_partition = DEF_FILE=$(METRICS_PARTITION_DEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
+IR_ENV_frp_top = DEF_FILE=$(METRICS_TOP_DEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.lef"
+POWER_ENV_frp_partition = SPEF_FILE=$(METRICS_PARTITION_SPEF) TYPICAL_LIB_FILES="$(VIEW_LIBS_typ)"
+POWER_ENV_frp_top = SPEF_FILE=$(if $(METRICS_TOP_ROUTED),$(METRICS_TOP_SPEF)) \
+  TYPICAL_LIB_FILES="$(VIEW_LIBS_typ) $(VIEWS)/frp_partition_typ.lib"
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+define power_table
+$(METRICS)/ir/$(1)_%.tsv: FORCE
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(1) POWER_CASE=$$* POWER_TABLE=$$@ $(IR_ENV_$(1)) $(POWER_ENV_$(1)) \
+	  $(OPENROAD) flow/cell_power.tcl > $$(@:.tsv=.log) 2>&1 || (tail -5 $$(@:.tsv=.log); exit 1)
+endef
+$(foreach level,frp_partition frp_top,$(eval $(call power_table,$(level))))
+
+define ir_run
+$(METRICS)/ir/$(1)_$(2).txt: $(IR_TABLE_$(1)_$(2)) $(if $(filter frp_top,$(1)),$(IR_TABLE_frp_partition_$(2))) FORCE
+	DESIGN_NAME=$(1) POWER_CASE=$(2) POWER_TABLE=$(IR_TABLE_$(1)_$(2)) $(IR_ENV_$(1)) \
+	  $(if $(filter frp_top,$(1)),PARTITION_POWER=$$$$(awk -F'\t' 'NR > 1 {sum += $$$$NF} END {print sum}' $(IR_TABLE_frp_partition_$(2)))) \
+	  $(OPENROAD) flow/ir_drop.tcl > $$@ 2>&1 || (tail -5 $$@; exit 1)
+endef
+$(foreach level,frp_partition frp_top,$(foreach case,shift correlation,$(eval $(call ir_run,$(level),$(case)))))
+
+metrics-ir: $(foreach level,frp_partition frp_top,$(foreach case,shift correlation,$(METRICS)/ir/$(level)_$(case).txt))
+	$(PYTHON) scripts/ir_summary.py $^
+
+metrics: metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilization metrics-clocks metrics-ir
