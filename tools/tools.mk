@@ -7,5 +7,21 @@ SYNTH_SCRIPT = tools/synth.tcl
 # Place and route: OpenROAD's command line and Tcl
 PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# Equivalence: a level's last netlist, from its database or a Verilog file given as NETLIST_<level>, against
+# its RTL. The scan outputs leave both sides, and the scan inputs of a black box are left open.
+NETLIST_frp_partition ?= $(B)/frp_partition/route.odb
+NETLIST_frp_top ?= $(B)/frp_top/route.odb
+EQUIVALENCE_CMD = $(PYTHON) tools/equivalence.py --threads $(THREADS) --remove-port scan_out --open-box-pin scan_in
+EQUIVALENCE_CHECKS = equivalence-frp_partition equivalence-frp_top
+
+define equivalence_check
+equivalence-$(1): $$(NETLIST_$(1))
+	$$(EQUIVALENCE_CMD) --job tools/eqcheck_$(1).yaml --netlist $$< --work $$(B)/$(1)/equivalence \
+	  $$(foreach lib,$$(SLOW_LIB_FILES),--lib $$(lib)) $$(foreach box,$$(BLACKBOXES_$(1)),--blackbox $$(box)) -- $$(RTL_$(1))
+endef
+
+.PHONY: $(EQUIVALENCE_CHECKS)
+$(foreach level,frp_partition frp_top,$(eval $(call equivalence_check,$(level))))
+
 # Netlist simulation: one bench on the final netlists, in four states from X, with the kit's cell models
 NETSIM_CMD = tools/netsim.sh
