@@ -243,6 +243,19 @@ MODES_STAGE ?= place
 	  grep '^mode ' $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt || { tail -5 $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt; exit 1; }; \
 	done
 
+# Checks of a routed level for continuous integration: the layout in one session, then each mode in its own,
+# into one report that the gate holds to signoff/pending
+VIEW_FAST_LIBS_frp_top = $(VIEWS)/frp_partition_fast.lib
+route-checks-frp_top: $(VIEW_FAST_LIBS_frp_top)
+route-checks-%: $(B)/%/route.odb
+	@rm -f $(B)/$*/reports/route_checks.txt
+	@status=0; for mode in "" $(MODES); do \
+	  DESIGN_NAME=$* RESULTS_DIR=$(B)/$* REPORTS_DIR=$(B)/$*/reports MODE=$$mode \
+	    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_$*)" FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_FAST_LIBS_$*)" \
+	    $(PNR_CMD) flow/route_checks.tcl >> $(B)/$*/reports/route_checks.txt 2>&1 || status=1; \
+	done; \
+	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) && exit $$status
+
 # Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
 # latest layout: routed once it has its SPEF, else placed, with wires estimated from the placement. Each
 # prints its figures and a PASS or FAIL line; `make -k metrics` runs them all. Any input can be given on the
