@@ -44,7 +44,7 @@ help:
 	@echo "make LEVEL-STAGE, with LEVEL frp_partition or frp_top and STAGE one of"
 	@echo "  synth floorplan macros (partition) partitions (top) pins scan_swap pdn place image,"
 	@echo "  cts route gds (partition),"
-	@echo "or frp_partition-abstract for the partition's LEF and timing views"
+	@echo "or frp_partition-abstract for the partition's LEF and timing views, frp_partition-handoff for all its hand-off views"
 
 FORCE:
 .NOTINTERMEDIATE:
@@ -101,9 +101,9 @@ $(eval $(call layout_stage,frp_partition,place,pdn.odb))
 
 # Clock tree and routing, after the stages that continuous integration runs. Hold is repaired at the fast
 # corner too, and the routed layout is streamed with the kit's cell and macro layouts.
-STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl
+STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl
 $(eval $(call layout_stage,frp_partition,cts,place.odb))
-STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl
+STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl
 $(eval $(call layout_stage,frp_partition,route,cts.odb))
 
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds
@@ -126,14 +126,20 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 
-$(B)/frp_partition/abstract_%.sha: $(B)/frp_partition/place.odb FORCE
-	@$(STAMP) $@ flow/partition/abstract.tcl $< $(SDC_frp_partition) $(wildcard constraints/frp_partition/*.sdc) \
-	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEW_LIBS_$*) -- "$(PNR_CMD)"
+# Parasitics at each corner, from the route stage's one extraction (see flow/partition/spef.tcl)
+PARASITICS = $(B)/frp_partition/parasitics
+$(PARASITICS)/frp_partition_%.spef: $(B)/frp_partition/route.odb flow/partition/spef.tcl
+	@mkdir -p $(@D)
+	tclsh flow/partition/spef.tcl $* $(B)/frp_partition/final.spef $@
+
+$(B)/frp_partition/abstract_%.sha: $(B)/frp_partition/route.odb $(PARASITICS)/frp_partition_%.spef FORCE
+	@$(STAMP) $@ flow/partition/abstract.tcl $(filter-out FORCE,$^) $(SDC_frp_partition) \
+	  $(wildcard constraints/frp_partition/*.sdc) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEW_LIBS_$*) -- "$(PNR_CMD)"
 
 define abstract_run
 	@mkdir -p $(B)/frp_partition/logs $(VIEWS)
 	DESIGN_NAME=frp_partition RESULTS_DIR=$(B)/frp_partition SDC_FILE=$(SDC_frp_partition) VIEWS_DIR=$(VIEWS) \
-	  CORNER=$(1) CORNER_LIB_FILES="$(VIEW_LIBS_$(1))" $(2) \
+	  CORNER=$(1) CORNER_LIB_FILES="$(VIEW_LIBS_$(1))" SPEF_FILE=$(PARASITICS)/frp_partition_$(1).spef $(2) \
 	  $(PNR_CMD) flow/partition/abstract.tcl > $(B)/frp_partition/logs/abstract_$(1).log 2>&1 \
 	  || (tail -20 $(B)/frp_partition/logs/abstract_$(1).log; exit 1)
 endef
@@ -242,6 +248,46 @@ MODES_STAGE ?= place
 	    $(PNR_CMD) flow/mode_timing.tcl > $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt 2>&1 || exit 1; \
 	  grep '^mode ' $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt || { tail -5 $(B)/$*/reports/$(MODES_STAGE)_$$mode.txt; exit 1; }; \
 	done
+
+# Hand-off views of the partition: GDS, LEF, timing views and parasitics at each corner, the netlist, and
+# the constraints of each mode as the built tree gives them
+HANDOFF = $(B)/frp_partition/handoff
+HANDOFF_INPUTS = $(B)/frp_partition/route.odb $(PARASITICS)/frp_partition_slow.spef flow/partition/handoff.tcl \
+  $(wildcard constraints/frp_partition/*.sdc)
+
+define handoff_run
+	@mkdir -p $(HANDOFF) $(B)/frp_partition/logs
+	DESIGN_NAME=frp_partition RESULTS_DIR=$(B)/frp_partition HANDOFF_DIR=$(HANDOFF) MODE=$(1) \
+	  SPEF_FILE=$(PARASITICS)/frp_partition_slow.spef $(2) \
+	  $(PNR_CMD) flow/partition/handoff.tcl > $(B)/frp_partition/logs/handoff_$(1).log 2>&1 \
+	  || (tail -20 $(B)/frp_partition/logs/handoff_$(1).log; exit 1)
+endef
+
+$(HANDOFF)/frp_partition.v $(HANDOFF)/frp_partition_func.sdc &: $(HANDOFF_INPUTS)
+	$(call handoff_run,func,NETLIST_FILE=$(HANDOFF)/frp_partition.v)
+
+$(HANDOFF)/frp_partition_%.sdc: $(HANDOFF_INPUTS)
+	$(call handoff_run,$*)
+
+$(HANDOFF)/frp_partition.gds: $(B)/frp_partition/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frp_partition.lef: $(VIEWS)/frp_partition.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frp_partition_%.lib: $(VIEWS)/frp_partition_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frp_partition_%.spef: $(PARASITICS)/frp_partition_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+frp_partition-handoff: $(HANDOFF)/frp_partition.gds $(HANDOFF)/frp_partition.lef $(HANDOFF)/frp_partition.v \
+  $(foreach corner,slow typ fast,$(HANDOFF)/frp_partition_$(corner).lib $(HANDOFF)/frp_partition_$(corner).spef) \
+  $(foreach mode,$(MODES),$(HANDOFF)/frp_partition_$(mode).sdc) ;
 
 # Checks of a routed level for continuous integration: the layout in one session, then each mode in its own,
 # into one report that the gate holds to signoff/pending

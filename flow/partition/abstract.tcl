@@ -1,14 +1,17 @@
-# Partition views for the top: a timing model at one corner, and with the slow corner the LEF
-set previous place
+# Partition views for the top: a timing model at one corner from the routed layout and its extracted
+# wires, and with the slow corner the LEF
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$previous.odb
+read_db $::env(RESULTS_DIR)/route.odb
+read_spef $::env(SPEF_FILE)
 
-# A view counts the clock port's driving cell into every arc, so the SDC is read without its drivers
+# A view counts the clock port's driving cell into every arc, so the SDC is read without its drivers.
+# The port budgets count from the built tree's mean clock arrival.
 set ::port_drivers 0
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set corner $::env(CORNER)
@@ -16,7 +19,6 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # Timing model
-estimate_parasitics -placement
 write_timing_model -library_name frp_partition_$corner -cell_name frp_partition $views/frp_partition_$corner.lib
 
 if {[info exists ::env(LEF_FILE)]} {

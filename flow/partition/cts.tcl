@@ -15,6 +15,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 source flow/partition/clock_arrivals.tcl
+source flow/partition/mouths.tcl
+
+# Nets across the macro column
+buffer_at_mouths $block
 
 # Macro and register branches
 # The six macro clock gates and the registers each hang on a branch of their own from the port, and each
@@ -106,6 +110,7 @@ repair_timing -hold -hold_margin 0.03 -skip_size_down
 set hold_area [expr {$hold_area + [new_cell_area $block $before]}]
 read_sdc $::env(SDC_FILE)
 
+buffer_at_mouths $block
 detailed_placement
 check_placement -verbose
 

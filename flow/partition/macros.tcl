@@ -46,4 +46,30 @@ foreach name $macros {
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Rows beside the macros
+# The macro's N-well reaches 0.225 um past its edge near the control block, and a cell's N-well 0.39 um
+# past its row. Where the row next to a macro turns its N-well side to it, the P-well between the two
+# must stay 1.8 um wide (rule NW.b1), so such a row closer than 2.415 um gets a hard blockage over the
+# macro's width and that far past its ends, where the two N-wells would meet at a corner. Which rows do
+# depends on where the row grid falls in each channel.
+set nwell_reach [ord::microns_to_dbu 2.415]
+foreach name $macros {
+  set box [[$block findInst $name] getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set above [expr {[$row getOrient] eq "MX" && [$row_box yMin] >= [$box yMax] &&
+                     [$row_box yMin] - [$box yMax] < $nwell_reach}]
+    set below [expr {[$row getOrient] eq "R0" && [$row_box yMax] <= [$box yMin] &&
+                     [$box yMin] - [$row_box yMax] < $nwell_reach}]
+    if {$above || $below} {
+      odb::dbBlockage_create $block [expr {max([$box xMin] - $nwell_reach, [$row_box xMin])}] [$row_box yMin] \
+        [expr {min([$box xMax] + $nwell_reach, [$row_box xMax])}] [$row_box yMax]
+      puts [format "%s: row at y %.2f blocked, its N-well faces the macro" $name [ord::dbu_to_microns [$row_box yMin]]]
+    }
+  }
+}
+
 write_db $::env(RESULTS_DIR)/macros.odb

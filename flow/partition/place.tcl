@@ -3,10 +3,160 @@ set previous pdn
 source flow/open_stage.tcl
 set_routing_layers -signal Metal2-Metal5
 
+# Lane-crossing logic
+# The router can hardly cross a macro upright, so a net whose cells sit in two pockets of the column
+# (a lane's channel or a gap between pairs) goes round the macros' east ends. The logic that joins the
+# lanes is therefore held in a region just east of the column: the dump read, the sequencer, the MBIST
+# compare, and every gate between registers of two lanes or of these three alone.
+proc register_cell {master} {
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(sdf|df|dl|slgcp|lgcp)} [$master getName]]}]
+}
+
+# A register's side: its lane, "x" for the lane-crossing modules, or none
+proc register_side {inst} {
+  set name [$inst getName]
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} $name -> lane]} {
+    return $lane
+  }
+  if {[regexp {^u_(dump|sequencer|bist)\.} $name]} {
+    return x
+  }
+  return {}
+}
+
+# Sides of the registers that a gate reaches through logic alone, forward or backward; clock,
+# reset and scan pins do not count
+proc counted_pin {iterm} {
+  return [expr {![regexp {^(CLK|RESET_B|SCE|SCD|A_CLK|A_BIST_CLK)$} [[$iterm getMTerm] getName]]}]
+}
+proc reached_sides {inst direction} {
+  global reached
+  set key "$direction [$inst getName]"
+  if {[dict exists $reached $key]} {
+    return [dict get $reached $key]
+  }
+  dict set reached $key {}
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {$direction eq "forward" ? ![$iterm isOutputSignal] : (![$iterm isInputSignal] || ![counted_pin $iterm])} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+        continue
+      }
+      set other_inst [$other getInst]
+      if {![register_cell [$other_inst getMaster]]} {
+        lappend sides {*}[reached_sides $other_inst $direction]
+      } elseif {$direction eq "backward" || [counted_pin $other]} {
+        lappend sides {*}[register_side $other_inst]
+      }
+    }
+  }
+  set sides [lsort -unique $sides]
+  dict set reached $key $sides
+  return $sides
+}
+
+set reached {}
+set crossing {}
+set lane_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[register_cell $master]} {
+    set side [register_side $inst]
+    if {$side eq "x"} {
+      lappend crossing $inst
+    } elseif {$side ne ""} {
+      dict lappend lane_cells $side $inst
+    }
+    continue
+  }
+  set sides [lsort -unique [concat [reached_sides $inst forward] [reached_sides $inst backward]]]
+  set lanes [lsearch -all -inline -not $sides x]
+  if {[llength $lanes] >= 2 || $sides eq "x"} {
+    lappend crossing $inst
+  } elseif {[llength $lanes] == 1} {
+    dict lappend lane_cells $lanes $inst
+  }
+}
+
+# The region lies along the column's east end, from the lowest channel to the highest, and is 70 um
+# wide, about three times the cells' area
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set column_ux [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
+set region_lx [expr {$column_ux + [ord::microns_to_dbu 2.0]}]
+set region_ux [expr {$region_lx + [ord::microns_to_dbu 70.0]}]
+set region_ly [lindex $macro_boxes 0 1]
+set region_uy [lindex $macro_boxes end 0]
+set region [odb::dbRegion_create $block lane_crossing]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
+set group [odb::dbGroup_create $region lane_crossing]
+set area 0.0
+foreach inst $crossing {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "lane-crossing region: %d cells, %.0f um2" [llength $crossing] $area]
+
+# Lanes
+# Each lane's own registers and logic stay in its channel, between the macros whose pins they drive and
+# read. The placer keeps every other cell out of a region, so the lane's logic must join it too.
+for {set pair 0} {$pair < [llength $macro_boxes] / 2} {incr pair} {
+  set channel_ly [lindex $macro_boxes [expr {2 * $pair}] 1]
+  set channel_uy [lindex $macro_boxes [expr {2 * $pair + 1}] 0]
+  set channel_lx [lindex $macro_boxes [expr {2 * $pair}] 2]
+  set region [odb::dbRegion_create $block lane_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $channel_lx $channel_ly $column_ux $channel_uy
+  set group [odb::dbGroup_create $region lane_$pair]
+  foreach inst [dict get $lane_cells $pair] {
+    $group addInst $inst
+  }
+  puts "lane $pair: [llength [dict get $lane_cells $pair]] cells in its channel"
+}
+
+# Gaps between lane pairs
+# Soft blockages keep the placer's cells out of the gaps, so that each channel holds its own lane
+for {set pair 1} {$pair < [llength $macro_boxes] / 2} {incr pair} {
+  lassign [lindex $macro_boxes [expr {2 * $pair - 1}]] -> gap_ly gap_lx gap_ux
+  set gap_uy [lindex $macro_boxes [expr {2 * $pair}] 0]
+  set blockage [odb::dbBlockage_create $block $gap_lx $gap_ly $gap_ux $gap_uy]
+  $blockage setSoft
+  puts [format "soft blockage over the gap at y %.2f to %.2f um" [ord::dbu_to_microns $gap_ly] \
+    [ord::dbu_to_microns $gap_uy]]
+}
+
 # Global placement
 # Cells take about 35% of the room beside the macros. A target density of 0.6 keeps the lane
-# logic close to its macros' pins without crowding the routes into the channels.
-global_placement -timing_driven -density 0.6
+# logic close to its macros' pins without crowding the routes into the channels. Routability-driven
+# placement spreads each lane's logic along its channel, since every mouth is close to full.
+global_placement -timing_driven -routability_driven -density 0.6
+
+# The regions have done their work. Kept, they would hold every later buffer out of the channels,
+# since legalization admits no cell outside a region's group into it.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Scan chains
 # Eight chains of equal length, each in its own part of the core: the flops are halved by x,
@@ -52,13 +202,53 @@ set chains [lsort -integer -index 1 $chains]
 
 source flow/scan.tcl
 
+# Within a chain, the flops of each lane's channel follow one another, out along its lower rows and back
+# along its upper ones, so that the chain passes the channel's mouth twice and never crosses a macro
+set channels {}
+for {set pair 0} {$pair < [llength $macro_boxes] / 2} {incr pair} {
+  lappend channels [list [lindex $macro_boxes [expr {2 * $pair}] 1] [lindex $macro_boxes [expr {2 * $pair + 1}] 0]]
+}
+proc channel_order {flops x y channels column_ux} {
+  set outside {}
+  set inside [lrepeat [llength $channels] {}]
+  foreach flop $flops {
+    lassign $flop inst flop_x flop_y
+    set index -1
+    if {$flop_x < $column_ux} {
+      set index [lsearch -exact [lmap channel $channels {
+        expr {$flop_y >= [lindex $channel 0] && $flop_y <= [lindex $channel 1]}
+      }] 1]
+    }
+    if {$index < 0} {
+      lappend outside $flop
+    } else {
+      lset inside $index [concat [lindex $inside $index] [list $flop]]
+    }
+  }
+  set path [nearest_neighbour_order $outside $x $y]
+  foreach channel $channels members $inside {
+    set middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    set lower {}
+    set upper {}
+    foreach flop $members {
+      if {[lindex $flop 2] < $middle} {
+        lappend lower $flop
+      } else {
+        lappend upper $flop
+      }
+    }
+    lappend path {*}[lsort -integer -decreasing -index 1 $lower] {*}[lsort -integer -increasing -index 1 $upper]
+  }
+  return $path
+}
+
 # A chain never ends on a synchronizer's first stage (stage[0] of the sync cell), since its
 # output would then reach a port straight from a metastable flop
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach entry $chains part $parts {
   lassign $entry chain x y
   set ordered {}
-  foreach flop [nearest_neighbour_order $part $x $y] {
+  foreach flop [channel_order $part $x $y $channels $column_ux] {
     lappend ordered [lindex $flop 0]
   }
   if {[regexp {\.stage\\?\[0\\?\]} [[lindex $ordered end] getName]]} {

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source flow/partition/mouths.tcl
 
 # Global routing
 # The tracks are those of the floorplan. Metal2 is kept the emptiest, since crowding it slows detailed
@@ -45,6 +46,7 @@ read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
 estimate_parasitics -global_routing
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 0.5
 read_sdc $::env(SDC_FILE)
+buffer_at_mouths $block
 detailed_placement
 global_route -end_incremental
 
@@ -61,18 +63,23 @@ check_placement -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
   -verbose 1
 
-# Setup and hold on the extracted wires
+# Repair on the extracted wires
 # Once routed, the register tree's spread grows from about 50 ps to 150 ps, most of it at the lane registers
 # in the channels between the macros, whose clock wires cross the macros on Metal5. One round of repair on
 # the extracted wires, routed incrementally, mends the paths that this costs. Sign-off's own extraction reads
 # these paths about 0.25 ns worse, hence the setup margin.
+# Sign-off takes the slow corner's capacitance 12% above this extraction, and some nets up to 18%, so
+# slew and load are repaired here once more with 20% in hand. Repair on global routes alone left two
+# buffers over the 300 fF limit.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.03
+buffer_at_mouths $block
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
