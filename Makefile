@@ -120,6 +120,50 @@ $(eval $(call layout_stage,frp_top,scan_swap,pins.odb))
 $(eval $(call layout_stage,frp_top,pdn,scan_swap.odb))
 $(eval $(call layout_stage,frp_top,place,pdn.odb))
 
+# Top clock tree and routing, with the partition's fast view at the fast corner
+TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(VIEWS)/frp_partition_fast.lib
+$(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
+$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
+$(B)/frp_top/cts.odb $(B)/frp_top/route.odb: private FAST_LIB_FILES = $(TOP_FAST_LIB_FILES)
+$(eval $(call layout_stage,frp_top,cts,place.odb))
+$(eval $(call layout_stage,frp_top,route,cts.odb))
+$(B)/frp_top/cts.sha $(B)/frp_top/route.sha: $(VIEWS)/frp_partition_fast.lib
+
+# The top's layout takes in the partition's own routed layout
+$(B)/frp_top/final.gds: $(B)/frp_top/route.odb $(B)/frp_partition/final.gds scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py $@ $(@D)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_top) -- $(GDS_FILES) \
+	  $(B)/frp_partition/final.gds > $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+
+frp_top-gds: $(B)/frp_top/final.gds ;
+
+# Hand-off views of the top: timing model and parasitics in one session a corner, and from the slow session
+# the LEF, the netlist and the constraints of every mode
+TOP_HANDOFF = $(B)/frp_top/handoff
+TOP_HANDOFF_SLOW = $(TOP_HANDOFF)/frp_top.lef $(TOP_HANDOFF)/frp_top.v $(TOP_HANDOFF)/frp_top_slow.lib \
+  $(TOP_HANDOFF)/frp_top_slow.spef $(foreach mode,$(MODES),$(TOP_HANDOFF)/frp_top_$(mode).sdc)
+
+define top_handoff_run
+	@mkdir -p $(TOP_HANDOFF)
+	DESIGN_NAME=frp_top RESULTS_DIR=$(B)/frp_top HANDOFF_DIR=$(TOP_HANDOFF) SDC_FILE=$(SDC_frp_top) CORNER=$(1) \
+	  CORNER_LIB_FILES="$(VIEW_LIBS_$(1)) $(VIEWS)/frp_partition_$(1).lib" \
+	  $(PNR_CMD) flow/top/handoff.tcl > $(B)/frp_top/logs/handoff_$(1).log 2>&1 \
+	  || (tail -20 $(B)/frp_top/logs/handoff_$(1).log; exit 1)
+endef
+
+$(TOP_HANDOFF_SLOW) &: $(B)/frp_top/route.odb $(VIEWS)/frp_partition_slow.lib flow/top/handoff.tcl
+	$(call top_handoff_run,slow)
+
+$(TOP_HANDOFF)/frp_top_%.lib $(TOP_HANDOFF)/frp_top_%.spef &: $(B)/frp_top/route.odb $(VIEWS)/frp_partition_%.lib \
+    flow/top/handoff.tcl
+	$(call top_handoff_run,$*)
+
+$(TOP_HANDOFF)/frp_top.gds: $(B)/frp_top/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+frp_top-handoff: $(TOP_HANDOFF_SLOW) $(TOP_HANDOFF)/frp_top.gds \
+  $(foreach corner,typ fast,$(TOP_HANDOFF)/frp_top_$(corner).lib $(TOP_HANDOFF)/frp_top_$(corner).spef) ;
+
 # Partition views for the top: one session a corner, since with several corners loaded a view takes
 # the slow corner's clock-to-output; the slow session also writes the LEF
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)

@@ -108,11 +108,13 @@ foreach name $partitions {
     set scan_in [$partition findITerm "scan_in\[$bit\]"]
     set scan_out [$partition findITerm "scan_out\[$bit\]"]
 
-    # Within a segment the flops go by clock root, those on TCK's falling edge first, then TCK, the
-    # register root and the core root, each root's flops by nearest neighbour back from the partition's
-    # pin, so that the segment ends beside it
+    # Within a segment the flops go by clock root, TCK, the register root and the core root, each root's
+    # flops by nearest neighbour back from the partition's pin, so that the segment ends beside it. The flops
+    # on TCK's falling edge follow the first of these roots, never the scan input, because that input's budget
+    # counts from the core root, which in shift runs several nanoseconds behind TCK, and would eat their half
+    # cycle. Each of them then retimes the chain by half a cycle, as a lockup latch would.
     lassign [centre [$scan_in getBBox]] x y
-    set ordered {}
+    set runs {}
     foreach root {core reg tck tck_fall} {
       set group {}
       foreach flop $part {
@@ -125,10 +127,21 @@ foreach name $partitions {
         lassign $flop inst x y
         set run [linsert $run 0 $inst]
       }
-      set ordered [concat $run $ordered]
+      dict set runs $root $run
     }
+    set ordered {}
+    set falling [dict get $runs tck_fall]
+    foreach root {tck reg core} {
+      set ordered [concat $ordered [dict get $runs $root]]
+      if {[llength $ordered] > 0} {
+        set ordered [concat $ordered $falling]
+        set falling {}
+      }
+    }
+    set ordered [concat $falling $ordered]
 
-    # A lockup latch follows the last flop of each rising-edge root, the last one into the partition
+    # A lockup latch follows the last flop of each rising-edge root, the last one into the partition, unless
+    # a falling-edge flop comes next
     set previous_net [port_net $block "scan_in\[$chain\]"]
     $scan_in disconnect
     set latches 0
@@ -138,7 +151,8 @@ foreach name $partitions {
       $scan_data connect $previous_net
       set previous_net [[$inst findITerm Q] getNet]
       set root [dict get $roots $inst]
-      if {$root ne "tck_fall" && ($next eq "" || [dict get $roots $next] ne $root)} {
+      set next_root [expr {$next eq "" ? "" : [dict get $roots $next]}]
+      if {$root ne "tck_fall" && $next_root ne $root && $next_root ne "tck_fall"} {
         set latch_name [expr {$next eq "" ? "scan_lockup_$chain" : "scan_lockup_${chain}_$latches"}]
         if {$next eq ""} {
           lassign [centre [$scan_in getBBox]] latch_x latch_y

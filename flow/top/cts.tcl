@@ -1,0 +1,232 @@
+# Clock trees with the partitions' registers balanced against the top's, then repair at both corners
+
+# Placed database at the slow and fast corners, each with its partition view
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/place.odb
+set_mode func
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+source flow/top/clock_arrivals.tcl
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+}
+
+proc buffer_net {buffer} {
+  return [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+}
+
+# Where a cell stands, in microns, for the root buffers that go beside it
+proc cell_location {cell} {
+  return [lmap value [[sta::sta_to_db_inst [get_cells $cell]] getLocation] {ord::dbu_to_microns $value}]
+}
+
+# Partition and register branches of the core root
+# The four partitions' clock pins and the top's registers each hang on a branch of their own, so that the
+# partitions can be set against the top by their own insertion delay rather than balanced as plain sinks.
+# Every branch's root buffer stands beside its root multiplexer at the south edge, so that the tree, not
+# one long wire, carries the clock up the cross: every port and reset budget counts from the mean arrival,
+# and a later tree leaves those paths less of the period.
+set core_mux [cell_location u_core_clock.u_root_mux.u_cell]
+set partition_pins [partition_clock_pins]
+set register_pins {}
+foreach pin [get_pins -of_objects [output_net u_core_clock.u_root_mux.u_cell] -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "frp_partition"} {
+    lappend register_pins $pin
+  }
+}
+puts "core root: [llength $partition_pins] partitions, [llength $register_pins] registers and latches"
+set partition_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $partition_pins -buffer_name clk_partition_root \
+  -net_name clk_partition -location $core_mux]
+set register_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_pins -buffer_name clk_register_root \
+  -net_name clk_register -location $core_mux]
+
+# Register root and TAP branches
+# The register root gets a root buffer of its own too. TCK feeds both controllers' test multiplexers, so in
+# shift it is the source of all three roots; the TAP's flops hang on a branch of their own, apart from the
+# multiplexers, so that the TAP can be set against the other roots.
+set reg_pins [get_pins -of_objects [output_net u_reg_clock.u_root_mux.u_cell] -filter "direction == input"]
+set reg_mux [cell_location u_reg_clock.u_root_mux.u_cell]
+set reg_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $reg_pins -buffer_name reg_clk_root -net_name reg_clk_root \
+  -location $reg_mux]
+set tap_pins {}
+foreach pin [get_pins -of_objects [get_nets tck] -filter "direction == input"] {
+  if {![string match u_*_clock.u_test_mux.* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend tap_pins $pin
+  }
+}
+set tap_root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $tap_pins -buffer_name tck_tap_root -net_name tck_tap \
+  -location $reg_mux]
+puts "reg root: [llength $reg_pins] registers and latches, TAP branch: [llength $tap_pins] pins"
+
+# Clock controllers
+# Each controller's few flops and its capture gate run on the port clock; a buffer of their own gives them a
+# tree, which the builder leaves out for so few sinks.
+foreach {controller port} {u_core_clock core_clk u_reg_clock reg_clk} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend pins $pin
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name ${controller}_clock_buffer \
+    -net_name ${controller}_clock
+  puts "$port: [llength $pins] controller pins behind their own buffer"
+}
+detailed_placement
+
+# Trees
+# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well
+estimate_parasitics -placement
+set tree_nets [lmap root [list $register_root $partition_root $reg_root $tap_root] {[buffer_net $root] getName}]
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Buffers go in front of a branch's root while the branch is more than 30 ps early at the slow corner, as the
+# command given says, several at a time while it is far off
+proc delay_branch {root name early_command} {
+  set early [eval $early_command]
+  puts [format "%s: %.3f ns early" $name $early]
+  set count 0
+  while {$early > 0.03} {
+    if {$count >= 60} {
+      error [format "%s still %.3f ns early after %d delay buffers" $name $early $count]
+    }
+    for {set step 0} {$step < max(1, int($early / 0.15))} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [get_full_name $root]/A] \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+      incr count
+    }
+    estimate_parasitics -placement
+    set early [eval $early_command]
+    puts [format "%s: %.3f ns early after %d delay buffers" $name $early $count]
+  }
+  return $count
+}
+
+# Partition balance
+# A partition's registers see the clock its view's insertion delay after its pin. The branch that arrives
+# early waits until the partitions' registers and the top's, on the mean, are within 30 ps of one another.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set registers_early {expr {[mean [partition_arrivals slow]] - [mean [register_arrivals core_clk slow]]}}
+set partitions_early {expr {[mean [register_arrivals core_clk slow]] - [mean [partition_arrivals slow]]}}
+if {[eval $registers_early] > 0} {
+  delay_branch $register_root clk_register $registers_early
+} else {
+  delay_branch $partition_root clk_partition $partitions_early
+}
+
+# Shift balance
+# In shift all three roots carry TCK, and the register port's and MBIST's crossings become paths of one
+# clock. The register root and the TAP wait for the core root, so that their hold needs no delay cells. Shift
+# has a mode of its own beside func, with scenes at both corners, since its clocks and port delays can't be
+# read over the functional ones.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+delay_branch $reg_root reg_clk_root \
+  {expr {[mean [register_arrivals core_clk shift_slow]] - [mean [register_arrivals reg_clk shift_slow]]}}
+delay_branch $tap_root tck_tap \
+  {expr {[mean [register_arrivals core_clk shift_slow]] - [mean [register_arrivals tck shift_slow]]}}
+set_mode func
+detailed_placement
+
+# Setup and hold repair against the budgets of the built tree
+# Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
+proc cell_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+proc new_cell_area {block before} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+set before [cell_names $block]
+repair_timing -hold -hold_margin 0.03
+set hold_area [new_cell_area $block $before]
+
+# The test modes are repaired after the functional mode, and only by adding buffers and sizing up, because
+# shift's 50 ns clock would otherwise let the repair size functional paths down. Capture joins shift here,
+# since only in test mode do the resets reach every flop straight from their ports.
+set_mode capture
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
+read_sdc constraints/$::env(DESIGN_NAME)/capture.sdc
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+set before [cell_names $block]
+repair_timing -hold -hold_margin 0.03 -skip_size_down
+set hold_area [expr {$hold_area + [new_cell_area $block $before]}]
+set shift_slack {}
+foreach scene {shift_slow shift_fast capture_slow capture_fast} {
+  lappend shift_slack [format "%s setup %.3f tns %.3f hold %.3f" $scene [sta::worst_slack -max -scene $scene] \
+    [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+report_checks -path_delay max -scene shift_slow -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/cts_shift_paths.txt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 >> $::env(REPORTS_DIR)/cts_shift_paths.txt
+set_mode func
+
+detailed_placement
+check_placement -verbose
+
+# Reports in the functional mode
+estimate_parasitics -placement
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set report [open $::env(REPORTS_DIR)/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $report [format "%s setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+puts $report [join $shift_slack \n]
+puts $report [clock_summary {slow fast}]
+puts $report [format "hold cells %.0f um2, %.2f%% of %.0f um2 of cells" $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/cts_summary.txt]
+report_design_area > $::env(REPORTS_DIR)/cts_area.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/cts_electrical.txt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def

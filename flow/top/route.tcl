@@ -1,0 +1,196 @@
+# Global and detailed routing, antenna diodes at the partitions' pins, repair and filler cells
+
+# Clock tree database at the slow and fast corners, in func, shift and capture
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/cts.odb
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach mode {shift capture} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  read_sdc constraints/$::env(DESIGN_NAME)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
+
+source flow/top/clock_arrivals.tcl
+
+proc slack_lines {scenes} {
+  set lines {}
+  foreach scene $scenes {
+    lappend lines [format "%s setup %.3f tns %.3f hold %.3f" $scene [sta::worst_slack -max -scene $scene] \
+      [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  return [join $lines \n]
+}
+
+# Antenna diodes at the partitions
+# The partition's abstract has no antenna areas, so the router sees neither the gates behind its inputs nor
+# that a top gate on one of its outputs reaches its driver only through the partition's upper metal. Each
+# partition input that the top drives gets an sg13g2_antennanp in the row next to its pin, and each top gate
+# on a partition output one beside the gate. Clock, reset and test pins are inputs like the rest.
+set diode_master [$db findMaster sg13g2_antennanp]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set row_step [ord::microns_to_dbu 6.0]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "frp_partition"} {
+    continue
+  }
+  set north [expr {[[$inst getBBox] yMin] > $die_middle}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set places {}
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      lappend places [$pin xCenter] [expr {$north ? [$pin yMin] - $row_step : [$pin yMax] + $row_step}]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend places {*}[[$load getInst] getLocation]
+        }
+      }
+    }
+    foreach {x y} $places {
+      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "$diodes antenna diodes at the partitions"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global routing
+# The top may route signals on every layer. On Metal2 to Metal5 alone the cross is short of horizontal tracks
+# where the horizontal arm meets the vertical one, since some 600 wires pass there to the partitions' pins,
+# and global routing overflows even with no layer derated. TopMetal2 therefore takes signals as well, between
+# the supply rows, and TopMetal1 with it, which every way up to TopMetal2 passes. No layer is derated, because
+# the cross has no tracks to spare and detailed routing of the top is short.
+set_routing_layers -signal Metal2-TopMetal2
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -verbose
+
+# Slew and load repair on the global routes
+estimate_parasitics -global_routing
+puts "global route:\n[slack_lines $scenes]"
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+
+# Fill before detailed routing, without decap cells, whose Metal1 breaks the kit's rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed routing
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+  -verbose 1
+
+# Setup and hold on the extracted wires
+# One round of repair in every mode at both corners, routed incrementally. Its hold cells are counted apart.
+proc cell_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+proc new_cell_area {block before} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+puts "detailed route:\n[slack_lines $scenes]"
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1
+set before [cell_names $block]
+repair_timing -hold -hold_margin 0.03
+set hold_area [new_cell_area $block $before]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+  -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
+
+# The router's antenna cure fills the gaps beside its diodes with decap cells as well: each becomes the
+# fill cell of its width, which has the same rails and no other Metal1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_decap_(\d+)$} [$master getName] -> width]} {
+    $inst swapMaster [$db findMaster sg13g2_fill_$width]
+    puts "[$inst getName]: [$master getName] becomes sg13g2_fill_$width"
+  }
+}
+
+# Reports from extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
+report_design_area > $::env(REPORTS_DIR)/route_area.txt
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+  }
+}
+set report [open $::env(REPORTS_DIR)/route_slack.txt w]
+puts $report [slack_lines $scenes]
+puts $report [format "%d cells without fill, %.0f um2, post-route hold cells %.0f um2 (%.2f%%)" $cells $cell_area \
+  $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/route_slack.txt]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $::env(REPORTS_DIR)/route_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/route_electrical.txt
+
+set report [open $::env(REPORTS_DIR)/route_clock.txt w]
+puts $report [clock_summary {slow fast}]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/route_clock.txt]
+report_design_area
+
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/final.def
