@@ -178,5 +178,39 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - 2 capacitance misses
      - 08_partition_first_signoff
 
-Pictures: ``partition_place.png`` and ``top_place.png`` are the placements of runs 9 and 10. In the top's
+   * - 15
+     - ``5dc362b``
+     - partition
+     - detailed route, clean build
+     - +0.375 (flow), +0.132 (sign-off)
+     - 0
+     - +0.072 fast (flow), +0.063 (sign-off)
+     - 39 tracks at global route
+     - 0
+     - 61.3%, 27,759 cells
+     - 09_partition_closure
+   * - 16
+     - ``5dc362b`` with a 62% outline
+     - partition
+     - detailed route, trial
+     - +0.357
+     - 0
+     - +0.044 fast
+     - 386 tracks at global route
+     - 0
+     - 62.0%
+     - 09_partition_closure
+   * - 17
+     - ``aaf8263``
+     - partition
+     - whole sign-off, recorded
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks
+     - 09_partition_closure
+
+Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of run 10. In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.

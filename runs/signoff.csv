@@ -4,16 +4,16 @@ frp_partition,bench_mbist_cycles,2767
 frp_partition,bench_pair_cycles,7.953
 frp_partition,bench_steady_end_ns,27512.5
 frp_partition,bench_steady_start_ns,15592.9
-frp_partition,cell_area_um2,403896
+frp_partition,cell_area_um2,403644
 frp_partition,core_area_um2,1.5713e+06
 frp_partition,die_area_um2,1.5906e+06
 frp_partition,excepted_endpoints,15756
 frp_partition,exceptions,16
-frp_partition,hold_slack_ns,0.056529
+frp_partition,hold_slack_ns,0.063285
 frp_partition,max_delays_ns,7.6
 frp_partition,period_ns,6.45
-frp_partition,power_mw,89.0247
-frp_partition,setup_slack_ns,0.054341
+frp_partition,power_mw,89.0763
+frp_partition,setup_slack_ns,0.131803
 frp_partition,synth_cells,23519
 frp_partition,timed_endpoints,34522
-frp_partition,wire_length_um,1.6952e+06
+frp_partition,wire_length_um,1.68896e+06
