@@ -1,6 +1,6 @@
 # Mankato-FRP: synthesis and layout of each level
 
-THREADS ?= 8
+THREADS ?= 4
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 B = build
@@ -237,8 +237,28 @@ early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
-    frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top
+    frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
+    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS)
 	@echo "ci: $(words $^) passed, 0 failed"
+
+# Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
+# Every part runs whatever failed before it, and the target fails if any did. The scripts read sign-off's
+# own extraction and power report.
+SIGNOFF_OUT = $(B)/signoff
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
+.PHONY: signoff
+signoff: frp_partition-handoff frp_top-handoff
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	for level in frp_partition frp_top; do \
+	  $(SIGNOFF) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory netlist-checks FINAL_NETLIST_frp_top=$(TOP_HANDOFF)/frp_top.v \
+	  FINAL_NETLIST_frp_partition=$(HANDOFF)/frp_partition.v || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing metrics \
+	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
 # Final netlists: the chains traced and shifted, MBIST through the TAP, and the control outputs from an
 # unknown start. The top's netlist is read with each partition instance filled in by the partition's.
