@@ -247,7 +247,7 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
 SIGNOFF_OUT = $(B)/signoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
 .PHONY: signoff
-signoff: frp_partition-handoff frp_top-handoff
+signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	for level in frp_partition frp_top; do \
 	  $(SIGNOFF) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
@@ -352,6 +352,17 @@ $(HANDOFF)/frp_partition_%.spef: $(PARASITICS)/frp_partition_%.spef
 frp_partition-handoff: $(HANDOFF)/frp_partition.gds $(HANDOFF)/frp_partition.lef $(HANDOFF)/frp_partition.v \
   $(foreach corner,slow typ fast,$(HANDOFF)/frp_partition_$(corner).lib $(HANDOFF)/frp_partition_$(corner).spef) \
   $(foreach mode,$(MODES),$(HANDOFF)/frp_partition_$(mode).sdc) ;
+
+# Scan definitions of both levels for the hand-off, traced from the hand-off netlists
+SCAN_HANDOFF = $(TOP_HANDOFF)/scan_definitions_frp_top.txt $(HANDOFF)/scan_definitions_frp_partition.txt
+$(SCAN_HANDOFF) &: $(TOP_HANDOFF)/frp_top.v $(HANDOFF)/frp_partition.v scripts/scan_definitions.py
+	@mkdir -p $(B)/scan_handoff
+	$(PYTHON) scripts/scan_definitions.py --top $(TOP_HANDOFF)/frp_top.v --partition $(HANDOFF)/frp_partition.v \
+	  --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v --out $(B)/scan_handoff --report $(B)/scan_handoff/chains.txt
+	cp $(B)/scan_handoff/scan_definitions_frp_top.txt $(TOP_HANDOFF)/
+	cp $(B)/scan_handoff/scan_definitions_frp_partition.txt $(HANDOFF)/
+
+scan-handoff: $(SCAN_HANDOFF) ;
 
 # Checks of a routed level for continuous integration: the layout in one session, then each mode in its own,
 # into one report that the gate holds to signoff/pending
