@@ -52,4 +52,16 @@ if {[info exists ::env(LEF_FILE)]} {
     puts "$name: $straps TopMetal1 straps as pins"
   }
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+
+  # The writer leaves out ORIGIN, and without it a LEF/DEF reader can place a mirrored copy a whole outline
+  # away from its DEF location (KLayout's GDS merge did), so the origin is stated
+  set stream [open $::env(LEF_FILE)]
+  set lef [read $stream]
+  close $stream
+  if {![regsub {(\n  FOREIGN frp_partition )} $lef "\n  ORIGIN 0 0 ;\\1" lef]} {
+    error "no FOREIGN line in $::env(LEF_FILE)"
+  }
+  set stream [open $::env(LEF_FILE) w]
+  puts -nonewline $stream $lef
+  close $stream
 }
