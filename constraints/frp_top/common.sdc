@@ -59,8 +59,10 @@ set_output_delay {*}$tap_outside -min 0.0 [get_ports {tdo tdo_en}]
 # clocks, and drop removal, which the synchronizer or the tester's stopped clocks cover.
 # Each port also gets an input delay of nothing on its own clock, because in test mode a reset reaches flops of
 # other clocks straight from its port, and a bound from an input without a delay leaves those unconstrained.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$reg_outside 0.0 [get_ports reg_rst_n]
-set_input_delay {*}$tap_outside 0.0 [get_ports trst_n]
+# The delay counts from the clock's source, not from the registers' mean arrival, since a reference pin's
+# latency would stay in the path under -ignore_clock_latency.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n trst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n trst_n}]

@@ -16,9 +16,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # Scan ports outside shift
 # scan_in reaches only scan data pins, which scan_en = 0 deselects, and nothing samples scan_out. Both are
-# bounded like an asynchronous port, without a hold check. scan_in also gets an input delay of nothing on
-# core_clk, because a bound from an input without one leaves the first flop of each chain unconstrained.
-set_input_delay {*}$core_outside 0.0 [get_ports scan_in*]
+# bounded like an asynchronous port, without a hold check. scan_in also gets an input delay of nothing at
+# core_clk's source, because a bound from an input without one leaves the first flop of each chain
+# unconstrained.
+set_input_delay -clock core_clk 0.0 [get_ports scan_in*]
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 6.45 -ignore_clock_latency -to [get_ports scan_out*]
