@@ -115,6 +115,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output
 
 # Setup and hold on the extracted wires
 # One round of repair in every mode at both corners, routed incrementally. Its hold cells are counted apart.
+# Sign-off's extraction read the estimator's gate-to-angle path 0.33 ns worse than this one (+0.324 ns here,
+# -0.008 ns there), so setup is repaired with 0.4 ns in hand.
 proc cell_names {block} {
   set names {}
   foreach inst [$block getInsts] {
@@ -138,7 +140,7 @@ read_spef $::env(RESULTS_DIR)/final.spef
 puts "detailed route:\n[slack_lines $scenes]"
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.4
 set before [cell_names $block]
 repair_timing -hold -hold_margin 0.03
 set hold_area [new_cell_area $block $before]
