@@ -22,16 +22,26 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 40.0 -offset 10.0 
 
 # TopMetal2 rows
 # The partitions' supply pins are the outer 20 um of their TopMetal1 straps, at the die's north and south
-# edges. Each edge gets a VDD and a VSS row of 8 um, 2 um apart, inside that band, and a third pair
-# runs along the middle of the horizontal arm, where it crosses the top's TopMetal1 straps. The three
-# pairs stand one pitch apart, from 1 um above the south edge to 1 um below the north one. The offset
-# counts to the middle of the first row.
+# edges. Each edge gets a VDD and a VSS row of 8 um, 2 um apart, inside that band, from 1 um inside the
+# die's edge. The offset counts to the middle of the first row.
 set row_width 8.0
 set row_spacing 2.0
 set row_margin 1.0
-set row_pitch [expr {($die_height - 2 * $row_margin - 2 * $row_width - $row_spacing) / 2}]
+set row_pitch [expr {$die_height - 2 * $row_margin - 2 * $row_width - $row_spacing}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spacing -pitch $row_pitch \
-  -offset [expr {$row_margin + $row_width / 2}] -number_of_straps 3 -starts_with POWER -extend_to_boundary
+  -offset [expr {$row_margin + $row_width / 2}] -number_of_straps 2 -starts_with POWER -extend_to_boundary
+
+# The horizontal arm carries its own cells' current out from the vertical arm, up to 1.4 mm to the die's
+# east and west edges. One pair of rows along its middle left 14 mV of drop at its east end, against the
+# top's 12 mV, so six pairs fill the arm at a 28 um pitch, each row crossing the arm's TopMetal1 straps.
+set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster frp_partition] getHeight]]
+set arm_pairs 6
+set arm_pitch 28.0
+set arm_first [expr {$die_height / 2 - ($arm_pairs - 1) * $arm_pitch / 2 - ($row_width + $row_spacing) / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spacing -pitch $arm_pitch \
+  -offset $arm_first -number_of_straps $arm_pairs -starts_with POWER -extend_to_boundary
+puts [format "horizontal arm %.2f to %.2f um: %d pairs of TopMetal2 rows from %.2f um" $partition_height \
+  [expr {$die_height - $partition_height}] $arm_pairs $arm_first]
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
