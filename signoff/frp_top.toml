@@ -76,6 +76,25 @@ from = ["u_core_reset*", "u_reg_reset*", "u_tap_reset*", "*irq"]
 reason = "each domain's released reset and the interrupt level reach the other clocks through two flops"
 
 # Resets and test controls
+# Two groups of flops take their raw reset on purpose. The clock controllers' flops (u_core_clock, u_reg_clock)
+# reset to 0, and while scan_en is low their next state is 0 as well, so a release near a clock edge leaves
+# them where the reset put them. The TAP controller (u_tap) follows IEEE 1149.1, whose trst_n resets it
+# asynchronously. The only move at the first tck edge after the release is between Test-Logic-Reset and
+# Run-Test/Idle, which differ in one bit, and the shift registers are not read in either state.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_clock.*", "u_reg_clock.*"]
+modes = ["func", "mbist"]
+reason = "the clock controllers' flops hold their reset value after a release while scan_en is low, so the release needs no synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["func", "mbist"]
+reason = "IEEE 1149.1 TAP reset by trst_n asynchronously; a release next to a tck edge ends in Test-Logic-Reset or Run-Test/Idle, and no shift register is read in either"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "trst_n"]
@@ -95,12 +114,17 @@ reason = "changed only while TCK is stopped, and held by case analysis in every 
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and the chains, with their lockup latches, are stitched after placement"
+reason = "the flops are swapped for scan flops after the floorplan and the chains, with their lockup latches, are stitched after placement. Each partition's scan_in then comes from its chain's lockup latch instead of the top's scan_in port, and is read only while scan_en is high, so it is held at 0 on both sides"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock root or enters a partition"
+
+# Registers that synthesis joins
+[[retimed]]
+registers = ["u_datapath.u_derotator.*", "u_datapath.u_broadcast.*"]
+reason = "synthesis joins registers of the derotator's last stages and of the broadcast that hold equal values from reset on, which the register-by-register comparison cannot pair. The equivalence checker proves the top's routed netlist equal to the RTL as a whole"
