@@ -3,6 +3,7 @@
 
 Usage: stream_gds.py OUT.gds DEF MAP LEF.. -- GDS..
 """
+import os
 import sys
 
 import klayout.db as db
@@ -12,6 +13,14 @@ def main():
     out, def_file, map_file, *rest = sys.argv[1:]
     cut = rest.index("--")
     lefs, libraries = rest[:cut], rest[cut + 1:]
+
+    # The DEF reader takes a relative LEF path from the DEF's folder and skips a LEF that it can't find,
+    # which left the partition's ORIGIN unread and its mirrored copies an outline away, so every path is
+    # made absolute and must exist
+    lefs = [os.path.abspath(name) for name in lefs]
+    missing = [name for name in lefs + libraries if not os.path.isfile(name)]
+    if missing:
+        sys.exit(f"stream_gds: missing {', '.join(missing)}")
 
     # Cell layouts, looked up by each LEF macro's name
     layouts = []
