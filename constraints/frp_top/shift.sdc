@@ -45,3 +45,9 @@ set_input_delay {*}$core_outside -max 22.5 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 22.5 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# Reset run to the partitions in test mode
+# Each partition takes 4.4 ns of the resets' 6.45 ns from its rst_n pin to its flops in test mode, so the
+# top's run from core_rst_n to those pins gets the 2.05 ns left. The partitions' views, written in the
+# functional mode, don't show that run, and only flat timing saw it miss.
+set_max_delay 2.05 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_part_*/rst_n]
