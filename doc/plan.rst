@@ -263,6 +263,35 @@ Utilization is the standard cells and macros over the partition core, on the rou
 fill. The outline is fixed at RTL freeze from the routed partition at 62%. The requirements' 6.6 mm² rests on
 macros of 0.08 mm², and the kit's macros are 0.093 mm², which is why the die comes out at about 7.3 mm².
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL was frozen once both levels had been routed, and the outline is fixed with it. The figures below
+come from the routed partition of the freeze (run 15 of runs/README.rst), and they are the ones that the
+limits take up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen figure
+   * - Partition outline
+     - 1436.16 × 1107.54 µm
+   * - Partition core
+     - 1428.96 × 1099.98 µm (2,977 sites of 0.48 µm by 291 rows of 3.78 µm), 1.571 mm²
+   * - Routed partition
+     - 403,644 µm² of standard cells without fill and 559,083 µm² of macros, 61.3% of the core
+   * - Die
+     - 3100.80 × 2385.18 µm (1.300:1), 7.40 mm²
+   * - Arms of the cross
+     - 170.10 µm horizontal (45 rows), 228.48 µm vertical (476 sites)
+
+The die's height is two partitions and the horizontal arm, and its width is 1.3 times that, so the vertical
+arm takes what the two partitions leave. A core sized to 62% from the routed cells (1411.68 µm wide) was
+routed as well (run 16), and its global-route overflow rose from 39 to 386 tracks, because the 17 µm come
+out of the logic region beside the macro column. The outline therefore stays at the core above, 0.7
+points below 62%, and signoff/pending lists that.
+
 Inside a partition the six macros form a column along the outer edge, as three lane pairs. In each pair
 macro A (R0) has its pins facing down and macro B (MX) sits below it with its pins facing up. The lane's
 ``rdata``, sum and write registers sit in the 80 µm channel between them, next to the DOUT pins. The
