@@ -212,5 +212,28 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - SIGNOFF PASS, 28 checks
      - 09_partition_closure
 
-Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of run 10. In the top's
+   * - 18
+     - ``ac25e9f``
+     - top
+     - detailed route, first whole sign-off
+     - +0.348 (flow), −0.008 (sign-off, func)
+     - −0.008 (sign-off)
+     - +0.050 fast (flow)
+     - 0
+     - 0 router
+     - 30,725 cells without fill, hold cells 0.27%; sign-off failed crossings, lvs, slack, ir, equiv, rtl
+     - 10_top_route_signoff
+   * - 19
+     - ``db2d247``
+     - top
+     - detailed route, whole sign-off, recorded
+     - +0.322 (flow), +0.158 (flat)
+     - 0
+     - +0.052 fast (flow), +0.006 (flat)
+     - 0
+     - 0 router
+     - 30,472 cells without fill; sign-off passed 27 checks, lvs and drc still running at this row
+     - 10_top_route_signoff, 11_project_scripts
+
+Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of run 19. In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.
