@@ -91,5 +91,5 @@ Run 18 passed 21 checks and failed six::
      - Listed under ``[[retimed]]``. The equivalence checker proves the top's routed netlist equal to the
        RTL as a whole.
 
-On the rebuilt top (run 19), sign-off's slack (90 of 90), ir, crossings, equiv and rtl checks pass. DRC of run 18 had
-not ended when the fixes were made, and its verdict is given in the run table.
+On the rebuilt top (run 19), sign-off's slack (90 of 90), ir, crossings, equiv and rtl checks pass.
+Run 18's DRC was stopped unfinished once these fixes were made, and run 19 checks the fixed top whole.
