@@ -69,8 +69,11 @@ Run 18 passed 21 checks and failed six::
        hold their reset value after a release while scan_en is low, and IEEE 1149.1's TAP leaves
        Test-Logic-Reset or Run-Test/Idle after a release next to a tck edge, reading no shift register.
    * - lvs
-     - The partition's LEF had no ORIGIN, and the GDS merge put each mirrored copy a whole outline away.
-     - The LEF states ORIGIN 0 0 (commit ``5c7d7b1``).
+     - The GDS merge got the partition's LEF by a relative path, which the DEF reader takes from the DEF's
+       folder and skips without an error when it isn't there, so each mirrored copy was placed from its GDS
+       cell alone, an outline away.
+     - LEF paths are made absolute and required (commit ``27de3b9``). The LEF also states ORIGIN 0 0 (commit
+       ``5c7d7b1``), which was first taken for the cause and, tried alone afterwards, is not.
    * - slack, recovery
      - The resets' input delays counted from the registers' mean arrival, which kept 2.5 ns of clock latency
        in a path that ``-ignore_clock_latency`` should bound alone.

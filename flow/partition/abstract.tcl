@@ -53,8 +53,7 @@ if {[info exists ::env(LEF_FILE)]} {
   }
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
 
-  # The writer leaves out ORIGIN, and without it a LEF/DEF reader can place a mirrored copy a whole outline
-  # away from its DEF location (KLayout's GDS merge did), so the origin is stated
+  # The writer leaves out ORIGIN, which readers then have to assume is 0 0, so it is stated
   set stream [open $::env(LEF_FILE)]
   set lef [read $stream]
   close $stream
