@@ -232,7 +232,7 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - +0.052 fast (flow), +0.006 (flat)
      - 0
      - 0 router
-     - 30,472 cells without fill; sign-off passed 27 checks, lvs and drc still running at this row
+     - 30,472 cells without fill; sign-off passed 26 checks, lvs and drc unfinished after 80 min
      - 10_top_route_signoff, 11_project_scripts
 
 Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of run 19. In the top's
