@@ -242,7 +242,7 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
-# Every part runs whatever failed before it, and the target fails if any did. The scripts read sign-off's
+# Each part runs even where one before it failed, and the target fails if any did. The scripts read sign-off's
 # own extraction and power report.
 SIGNOFF_OUT = $(B)/signoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
