@@ -246,11 +246,12 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
 # own extraction and power report.
 SIGNOFF_OUT = $(B)/signoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	for level in frp_partition frp_top; do \
-	  $(SIGNOFF) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory netlist-checks FINAL_NETLIST_frp_top=$(TOP_HANDOFF)/frp_top.v \
