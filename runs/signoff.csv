@@ -17,3 +17,21 @@ frp_partition,setup_slack_ns,0.131803
 frp_partition,synth_cells,23519
 frp_partition,timed_endpoints,34522
 frp_partition,wire_length_um,1.68896e+06
+frp_top,bench_dump_cycles,6144
+frp_top,bench_mbist_cycles,2767
+frp_top,bench_pair_cycles,7.953
+frp_top,bench_steady_end_ns,27512.5
+frp_top,bench_steady_start_ns,15592.9
+frp_top,cell_area_um2,498808
+frp_top,core_area_um2,7.39597e+06
+frp_top,die_area_um2,7.39597e+06
+frp_top,excepted_endpoints,10602
+frp_top,exceptions,24
+frp_top,hold_slack_ns,0.037916
+frp_top,max_delays_ns,8.5
+frp_top,period_ns,6.45
+frp_top,power_mw,391.415
+frp_top,setup_slack_ns,0.010505
+frp_top,synth_cells,25599
+frp_top,timed_endpoints,43681
+frp_top,wire_length_um,2.18266e+06
