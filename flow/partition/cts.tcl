@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 
 source flow/partition/clock_arrivals.tcl
 source flow/partition/mouths.tcl
+source flow/common.tcl
 
 # Nets across the macro column
 buffer_at_mouths $block
@@ -75,23 +76,6 @@ detailed_placement
 
 # Setup and hold repair against the budgets of the built tree
 # Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
-proc cell_names {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-proc new_cell_area {block before} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-  }
-  return $area
-}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -116,28 +100,11 @@ check_placement -verbose
 
 # Reports in the functional mode
 estimate_parasitics -placement
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-set report [open $::env(REPORTS_DIR)/cts_summary.txt w]
-foreach corner {slow fast} {
-  puts $report [format "%s setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
-    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-}
-puts $report [clock_summary {slow fast}]
-puts $report [format "hold cells %.0f um2, %.2f%% of %.0f um2 of cells" $hold_area \
-  [expr {100.0 * $hold_area / $cell_area}] $cell_area]
-close $report
-puts [exec cat $::env(REPORTS_DIR)/cts_summary.txt]
+set cell_area [cell_area $block]
+summary_report cts_summary.txt [slack_lines {slow fast}] [clock_summary {slow fast}] \
+  [format "hold cells %.0f um2, %.2f%% of %.0f um2 of cells" $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 report_design_area > $::env(REPORTS_DIR)/cts_area.txt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  > $::env(REPORTS_DIR)/cts_paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/cts_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/cts_electrical.txt
+path_reports cts
 report_design_area
 
 write_db $::env(RESULTS_DIR)/cts.odb

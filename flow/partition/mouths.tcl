@@ -4,8 +4,8 @@
 # reaches from outside gets a buffer of its own just east of its mouth, so that the net's trunk runs
 # beside the column. Clock nets are left to the tree.
 
-# Channels between the macros of each lane pair ({lx ly ux uy} in database units), from south to north
-proc lane_channels {block} {
+# Macro outlines ({lx ly ux uy} in database units), from south to north
+proc macro_boxes {block} {
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -13,7 +13,12 @@ proc lane_channels {block} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set boxes [lsort -integer -index 1 $boxes]
+  return [lsort -integer -index 1 $boxes]
+}
+
+# Channels between the macros of each lane pair, in the same form and order
+proc lane_channels {block} {
+  set boxes [macro_boxes $block]
   set channels {}
   for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
     lassign [lindex $boxes [expr {2 * $pair}]] lx -> ux ly

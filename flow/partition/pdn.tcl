@@ -1,6 +1,7 @@
 # Power grid: Metal1 rails, Metal5 straps over the macros, TopMetal1 straps over the whole height
 set previous scan_swap
 source flow/open_stage.tcl
+source flow/common.tcl
 
 # Supplies; the macros' array supply is tied to VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -43,15 +44,7 @@ set die_uy [$die yMax]
 set top_metal [[$block getTech] findLayer TopMetal1]
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $name]
-  }
-  $bterm setIoType INOUT
-  $bterm setSigType $type
-  foreach pin [$bterm getBPins] {
-    odb::dbBPin_destroy $pin
-  }
+  set bterm [supply_port $block $name $type]
   set ends 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {

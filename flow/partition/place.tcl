@@ -1,6 +1,8 @@
 # Placement, scan chains by location, and the first timing
 set previous pdn
 source flow/open_stage.tcl
+source flow/common.tcl
+source flow/partition/mouths.tcl
 set_routing_layers -signal Metal2-Metal5
 
 # Lane-crossing logic
@@ -90,19 +92,13 @@ foreach inst [$block getInsts] {
 
 # The region lies along the column's east end, from the lowest channel to the highest, and is 70 um
 # wide, about three times the cells' area
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
-  }
-}
-set macro_boxes [lsort -integer -index 0 $macro_boxes]
-set column_ux [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
+set macro_boxes [macro_boxes $block]
+set channels [lane_channels $block]
+set column_ux [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
 set region_lx [expr {$column_ux + [ord::microns_to_dbu 2.0]}]
 set region_ux [expr {$region_lx + [ord::microns_to_dbu 70.0]}]
-set region_ly [lindex $macro_boxes 0 1]
-set region_uy [lindex $macro_boxes end 0]
+set region_ly [lindex $macro_boxes 0 3]
+set region_uy [lindex $macro_boxes end 1]
 set region [odb::dbRegion_create $block lane_crossing]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
@@ -118,10 +114,8 @@ puts [format "lane-crossing region: %d cells, %.0f um2" [llength $crossing] $are
 # Lanes
 # Each lane's own registers and logic stay in its channel, between the macros whose pins they drive and
 # read. The placer keeps every other cell out of a region, so the lane's logic must join it too.
-for {set pair 0} {$pair < [llength $macro_boxes] / 2} {incr pair} {
-  set channel_ly [lindex $macro_boxes [expr {2 * $pair}] 1]
-  set channel_uy [lindex $macro_boxes [expr {2 * $pair + 1}] 0]
-  set channel_lx [lindex $macro_boxes [expr {2 * $pair}] 2]
+for {set pair 0} {$pair < [llength $channels]} {incr pair} {
+  lassign [lindex $channels $pair] channel_lx channel_ly -> channel_uy
   set region [odb::dbRegion_create $block lane_$pair]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $channel_lx $channel_ly $column_ux $channel_uy
@@ -134,9 +128,9 @@ for {set pair 0} {$pair < [llength $macro_boxes] / 2} {incr pair} {
 
 # Gaps between lane pairs
 # Soft blockages keep the placer's cells out of the gaps, so that each channel holds its own lane
-for {set pair 1} {$pair < [llength $macro_boxes] / 2} {incr pair} {
-  lassign [lindex $macro_boxes [expr {2 * $pair - 1}]] -> gap_ly gap_lx gap_ux
-  set gap_uy [lindex $macro_boxes [expr {2 * $pair}] 0]
+for {set pair 1} {$pair < [llength $channels]} {incr pair} {
+  lassign [lindex $macro_boxes [expr {2 * $pair - 1}]] gap_lx -> gap_ux gap_ly
+  set gap_uy [lindex $macro_boxes [expr {2 * $pair}] 1]
   set blockage [odb::dbBlockage_create $block $gap_lx $gap_ly $gap_ux $gap_uy]
   $blockage setSoft
   puts [format "soft blockage over the gap at y %.2f to %.2f um" [ord::dbu_to_microns $gap_ly] \
@@ -204,10 +198,6 @@ source flow/scan.tcl
 
 # Within a chain, the flops of each lane's channel follow one another, out along its lower rows and back
 # along its upper ones, so that the chain passes the channel's mouth twice and never crosses a macro
-set channels {}
-for {set pair 0} {$pair < [llength $macro_boxes] / 2} {incr pair} {
-  lappend channels [list [lindex $macro_boxes [expr {2 * $pair}] 1] [lindex $macro_boxes [expr {2 * $pair + 1}] 0]]
-}
 proc channel_order {flops x y channels column_ux} {
   set outside {}
   set inside [lrepeat [llength $channels] {}]
@@ -216,7 +206,7 @@ proc channel_order {flops x y channels column_ux} {
     set index -1
     if {$flop_x < $column_ux} {
       set index [lsearch -exact [lmap channel $channels {
-        expr {$flop_y >= [lindex $channel 0] && $flop_y <= [lindex $channel 1]}
+        expr {$flop_y >= [lindex $channel 1] && $flop_y <= [lindex $channel 3]}
       }] 1]
     }
     if {$index < 0} {
@@ -227,7 +217,7 @@ proc channel_order {flops x y channels column_ux} {
   }
   set path [nearest_neighbour_order $outside $x $y]
   foreach channel $channels members $inside {
-    set middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    set middle [expr {([lindex $channel 1] + [lindex $channel 3]) / 2}]
     set lower {}
     set upper {}
     foreach flop $members {
@@ -288,18 +278,8 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# Reports at the slow corner, with wires estimated from the placement and ideal clocks
-estimate_parasitics -placement
-report_design_area > $::env(REPORTS_DIR)/place_area.txt
-report_worst_slack -max -digits 3 > $::env(REPORTS_DIR)/place_slack.txt
-report_tns -max -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
-report_worst_slack -min -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.txt
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
+# Reports
+place_reports
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -16,6 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source flow/partition/mouths.tcl
+source flow/common.tcl
 
 # Global routing
 # The tracks are those of the floorplan. Metal2 is kept the emptiest, since crowding it slows detailed
@@ -89,39 +90,19 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 
-# The router's antenna cure fills the gaps beside its diodes with decap cells as well: each becomes the
-# fill cell of its width, which has the same rails and no other Metal1
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^sg13g2_decap_(\d+)$} [$master getName] -> width]} {
-    $inst swapMaster [$db findMaster sg13g2_fill_$width]
-    puts "[$inst getName]: [$master getName] becomes sg13g2_fill_$width"
-  }
-}
+# Decap cells to fill
+decaps_to_fill $block
 
 # Reports from extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 report_design_area > $::env(REPORTS_DIR)/route_area.txt
-set report [open $::env(REPORTS_DIR)/route_slack.txt w]
-foreach corner {slow fast} {
-  puts $report [format "%s setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
-    [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-}
-close $report
-puts [exec cat $::env(REPORTS_DIR)/route_slack.txt]
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  > $::env(REPORTS_DIR)/route_paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/route_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/route_electrical.txt
+summary_report route_slack.txt [slack_lines {slow fast}]
+path_reports route
 
 source flow/partition/clock_arrivals.tcl
-set report [open $::env(REPORTS_DIR)/route_clock.txt w]
-puts $report [clock_summary {slow fast}]
-close $report
-puts [exec cat $::env(REPORTS_DIR)/route_clock.txt]
+summary_report route_clock.txt [clock_summary {slow fast}]
 report_design_area
 
 write_db $::env(RESULTS_DIR)/route.odb

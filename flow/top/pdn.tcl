@@ -2,6 +2,7 @@
 # edges over the partitions' supply pins, and six taps a rail
 set previous scan_swap
 source flow/open_stage.tcl
+source flow/common.tcl
 
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -59,17 +60,7 @@ set top_metal [[$block getTech] findLayer TopMetal2]
 set band [ord::microns_to_dbu 20.0]
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $name]
-  }
-  $bterm setIoType INOUT
-  $bterm setSigType $type
-
-  # pdngen leaves pins at every strap end on the die's edge; supply enters only at the taps
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
+  set bterm [supply_port $block $name $type]
   set taps 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {

@@ -36,6 +36,7 @@ foreach axis {1 2 1 2 1} {
 set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
 
 source flow/scan.tcl
+source flow/common.tcl
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -192,16 +193,11 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Reports at the slow corner, with wires estimated from the placement and ideal clocks
-estimate_parasitics -placement
-report_design_area > $::env(REPORTS_DIR)/place_area.txt
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
+# Reports
+place_reports
+
+# Utilization of the top region's rows
+set cell_area [cell_area $block]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -213,15 +209,6 @@ puts $utilization
 set area_report [open $::env(REPORTS_DIR)/place_area.txt a]
 puts $area_report $utilization
 close $area_report
-report_worst_slack -max -digits 3 > $::env(REPORTS_DIR)/place_slack.txt
-report_tns -max -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
-report_worst_slack -min -digits 3 >> $::env(REPORTS_DIR)/place_slack.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.txt
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -28,15 +28,7 @@ set db [ord::get_db]
 set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 
 source flow/top/clock_arrivals.tcl
-
-proc slack_lines {scenes} {
-  set lines {}
-  foreach scene $scenes {
-    lappend lines [format "%s setup %.3f tns %.3f hold %.3f" $scene [sta::worst_slack -max -scene $scene] \
-      [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-  }
-  return [join $lines \n]
-}
+source flow/common.tcl
 
 # Antenna diodes at the partitions
 # The partition's abstract has no antenna areas, so the router sees neither the gates behind its inputs nor
@@ -117,23 +109,6 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output
 # One round of repair in every mode at both corners, routed incrementally. Its hold cells are counted apart.
 # Sign-off's extraction read the estimator's gate-to-angle path 0.33 ns worse than this one (+0.324 ns here,
 # -0.008 ns there), so setup is repaired with 0.4 ns in hand.
-proc cell_names {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-proc new_cell_area {block before} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-  }
-  return $area
-}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
@@ -153,15 +128,8 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 
-# The router's antenna cure fills the gaps beside its diodes with decap cells as well: each becomes the
-# fill cell of its width, which has the same rails and no other Metal1
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^sg13g2_decap_(\d+)$} [$master getName] -> width]} {
-    $inst swapMaster [$db findMaster sg13g2_fill_$width]
-    puts "[$inst getName]: [$master getName] becomes sg13g2_fill_$width"
-  }
-}
+# Decap cells to fill
+decaps_to_fill $block
 
 # Reports from extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -177,21 +145,12 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-set report [open $::env(REPORTS_DIR)/route_slack.txt w]
-puts $report [slack_lines $scenes]
-puts $report [format "%d cells without fill, %.0f um2, post-route hold cells %.0f um2 (%.2f%%)" $cells $cell_area \
-  $hold_area [expr {100.0 * $hold_area / $cell_area}]]
-close $report
-puts [exec cat $::env(REPORTS_DIR)/route_slack.txt]
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  > $::env(REPORTS_DIR)/route_paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $::env(REPORTS_DIR)/route_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/route_electrical.txt
+summary_report route_slack.txt [slack_lines $scenes] \
+  [format "%d cells without fill, %.0f um2, post-route hold cells %.0f um2 (%.2f%%)" $cells $cell_area $hold_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+path_reports route
 
-set report [open $::env(REPORTS_DIR)/route_clock.txt w]
-puts $report [clock_summary {slow fast}]
-close $report
-puts [exec cat $::env(REPORTS_DIR)/route_clock.txt]
+summary_report route_clock.txt [clock_summary {slow fast}]
 report_design_area
 
 write_db $::env(RESULTS_DIR)/route.odb
