@@ -50,7 +50,11 @@ def main():
     if empty:
         sys.exit(f"stream_gds: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
 
-    layout.write(out)
+    # Without write dates, a rebuild of the same DEF gives the same file, whose digest sign-off compares
+    # between the levels
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out, save)
     print(f"{out}: top cell {top.name}, {top.child_cells()} cells below it")
 
 
