@@ -261,21 +261,25 @@ signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
-# Final netlists: the chains traced and shifted, MBIST through the TAP, and the control outputs from an
-# unknown start. The top's netlist is read with each partition instance filled in by the partition's.
+# Final netlists: the chains traced and shifted, MBIST through the TAP, the control outputs from an
+# unknown start, and a scan capture across the three domains. The top's netlist is read with each
+# partition instance filled in by the partition's.
 # Each check writes a report under $(B)/reports that ends in PASS or FAIL. MBIST_FAULT=13:255:37:1 puts
-# a stuck cell into macro 13 (macro:address:bit:value), a run that must fail.
+# a stuck cell into macro 13 (macro:address:bit:value), and CAPTURE_FAULT=extra_pulse a third pulse onto the
+# core root in capture, runs that must fail.
 FINAL_NETLIST_frp_top ?= $(B)/frp_top/final.v
 FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/final.v
 NETSIM = $(B)/netsim
 SCAN_DIR = $(B)/scan
 CELL_MODELS = $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
-NETSIM_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) $(FINAL_NETLIST_frp_top)
+NETSIM_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) $(FINAL_NETLIST_frp_top) \
+  tests/netlist/netlist_harness.sv
 SCAN_DEFINITIONS = $(PYTHON) scripts/scan_definitions.py --top $(FINAL_NETLIST_frp_top) \
   --partition $(FINAL_NETLIST_frp_partition) --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v
 MBIST_FAULT ?=
+CAPTURE_FAULT ?=
 
-.PHONY: scan-shift mbist-netlist xcheck netlist-checks
+.PHONY: scan-shift mbist-netlist xcheck scan-capture netlist-checks
 scan-shift:
 	@mkdir -p $(SCAN_DIR) $(B)/reports
 	@$(SCAN_DEFINITIONS) --out $(SCAN_DIR) --report $(B)/reports/scan_shift.txt \
@@ -299,8 +303,21 @@ xcheck:
 	@$(NETSIM_CMD) xcheck $(NETSIM)/xcheck $(B)/reports/xcheck.txt xcheck_tb $(NETSIM_FILES) \
 	  tests/netlist/xcheck_tb.sv +lengths=$(NETSIM)/xcheck/scan_lengths.hex
 
+# Load, capture and unload, with the flops that the bench loads or checks found by name in the traced chains
+scan-capture:
+	@mkdir -p $(NETSIM)/capture $(B)/reports
+	@echo "Scan capture across the three domains on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
+	  > $(B)/reports/scan_capture.txt
+	@$(SCAN_DEFINITIONS) --out $(NETSIM)/capture --report $(NETSIM)/capture/chains.txt > /dev/null \
+	  && $(PYTHON) scripts/capture_flops.py $(NETSIM)/capture/scan_chains.json $(NETSIM)/capture/flops.txt \
+	  >> $(B)/reports/scan_capture.txt \
+	  || { echo "chains not traced or flops not found" >> $(B)/reports/scan_capture.txt; echo "scan-capture: FAIL" | tee -a $(B)/reports/scan_capture.txt; exit 1; }
+	@$(NETSIM_CMD) scan-capture $(NETSIM)/capture $(B)/reports/scan_capture.txt capture_tb $(NETSIM_FILES) \
+	  tests/netlist/capture_tb.sv +lengths=$(NETSIM)/capture/scan_lengths.hex +flops=$(NETSIM)/capture/flops.txt \
+	  $(if $(CAPTURE_FAULT),+fault=$(CAPTURE_FAULT))
+
 netlist-checks:
-	@status=0; for check in scan-shift mbist-netlist xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in scan-shift mbist-netlist xcheck scan-capture; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Timing in every mode, each in a session of its own: of the placement, or of a later stage with
 # MODES_STAGE=cts or MODES_STAGE=route

@@ -112,7 +112,8 @@ of them have been run and with what result.
      - serious
      - ``scan_en`` selects ``tck`` directly, and ``tck`` is stopped low for 150 ns around each change of
        ``scan_en``.
-     - load, capture and unload simulation across the three domains (not yet written)
+     - ``make scan-capture`` (all 32 chains loaded, captured and unloaded on the final netlists, two pulses
+       at each functional root and none around the changes of ``scan_en``)
    * - 17
      - Short pulses (60 gates) either leave gates 60 to 63 with old contents in the dump or, if they do not
        count, stop the integration from ending.

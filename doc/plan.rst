@@ -340,3 +340,37 @@ drives the selected macros in parallel through the partitions' MBIST ports. Each
 read data with the expected background and keeps a sticky fail flag per macro. MBIST starts only while the
 correlator is disabled and idle, and while it runs it holds the input, the sequencer and the enable
 (finding 13).
+
+Capture on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-capture`` runs the tester's protocol on the final netlists. It loads all 32 chains, drops
+``scan_en`` with ``tck`` stopped low, and unloads the chains while it loads the same pattern a second time.
+In each capture the core and register roots, and the clock of every partition, must give exactly two pulses
+of full width and none in the 150 ns on either side of a change of ``scan_en``. The two unloads must agree
+bit for bit. The first load starts from an unknown state, so an unload that agrees and is known shows that
+capture depends on the loaded pattern alone. The macros hold no scan state, so the testbench makes their
+contents unknown as capture begins. Only the flops that take their read data (the lanes' ``read_data``,
+``sum_real`` and ``sum_imag``, the dump's ``rd_data`` and the BIST fail flags) may then unload an unknown.
+
+Some flops have a value that follows from the load alone, and the testbench finds them by name in the traced
+chain order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Value after the two pulses
+   * - Every flop on ``tck`` (TAP, its reset synchronizer, MBIST done crossing)
+     - as loaded, since capture does not clock ``tck``
+   * - Control registers (``threshold``, ``integration_length``, ``estimator_shift``, ``irq_enable``,
+       ``enable``, ``estimate``)
+     - as loaded, because ``command_ready`` and ``command_valid`` are loaded as 0 and no command executes
+   * - Frame counter ``frame_phase``
+     - loaded as 6, it steps to 7 and wraps to 0
+   * - Reset synchronizers and settle stages, whose input is 1 in test mode
+     - 1 in stages 0 and 1, and stage *n* takes the loaded stage *n* − 2
+   * - Synchronizer of the MBIST start toggle
+     - the loaded toggle in stages 0 and 1, and stage 2 takes the loaded stage 0
+
+A run with ``CAPTURE_FAULT=extra_pulse`` forces a third pulse onto the core root, and it must fail.

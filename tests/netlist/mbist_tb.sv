@@ -4,14 +4,10 @@
 module mbist_tb;
   import frp_tb_pkg::*;
 
-  localparam real CORE_PERIOD = 6.45;
-  localparam real REG_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
   localparam int CYCLE_LIMIT = 50000;
   localparam int POLL_LIMIT = 400;
 
-  logic core_clk = 1'b0;
-  logic reg_clk = 1'b0;
   logic tck = 1'b0;
   logic core_rst_n;
   logic reg_rst_n;
@@ -20,46 +16,20 @@ module mbist_tb;
   wire  tdi;
   wire  tdo;
   wire  tdo_en;
-  wire  sample_ready;
-  wire  result_valid;
-  wire  [63:0] result_data;
-  wire  result_last;
-  wire  reg_ack;
-  wire  [31:0] reg_rdata;
-  wire  reg_irq;
-  wire  [31:0] scan_out;
 
-  frp_top dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
+  // reg_clk with a phase unrelated to core_clk
+  netlist_harness #(.REG_DELAY(7.3)) harness (
     .tck(tck),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
     .trst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
     .tdo_en(tdo_en),
-    .sample_valid(1'b0),
-    .sample_ready(sample_ready),
-    .sample_sop(1'b0),
-    .sample_left(32'h0),
-    .sample_right(32'h0),
-    .result_valid(result_valid),
-    .result_ready(1'b1),
-    .result_data(result_data),
-    .result_last(result_last),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(16'h0),
-    .reg_wdata(32'h0),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .reg_irq(reg_irq),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(32'h0),
-    .scan_out(scan_out)
+    .scan_in(32'h0)
   );
 
   tap_host tap (
@@ -71,12 +41,7 @@ module mbist_tb;
     .tdo_en(tdo_en)
   );
 
-  // Clocks with unrelated phases
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  initial begin
-    #7.3;
-    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
-  end
+  // TCK, free-running from its own phase
   initial begin
     #13.1;
     forever #(TCK_PERIOD / 2.0) tck = ~tck;
@@ -107,7 +72,7 @@ module mbist_tb;
     reg_rst_n = 1'b1;
     #5.1;
     trst_n = 1'b1;
-    repeat (4) @(negedge reg_clk);
+    repeat (4) @(negedge harness.reg_clk);
     tap.monitor_on = 1'b1;
 
     // A stuck cell for the run that must fail: +fault=MACRO:ADDRESS:BIT:VALUE
@@ -139,14 +104,14 @@ module mbist_tb;
       if (status[24] !== 1'b1) previous = capture;
     end while (status[24] !== 1'b1 && polls < POLL_LIMIT);
 
-    cycles = longint'((capture - start) / CORE_PERIOD);
+    cycles = longint'((capture - start) / harness.CORE_PERIOD);
     check(status[24] === 1'b1, $sformatf("MBIST done not set after %0d polls", polls));
     check(status[25] === 1'b0, "MBIST start refused");
     check(status[23:0] === 24'h0, $sformatf("MBIST fail bits %h", status[23:0]));
     check(cycles < CYCLE_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
     $display("REPORT MBIST status %h: done %b, refused %b, fail %h", status[25:0], status[24], status[25], status[23:0]);
     $display("REPORT mbist_cycles %0d (limit %0d): done seen at the Capture-DR %0d core cycles after the start's Update-DR, not yet at %0d",
-             cycles, CYCLE_LIMIT, cycles, longint'((previous - start) / CORE_PERIOD));
+             cycles, CYCLE_LIMIT, cycles, longint'((previous - start) / harness.CORE_PERIOD));
     $display("FIGURE mbist_cycles %0d", cycles);
 
     $display("REPORT %0d checks, %0d failed, %0.1f us simulated", checks, failures, $realtime / 1000.0);

@@ -5,14 +5,10 @@ module scan_shift_tb;
 
   localparam int CHAINS = 32;
   localparam real TCK_PERIOD = 50.0;
-  localparam real CORE_PERIOD = 6.45;
-  localparam real REG_PERIOD = 20.0;
   localparam real SCAN_EN_SETTLE = 150.0;
   localparam real INPUT_PHASE = 0.45;
   localparam int MAX_CYCLES = 4096;
 
-  logic core_clk = 1'b0;
-  logic reg_clk = 1'b0;
   logic tck = 1'b0;
   logic core_rst_n;
   logic reg_rst_n;
@@ -21,52 +17,20 @@ module scan_shift_tb;
   logic scan_en;
   logic [31:0] scan_in;
   wire  [31:0] scan_out;
-  wire  tdo;
-  wire  tdo_en;
-  wire  sample_ready;
-  wire  result_valid;
-  wire  [63:0] result_data;
-  wire  result_last;
-  wire  reg_ack;
-  wire  [31:0] reg_rdata;
-  wire  reg_irq;
 
-  frp_top dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
+  // The functional clocks keep running: in shift the roots must take TCK alone
+  netlist_harness harness (
     .tck(tck),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
     .trst_n(trst_n),
     .tms(1'b1),
     .tdi(1'b0),
-    .tdo(tdo),
-    .tdo_en(tdo_en),
-    .sample_valid(1'b0),
-    .sample_ready(sample_ready),
-    .sample_sop(1'b0),
-    .sample_left(32'h0),
-    .sample_right(32'h0),
-    .result_valid(result_valid),
-    .result_ready(1'b1),
-    .result_data(result_data),
-    .result_last(result_last),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(16'h0),
-    .reg_wdata(32'h0),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .reg_irq(reg_irq),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
-
-  // The functional clocks keep running: in shift the roots must take TCK alone
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  always #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
 
   int lengths [CHAINS];
   int longest;

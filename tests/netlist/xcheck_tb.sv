@@ -3,8 +3,6 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 6.45;
-  localparam real REG_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
   localparam real CORE_RESET_MIN = 60.0;
   localparam real REG_RESET_MIN = 40.0;
@@ -13,8 +11,6 @@ module xcheck_tb;
   localparam int CHAINS = 32;
   localparam int OUTPUTS = 6;
 
-  logic core_clk = 1'b0;
-  logic reg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_running = 1'b1;
   logic core_rst_n;
@@ -34,45 +30,29 @@ module xcheck_tb;
   wire  [31:0] reg_rdata;
   wire  reg_irq;
 
-  frp_top dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
+  // Clocks with unrelated phases, running from the start
+  netlist_harness #(.REG_DELAY(7.3)) harness (
     .tck(tck),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
     .trst_n(trst_n),
     .tms(1'b1),
     .tdi(1'b0),
     .tdo(tdo),
     .tdo_en(tdo_en),
-    .sample_valid(1'b0),
-    .sample_ready(sample_ready),
-    .sample_sop(1'b0),
-    .sample_left(32'h0),
-    .sample_right(32'h0),
-    .result_valid(result_valid),
-    .result_ready(1'b1),
-    .result_data(result_data),
-    .result_last(result_last),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr(16'h0),
-    .reg_wdata(32'h0),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .reg_irq(reg_irq),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .sample_ready(sample_ready),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_last(result_last),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq)
   );
 
-  // Clocks with unrelated phases, running from the start
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  initial begin
-    #7.3;
-    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
-  end
   initial begin
     #13.1;
     forever begin
