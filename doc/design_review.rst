@@ -43,7 +43,7 @@ of them have been run and with what result.
        loses a reset with the clock stopped.
      - serious
      - These four inputs are buffered, not registered. The partition asserts ``rst_n`` asynchronously.
-     - scan shift simulation through every chain on the final netlists (not yet written), ``+test=resets``
+     - ``make scan-shift`` (every chain on the final netlists), ``+test=resets``
    * - 5
      - A derotated full-scale sample overflows 16 bits (46,341 for 32767 + j32767 at 45°).
      - serious
