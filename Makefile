@@ -240,7 +240,7 @@ early-%: $(B)/%/place.odb
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
-    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS)
+    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
@@ -256,8 +256,7 @@ signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory netlist-checks FINAL_NETLIST_frp_top=$(TOP_HANDOFF)/frp_top.v \
-	  FINAL_NETLIST_frp_partition=$(HANDOFF)/frp_partition.v || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing metrics \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
@@ -269,8 +268,8 @@ signoff: frp_partition-handoff frp_top-handoff scan-handoff
 # Each check writes a report under $(B)/reports that ends in PASS or FAIL. MBIST_FAULT=13:255:37:1 puts
 # a stuck cell into macro 13 (macro:address:bit:value), and CAPTURE_FAULT=extra_pulse a third pulse onto the
 # core root in capture, runs that must fail.
-FINAL_NETLIST_frp_top ?= $(B)/frp_top/final.v
-FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/final.v
+FINAL_NETLIST_frp_top ?= $(TOP_HANDOFF)/frp_top.v
+FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/handoff/frp_partition.v
 NETSIM = $(B)/netsim
 SCAN_DIR = $(B)/scan
 CELL_MODELS = $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
@@ -317,6 +316,8 @@ scan-capture:
 	@$(NETSIM_CMD) scan-capture $(NETSIM)/capture $(B)/reports/scan_capture.txt capture_tb $(NETSIM_FILES) \
 	  tests/netlist/capture_tb.sv +lengths=$(NETSIM)/capture/scan_lengths.hex +flops=$(NETSIM)/capture/flops.txt \
 	  $(if $(CAPTURE_FAULT),+fault=$(CAPTURE_FAULT))
+
+scan-shift mbist-netlist xcheck scan-capture: $(FINAL_NETLIST_frp_top) $(FINAL_NETLIST_frp_partition)
 
 netlist-checks:
 	@status=0; for check in scan-shift mbist-netlist xcheck scan-capture; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
