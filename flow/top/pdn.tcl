@@ -35,11 +35,15 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spaci
 # The horizontal arm carries its own cells' current out from the vertical arm, up to 1.4 mm to the die's
 # east and west edges. One pair of rows along its middle left 14 mV of drop at its east end, against the
 # top's 12 mV, so six pairs fill the arm at a 28 um pitch, each row crossing the arm's TopMetal1 straps.
+# The arm's signal wires on TopMetal2 run between these rows. The kit's rule TM2.bR wants 5 um beside a
+# line of 5 um or wider over a parallel run of 50 um, which the router doesn't know, so the arm's rows are
+# 4.8 um wide and the router's own 2 um spacing holds.
 set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster frp_partition] getHeight]]
 set arm_pairs 6
 set arm_pitch 28.0
-set arm_first [expr {$die_height / 2 - ($arm_pairs - 1) * $arm_pitch / 2 - ($row_width + $row_spacing) / 2}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spacing -pitch $arm_pitch \
+set arm_row_width 4.8
+set arm_first [expr {$die_height / 2 - ($arm_pairs - 1) * $arm_pitch / 2 - ($arm_row_width + $row_spacing) / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $arm_row_width -spacing $row_spacing -pitch $arm_pitch \
   -offset $arm_first -number_of_straps $arm_pairs -starts_with POWER -extend_to_boundary
 puts [format "horizontal arm %.2f to %.2f um: %d pairs of TopMetal2 rows from %.2f um" $partition_height \
   [expr {$die_height - $partition_height}] $arm_pairs $arm_first]
