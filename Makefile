@@ -125,7 +125,7 @@ $(eval $(call layout_stage,frp_top,place,pdn.odb))
 # Top clock tree and routing, with the partition's fast view at the fast corner
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(VIEWS)/frp_partition_fast.lib
 $(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
-$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
+$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl flow/spef.tcl
 $(B)/frp_top/cts.odb $(B)/frp_top/route.odb: private FAST_LIB_FILES = $(TOP_FAST_LIB_FILES)
 $(eval $(call layout_stage,frp_top,cts,place.odb))
 $(eval $(call layout_stage,frp_top,route,cts.odb))
@@ -172,11 +172,11 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 
-# Parasitics at each corner, from the route stage's one extraction (see flow/partition/spef.tcl)
+# Parasitics at each corner, from the route stage's one extraction (see flow/spef.tcl)
 PARASITICS = $(B)/frp_partition/parasitics
-$(PARASITICS)/frp_partition_%.spef: $(B)/frp_partition/route.odb flow/partition/spef.tcl
+$(PARASITICS)/frp_partition_%.spef: $(B)/frp_partition/route.odb flow/spef.tcl
 	@mkdir -p $(@D)
-	tclsh flow/partition/spef.tcl $* $(B)/frp_partition/final.spef $@
+	tclsh flow/spef.tcl $* $(B)/frp_partition/final.spef $@
 
 $(B)/frp_partition/abstract_%.sha: $(B)/frp_partition/route.odb $(PARASITICS)/frp_partition_%.spef FORCE
 	@$(STAMP) $@ flow/partition/abstract.tcl $(filter-out FORCE,$^) $(SDC_frp_partition) \
@@ -259,7 +259,9 @@ signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing metrics \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/frp_top/parasitics/slow_1p08V_125C.spef \
+	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/frp_top/parasitics/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
 # Final netlists: the chains traced and shifted, MBIST through the TAP, the control outputs from an

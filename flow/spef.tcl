@@ -1,4 +1,4 @@
-# Parasitics of the routed partition at one corner, from the route stage's extraction
+# Parasitics of a routed level at one corner, from the route stage's extraction
 # The kit has one set of extraction rules, so there is one extraction. The typical SPEF is that extraction
 # as written. The slow and fast SPEFs are the same file with its capacitance unit set to 1.12 and 0.88 pF,
 # the factors by which sign-off takes this kit's maximum and minimum capacitance. Resistance and every

@@ -107,11 +107,16 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output
 
 # Setup and hold on the extracted wires
 # One round of repair in every mode at both corners, routed incrementally. Its hold cells are counted apart.
-# Sign-off's extraction read the estimator's gate-to-angle path 0.33 ns worse than this one (+0.324 ns here,
-# -0.008 ns there), so setup is repaired with 0.4 ns in hand.
+# Sign-off takes this kit's capacitance 12% higher at the slow corner and 12% lower at the fast one. On the
+# nominal extraction the estimator's gate-to-angle path, whose weak gates drive long wires, read +0.32 ns
+# here and +0.01 ns there, so late timing is repaired on the slow copy and early timing on the fast one.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+foreach corner {slow fast} {
+  exec tclsh flow/spef.tcl $corner $::env(RESULTS_DIR)/final.spef $::env(RESULTS_DIR)/final_$corner.spef
+}
+read_spef -max $::env(RESULTS_DIR)/final_slow.spef
+read_spef -min $::env(RESULTS_DIR)/final_fast.spef
 puts "detailed route:\n[slack_lines $scenes]"
 remove_fillers
 global_route -start_incremental
@@ -131,10 +136,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 # Decap cells to fill
 decaps_to_fill $block
 
-# Reports from extracted wires
+# Reports from extracted wires, scaled as for the repair
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+foreach corner {slow fast} {
+  exec tclsh flow/spef.tcl $corner $::env(RESULTS_DIR)/final.spef $::env(RESULTS_DIR)/final_$corner.spef
+}
+read_spef -max $::env(RESULTS_DIR)/final_slow.spef
+read_spef -min $::env(RESULTS_DIR)/final_fast.spef
 report_design_area > $::env(REPORTS_DIR)/route_area.txt
 set cell_area 0.0
 set cells 0
