@@ -112,11 +112,15 @@ module frp_tb;
   );
 
   // Clock generators with unrelated phases
+  // The SRAM model checks its clock against the level set here, which changes just before core_clk
   initial begin
     core_clk = 1'b0;
+    sram_fault_pkg::core_clock = 1'b0;
+    sram_fault_pkg::core_clock_driven = 1'b1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.45;
     forever begin
       #(core_period / 2.0);
+      sram_fault_pkg::core_clock = !core_clk;
       core_clk = ~core_clk;
     end
   end
@@ -328,6 +332,7 @@ module frp_tb;
     if (result_pending && checking && core_rst_at_edge && held_resets == core_resets) take_word(held_data, held_last);
     if (result_valid === 1'b1 && !offer_seen && checking) begin
       offer_seen = 1'b1;
+      sram_fault_pkg::dump_running = 1'b1;
       first_offer_time = core_edge_time + core_period;
     end
     result_ready = next_ready();
@@ -346,7 +351,12 @@ module frp_tb;
     word_count = 0;
     offer_seen = 1'b0;
     last_seen = 1'b0;
+    sram_fault_pkg::dump_running = 1'b0;
+    sram_fault_pkg::core_reset_low = 1'b1;
+    sram_fault_pkg::core_reset_fall = $realtime;
   end
+
+  always @(posedge core_rst_n) sram_fault_pkg::core_reset_low = 1'b0;
 
   function automatic void take_word(logic [63:0] data, logic last);
     if (word_count == 0) begin
@@ -368,6 +378,7 @@ module frp_tb;
     check(word_count == WORDS && last_seen, $sformatf("dump ended after %0d words, result_last %b", word_count, last_seen));
     dump_end_time[dumps_done] = core_edge_time;
     dumps_done++;
+    sram_fault_pkg::dump_running = 1'b0;
     if (expect_dump >= 0) begin
       compare_dump(expect_dump);
       expect_dump++;

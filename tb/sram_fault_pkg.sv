@@ -1,4 +1,4 @@
-// Stuck cells for the SRAM model
+// Stuck cells for the SRAM model, and the bench's clock, reset and dump state that its checks read
 `timescale 1ns / 1ps
 
 package sram_fault_pkg;
@@ -13,6 +13,20 @@ package sram_fault_pkg;
   int fault_delay   [24] = '{default: 0};
   int fault_span    [24] = '{default: 0};
   int fault_epoch = 0;
+
+  // Core clock level, set by the bench just before each edge it drives. A bench that leaves
+  // core_clock_driven clear gets no clock check.
+  bit core_clock_driven = 1'b0;
+  bit core_clock = 1'b0;
+
+  // Core reset and dump as the bench drives and sees them
+  bit      core_reset_low = 1'b0;
+  realtime core_reset_fall = 0.0;
+  bit      dump_running = 1'b0;
+
+  // Accesses at the latest macro clock edge, over all macros
+  realtime access_time = -1.0;
+  int      access_count = 0;
 
   function automatic void inject(int macro, int address, int bit_index, bit value, int delay = 0, int span = 0);
     fault_on[macro] = 1'b1;

@@ -73,6 +73,117 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     return result;
   endfunction
 
+  // Clock check
+  // The macro clock is the core clock through a clock gate, so it rises only with a rising core edge
+  always @(posedge clock) begin
+    if (sram_fault_pkg::core_clock_driven && !sram_fault_pkg::core_clock) begin
+      $error("%m: macro clock rose at %0.2f ns with the core clock low", $realtime);
+    end
+  end
+
+  // Access checks
+  // No access while the core reset is asserted, since it clears the partitions at once, and otherwise
+  // one access per macro and cycle, a read or a write. During a dump one macro of all 24 is accessed at
+  // a time. The first 10 ns of a reset are left out: a reset can fall at a clock edge, and after a random
+  // start a flop whose reset input was already low sees no falling edge and clears at its first clock.
+  always @(posedge clock) begin
+    if (enable && (write || read)) begin
+      if (sram_fault_pkg::core_reset_low) begin
+        if ($realtime > sram_fault_pkg::core_reset_fall + 10.0) begin
+          $error("%m: access at %0.2f ns with the core reset asserted since %0.2f ns", $realtime, sram_fault_pkg::core_reset_fall);
+        end
+      end else if (write && read) begin
+        $error("%m: read and write in one cycle at %0.2f ns", $realtime);
+      end
+      if ($realtime != sram_fault_pkg::access_time) begin
+        sram_fault_pkg::access_time = $realtime;
+        sram_fault_pkg::access_count = 0;
+      end
+      sram_fault_pkg::access_count++;
+      if (sram_fault_pkg::dump_running && sram_fault_pkg::access_count > 1) begin
+        $error("%m: %0d macros accessed at %0.2f ns during a dump", sram_fault_pkg::access_count, $realtime);
+      end
+    end
+  end
+
+  // March C- order on the BIST port
+  // w0 in any order, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 in any order. Each rise of A_BIST_EN
+  // outside the core reset starts a run at its first element. A reset can end a run early, so only the
+  // order is checked.
+  localparam int MARCH_ELEMENTS = 6;
+  bit          march_open;
+  bit          march_broken;
+  int          march_element;
+  int          march_word;
+  bit          march_second;
+  logic [7:0]  march_address;
+  bit          march_seen [256];
+
+  initial begin
+    march_open = 1'b0;
+    march_broken = 1'b0;
+  end
+
+  always @(posedge A_BIST_EN) begin
+    march_open = !sram_fault_pkg::core_reset_low;
+    march_broken = 1'b0;
+    march_element = 0;
+    march_word = 0;
+    march_second = 1'b0;
+    march_seen = '{default: 1'b0};
+  end
+
+  always @(negedge A_BIST_EN) march_open = 1'b0;
+
+  function automatic void march_fail(string what);
+    $error("%m: March C- element %0d word %0d: %s", march_element, march_word, what);
+    march_broken = 1'b1;
+  endfunction
+
+  always @(posedge clock) begin
+    bit          pairs;
+    bit          down;
+    bit          any_order;
+    bit          write_expected;
+    logic        background;
+    logic [7:0]  expected;
+    if (march_open && !march_broken && !sram_fault_pkg::core_reset_low && A_BIST_EN && A_BIST_MEN) begin
+      pairs = march_element >= 1 && march_element <= 4;
+      down = march_element == 3 || march_element == 4;
+      any_order = march_element == 0 || march_element == 5;
+      write_expected = march_element == 0 || (pairs && march_second);
+      background = march_element == 1 || march_element == 3;
+      expected = down ? 8'(255 - march_word) : 8'(march_word);
+      if (march_element >= MARCH_ELEMENTS) begin
+        march_fail("access after the last element");
+      end else if (A_BIST_WEN !== write_expected || A_BIST_REN !== !write_expected) begin
+        march_fail($sformatf("WEN %b REN %b, expected WEN %b", A_BIST_WEN, A_BIST_REN, write_expected));
+      end else if (march_second && A_BIST_ADDR !== march_address) begin
+        march_fail($sformatf("write at %0d after the read of %0d", A_BIST_ADDR, march_address));
+      end else if (!march_second && !any_order && A_BIST_ADDR !== expected) begin
+        march_fail($sformatf("address %0d, expected %0d", A_BIST_ADDR, expected));
+      end else if (!march_second && any_order && march_seen[A_BIST_ADDR]) begin
+        march_fail($sformatf("address %0d a second time", A_BIST_ADDR));
+      end else if (write_expected && A_BIST_DIN !== {64{background}}) begin
+        march_fail($sformatf("write of %h, expected the solid background %b", A_BIST_DIN, background));
+      end else begin
+        march_address = A_BIST_ADDR;
+        march_seen[A_BIST_ADDR] = 1'b1;
+        if (pairs && !march_second) begin
+          march_second = 1'b1;
+        end else begin
+          march_second = 1'b0;
+          march_word++;
+          if (march_word == 256) begin
+            march_element++;
+            march_word = 0;
+            march_seen = '{default: 1'b0};
+          end
+        end
+      end
+    end
+  end
+
   // Access
   always @(posedge clock) begin
     logic        stuck;
