@@ -324,7 +324,9 @@ full-height TopMetal1 straps. Its supply pins are only the ends of those straps 
 current's run down the straps counts in the partition's own share. Supply enters the top at six taps per
 rail on TopMetal2, three each on the north and south edges. The top joins each edge's taps with TopMetal2
 rows over the partitions' pin ends, and carries its own region's supply on TopMetal1 and TopMetal2 in the
-cross (finding 7).
+cross (finding 7). Six pairs of TopMetal2 rows, 4.8 µm wide at a 28 µm pitch, carry the horizontal arm's
+current out to the east and west. The top's signal wires on TopMetal2 run between them, so the rows stay
+under 5 µm, the width above which the kit's rule TM2.bR wants 5 µm of space beside a long parallel wire.
 
 Test
 ----

@@ -117,6 +117,7 @@ module frp_tb;
     core_clk = 1'b0;
     sram_fault_pkg::core_clock = 1'b0;
     sram_fault_pkg::core_clock_driven = 1'b1;
+    sram_fault_pkg::march_checked = 1'b1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.45;
     forever begin
       #(core_period / 2.0);

@@ -15,9 +15,11 @@ package sram_fault_pkg;
   int fault_epoch = 0;
 
   // Core clock level, set by the bench just before each edge it drives. A bench that leaves
-  // core_clock_driven clear gets no clock check.
+  // core_clock_driven clear gets no clock or access checks, and one that leaves march_checked clear no
+  // March C- check: in scan shift and capture the macros' pins take whatever the chains hold.
   bit core_clock_driven = 1'b0;
   bit core_clock = 1'b0;
+  bit march_checked = 1'b0;
 
   // Core reset and dump as the bench drives and sees them
   bit      core_reset_low = 1'b0;

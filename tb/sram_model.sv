@@ -87,7 +87,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   // a time. The first 10 ns of a reset are left out: a reset can fall at a clock edge, and after a random
   // start a flop whose reset input was already low sees no falling edge and clears at its first clock.
   always @(posedge clock) begin
-    if (enable && (write || read)) begin
+    if (sram_fault_pkg::core_clock_driven && enable && (write || read)) begin
       if (sram_fault_pkg::core_reset_low) begin
         if ($realtime > sram_fault_pkg::core_reset_fall + 10.0) begin
           $error("%m: access at %0.2f ns with the core reset asserted since %0.2f ns", $realtime, sram_fault_pkg::core_reset_fall);
@@ -147,7 +147,8 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     bit          write_expected;
     logic        background;
     logic [7:0]  expected;
-    if (march_open && !march_broken && !sram_fault_pkg::core_reset_low && A_BIST_EN && A_BIST_MEN) begin
+    if (sram_fault_pkg::march_checked && march_open && !march_broken && !sram_fault_pkg::core_reset_low && A_BIST_EN &&
+        A_BIST_MEN) begin
       pairs = march_element >= 1 && march_element <= 4;
       down = march_element == 3 || march_element == 4;
       any_order = march_element == 0 || march_element == 5;

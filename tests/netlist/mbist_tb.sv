@@ -61,6 +61,7 @@ module mbist_tb;
     realtime previous;
     int polls;
     longint cycles;
+    sram_fault_pkg::march_checked = 1'b1;
 
     // Every domain in reset from the start, then released
     core_rst_n = 1'b0;
