@@ -79,7 +79,8 @@ VIEW_LIBS_frp_top = $(VIEWS)/frp_partition_slow.lib
 
 define layout_stage
 $(B)/$(1)/$(2).sha: $(B)/$(1)/$(3) $(VIEW_LEFS_$(1)) $(VIEW_LIBS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl flow/scan.tcl $$< $$(SDC_$(1)) $$(wildcard constraints/$(1)/*.sdc) \
+	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl flow/scan.tcl flow/common.tcl $$< \
+	  $$(SDC_$(1)) $$(wildcard constraints/$(1)/*.sdc) \
 	  $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(SLOW_LIB_FILES) $$(VIEW_LEFS_$(1)) $$(VIEW_LIBS_$(1)) \
 	  $$(STAGE_INPUTS_$(2)) -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
 
@@ -97,6 +98,7 @@ $(eval $(call layout_stage,frp_partition,macros,floorplan.odb))
 $(eval $(call layout_stage,frp_partition,pins,macros.odb))
 $(eval $(call layout_stage,frp_partition,scan_swap,pins.odb))
 $(eval $(call layout_stage,frp_partition,pdn,scan_swap.odb))
+$(B)/frp_partition/place.sha: private STAGE_INPUTS_place = flow/partition/mouths.tcl
 $(eval $(call layout_stage,frp_partition,place,pdn.odb))
 
 # Clock tree and routing, after the stages that continuous integration runs. Hold is repaired at the fast
@@ -123,7 +125,7 @@ $(eval $(call layout_stage,frp_top,place,pdn.odb))
 # Top clock tree and routing, with the partition's fast view at the fast corner
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(VIEWS)/frp_partition_fast.lib
 $(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
-$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
+$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl flow/spef.tcl
 $(B)/frp_top/cts.odb $(B)/frp_top/route.odb: private FAST_LIB_FILES = $(TOP_FAST_LIB_FILES)
 $(eval $(call layout_stage,frp_top,cts,place.odb))
 $(eval $(call layout_stage,frp_top,route,cts.odb))
@@ -170,11 +172,11 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 
-# Parasitics at each corner, from the route stage's one extraction (see flow/partition/spef.tcl)
+# Parasitics at each corner, from the route stage's one extraction (see flow/spef.tcl)
 PARASITICS = $(B)/frp_partition/parasitics
-$(PARASITICS)/frp_partition_%.spef: $(B)/frp_partition/route.odb flow/partition/spef.tcl
+$(PARASITICS)/frp_partition_%.spef: $(B)/frp_partition/route.odb flow/spef.tcl
 	@mkdir -p $(@D)
-	tclsh flow/partition/spef.tcl $* $(B)/frp_partition/final.spef $@
+	tclsh flow/spef.tcl $* $(B)/frp_partition/final.spef $@
 
 $(B)/frp_partition/abstract_%.sha: $(B)/frp_partition/route.odb $(PARASITICS)/frp_partition_%.spef FORCE
 	@$(STAMP) $@ flow/partition/abstract.tcl $(filter-out FORCE,$^) $(SDC_frp_partition) \
@@ -238,7 +240,7 @@ early-%: $(B)/%/place.odb
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
-    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS)
+    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
@@ -254,28 +256,33 @@ signoff: frp_partition-handoff frp_top-handoff scan-handoff
 	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory netlist-checks FINAL_NETLIST_frp_top=$(TOP_HANDOFF)/frp_top.v \
-	  FINAL_NETLIST_frp_partition=$(HANDOFF)/frp_partition.v || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing metrics \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/frp_top/parasitics/slow_1p08V_125C.spef \
+	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/frp_top/parasitics/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
-# Final netlists: the chains traced and shifted, MBIST through the TAP, and the control outputs from an
-# unknown start. The top's netlist is read with each partition instance filled in by the partition's.
+# Final netlists: the chains traced and shifted, MBIST through the TAP, the control outputs from an
+# unknown start, and a scan capture across the three domains. The top's netlist is read with each
+# partition instance filled in by the partition's.
 # Each check writes a report under $(B)/reports that ends in PASS or FAIL. MBIST_FAULT=13:255:37:1 puts
-# a stuck cell into macro 13 (macro:address:bit:value), a run that must fail.
-FINAL_NETLIST_frp_top ?= $(B)/frp_top/final.v
-FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/final.v
+# a stuck cell into macro 13 (macro:address:bit:value), and CAPTURE_FAULT=extra_pulse a third pulse onto the
+# core root in capture, runs that must fail.
+FINAL_NETLIST_frp_top ?= $(TOP_HANDOFF)/frp_top.v
+FINAL_NETLIST_frp_partition ?= $(B)/frp_partition/handoff/frp_partition.v
 NETSIM = $(B)/netsim
 SCAN_DIR = $(B)/scan
 CELL_MODELS = $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
-NETSIM_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) $(FINAL_NETLIST_frp_top)
+NETSIM_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) $(FINAL_NETLIST_frp_top) \
+  tests/netlist/netlist_harness.sv
 SCAN_DEFINITIONS = $(PYTHON) scripts/scan_definitions.py --top $(FINAL_NETLIST_frp_top) \
   --partition $(FINAL_NETLIST_frp_partition) --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v
 MBIST_FAULT ?=
+CAPTURE_FAULT ?=
 
-.PHONY: scan-shift mbist-netlist xcheck netlist-checks
+.PHONY: scan-shift mbist-netlist xcheck scan-capture netlist-checks
 scan-shift:
 	@mkdir -p $(SCAN_DIR) $(B)/reports
 	@$(SCAN_DEFINITIONS) --out $(SCAN_DIR) --report $(B)/reports/scan_shift.txt \
@@ -299,8 +306,23 @@ xcheck:
 	@$(NETSIM_CMD) xcheck $(NETSIM)/xcheck $(B)/reports/xcheck.txt xcheck_tb $(NETSIM_FILES) \
 	  tests/netlist/xcheck_tb.sv +lengths=$(NETSIM)/xcheck/scan_lengths.hex
 
+# Load, capture and unload, with the flops that the bench loads or checks found by name in the traced chains
+scan-capture:
+	@mkdir -p $(NETSIM)/capture $(B)/reports
+	@echo "Scan capture across the three domains on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
+	  > $(B)/reports/scan_capture.txt
+	@$(SCAN_DEFINITIONS) --out $(NETSIM)/capture --report $(NETSIM)/capture/chains.txt > /dev/null \
+	  && $(PYTHON) scripts/capture_flops.py $(NETSIM)/capture/scan_chains.json $(NETSIM)/capture/flops.txt \
+	  >> $(B)/reports/scan_capture.txt \
+	  || { echo "chains not traced or flops not found" >> $(B)/reports/scan_capture.txt; echo "scan-capture: FAIL" | tee -a $(B)/reports/scan_capture.txt; exit 1; }
+	@$(NETSIM_CMD) scan-capture $(NETSIM)/capture $(B)/reports/scan_capture.txt capture_tb $(NETSIM_FILES) \
+	  tests/netlist/capture_tb.sv +lengths=$(NETSIM)/capture/scan_lengths.hex +flops=$(NETSIM)/capture/flops.txt \
+	  $(if $(CAPTURE_FAULT),+fault=$(CAPTURE_FAULT))
+
+scan-shift mbist-netlist xcheck scan-capture: $(FINAL_NETLIST_frp_top) $(FINAL_NETLIST_frp_partition)
+
 netlist-checks:
-	@status=0; for check in scan-shift mbist-netlist xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in scan-shift mbist-netlist xcheck scan-capture; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Timing in every mode, each in a session of its own: of the placement, or of a later stage with
 # MODES_STAGE=cts or MODES_STAGE=route
