@@ -103,3 +103,33 @@ proc decaps_to_fill {block} {
     }
   }
 }
+
+# Buffers and inverters that a repair left without a load
+# The resizer can move every load of a buffer that it added to another driver and keep the buffer. Such a
+# cell serves nothing, and its net has no wire, so it goes with its net.
+proc remove_unloaded_buffers {block} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          lappend unloaded [list $inst $net]
+        }
+      }
+    }
+  }
+  foreach pair $unloaded {
+    lassign $pair inst net
+    puts "[$inst getName]: [[$inst getMaster] getName] without a load, removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "[llength $unloaded] unloaded buffers removed"
+}

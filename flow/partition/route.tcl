@@ -85,6 +85,11 @@ detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
   -verbose 1
+
+# Unloaded buffers
+# One buffer that placement's repair added lost every load to later repairs. It goes after routing, so that
+# nothing else moves, and the wire to its input stays as a stub of the driving net.
+remove_unloaded_buffers $block
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
