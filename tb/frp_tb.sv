@@ -1893,7 +1893,11 @@ module frp_tb;
     // Power-up reset edge
     // A two-state random start can leave the reset ports low already, and then no falling edge reaches the
     // asynchronous resets before the first clock edge. The resets are therefore released for the first
-    // half nanosecond and then asserted, which is before any clock rises.
+    // half nanosecond and then asserted, which is before any clock rises. Behind a reset synchronizer that
+    // starts low, that edge stops at the synchronizer, and a partition's own synchronizer could keep a
+    // random high through the first clock edge. Test mode takes every reset straight from its port, so it
+    // is held for the first nanosecond and the edge reaches every flop, as a level would in silicon.
+    test_mode = 1'b1;
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1914,6 +1918,8 @@ module frp_tb;
       "mbist": watchdog_us = 1000.0;
       default: watchdog_us = 1.0;
     endcase
+    #0.5;
+    test_mode = 1'b0;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
