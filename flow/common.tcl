@@ -106,7 +106,8 @@ proc decaps_to_fill {block} {
 
 # Buffers and inverters that a repair left without a load
 # The resizer can move every load of a buffer that it added to another driver and keep the buffer. Such a
-# cell serves nothing, and its net has no wire, so it goes with its net.
+# cell serves nothing, and its net has no wire, so it goes with its net. The wire of its input net is taken
+# up as well, so that incremental routing routes that net again without the stub to the removed pin.
 proc remove_unloaded_buffers {block} {
   set unloaded {}
   foreach inst [$block getInsts] {
@@ -126,9 +127,21 @@ proc remove_unloaded_buffers {block} {
   foreach pair $unloaded {
     lassign $pair inst net
     puts "[$inst getName]: [[$inst getMaster] getName] without a load, removed"
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+      set wire [$input getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
   puts "[llength $unloaded] unloaded buffers removed"

@@ -80,16 +80,16 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.03
+
+# Unloaded buffers
+# One buffer that placement's repair added lost every load to later repairs. It goes here, inside the
+# incremental routing of the repair, so that its input net is routed again without a stub to the pin.
+remove_unloaded_buffers $block
 buffer_at_mouths $block
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
   -verbose 1
-
-# Unloaded buffers
-# One buffer that placement's repair added lost every load to later repairs. It goes after routing, so that
-# nothing else moves, and the wire to its input stays as a stub of the driving net.
-remove_unloaded_buffers $block
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
