@@ -234,6 +234,106 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - 0 router
      - 30,472 cells without fill; sign-off passed 26 checks, lvs and drc unfinished after 80 min
      - 10_top_route_signoff, 11_project_scripts
+   * - 20
+     - ``a5ccb03``
+     - partition
+     - whole sign-off (``make signoff``), recorded, GDS streamed again after ``27de3b9``
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks
+     - 12_top_signoff_closure
+   * - 21
+     - ``a5ccb03``
+     - top
+     - whole sign-off (``make signoff``), recorded, layout of ``db2d247``
+     - +0.011 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0 router, 6 TM2.bR in the decks
+     - 29 checks passed, drc failed; IR 0.73% with the partitions' power
+     - 12_top_signoff_closure
+   * - 22
+     - ``b708cc4``
+     - top
+     - detailed route, arm rows 4.8 µm
+     - +0.325 (flow, nominal)
+     - 0
+     - +0.045 fast (flow)
+     - 0
+     - 0 router
+     - flow only
+     - 12_top_signoff_closure
+   * - 23
+     - ``51d8e5e``
+     - top
+     - detailed route, repair on scaled parasitics
+     - +0.217 (flow, scaled)
+     - 0
+     - +0.045 fast (flow, scaled)
+     - 0
+     - 0 router
+     - 30,632 cells without fill; sign-off slack, electrical and routing passed, its drc stopped
+     - 12_top_signoff_closure
+   * - 24
+     - ``a7f3b98``
+     - partition
+     - whole sign-off (``make signoff``), recorded
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks; 5 mutant survivors, each explained
+     - 12_top_signoff_closure
+   * - 25
+     - ``a7f3b98``
+     - top
+     - whole sign-off (``make signoff``), recorded, layout of run 23
+     - +0.367 (sign-off), +0.155 (flat)
+     - 0
+     - +0.067 (sign-off), +0.062 (flat)
+     - 0
+     - 0 router, 0 in the decks
+     - 29 checks passed, gatesim failed from random start seed 3; IR 0.81%
+     - 12_top_signoff_closure
+   * - 26
+     - ``9c9a079``
+     - partition
+     - whole sign-off (``make signoff``), unloaded buffer removed after routing
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 1 Min_Area (routing), 1 M1.d (decks)
+     - 26 checks passed, routing and drc failed on the stub; the top's run stopped after gatesim passed
+     - 12_top_signoff_closure
+   * - 27
+     - ``c129b66``
+     - partition
+     - whole sign-off (``make signoff``), recorded
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks
+     - 12_top_signoff_closure
+   * - 28
+     - ``c129b66``
+     - top
+     - whole sign-off (``make signoff``), recorded
+     - +0.135 (sign-off), +0.134 (flat)
+     - 0
+     - +0.067 (sign-off), +0.068 (flat)
+     - 0
+     - 0 router, 0 in the decks
+     - 28 checks passed, crossings and electrical failed; 30,416 cells without fill; IR 0.81%; every
+       project script passes
+     - 12_top_signoff_closure
 
-Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of run 19. In the top's
+Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of runs 27 and 28 (commit ``c129b66``). In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.
