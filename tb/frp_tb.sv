@@ -1885,7 +1885,6 @@ module frp_tb;
     sample_left = '0;
     sample_right = '0;
     result_ready = 1'b1;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
