@@ -36,6 +36,41 @@ foreach axis {1 2 1 2 1} {
 set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
 
 source flow/scan.tcl
+
+# Synchronizer stages in a chain
+# A synchronizer's first stage may feed its second stage and nothing else, or the crossing check fails, so
+# wherever a first stage falls in a chain its later stages follow it at once. Both lie on one clock root.
+proc synchronizer_stages_together {ordered} {
+  set pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
+  set stages {}
+  foreach inst $ordered {
+    if {[regexp $pattern [$inst getName] -> prefix stage]} {
+      dict set stages $prefix $stage $inst
+    }
+  }
+  set result {}
+  set placed {}
+  foreach inst $ordered {
+    if {[dict exists $placed $inst]} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName] -> prefix stage] && $stage > 0 && [dict exists $stages $prefix 0]} {
+      continue
+    }
+    lappend result $inst
+    dict set placed $inst 1
+    if {[regexp $pattern [$inst getName] -> prefix stage] && $stage == 0} {
+      for {set stage 1} {[dict exists $stages $prefix $stage]} {incr stage} {
+        set next [dict get $stages $prefix $stage]
+        if {![dict exists $placed $next]} {
+          lappend result $next
+          dict set placed $next 1
+        }
+      }
+    }
+  }
+  return $result
+}
 source flow/common.tcl
 
 proc centre {box} {
@@ -139,7 +174,7 @@ foreach name $partitions {
         set falling {}
       }
     }
-    set ordered [concat $falling $ordered]
+    set ordered [synchronizer_stages_together [concat $falling $ordered]]
 
     # A lockup latch follows the last flop of each rising-edge root, the last one into the partition, unless
     # a falling-edge flop comes next

@@ -124,6 +124,23 @@ repair_timing -setup -setup_margin 0.4
 set before [cell_names $block]
 repair_timing -hold -hold_margin 0.03
 set hold_area [new_cell_area $block $before]
+
+# Flops on an input port
+# Repair can hang a flop straight on an input port's net, where sign-off wants a buffer between them, so
+# such a port gets a buffer of its own again. The clock ports and test_mode meet their multiplexers.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
+      puts "[$bterm getName]: a buffer between the port and its flops"
+      break
+    }
+  }
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
