@@ -104,10 +104,35 @@ proc decaps_to_fill {block} {
   }
 }
 
+# A net that a port no longer uses, and the cells that drive only it, back to the tie that fed them:
+# the RTL ties each scan output low, and synthesis may have buffered the tie.
+# On a routed block the wire of the net where the walk stops is taken up as well, so that incremental
+# routing routes that net again without the stub to the removed pin.
+proc remove_dead_drivers {net {routed 0}} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
+      set net $input_net
+    } else {
+      if {$routed && $input_net ne "NULL" && [$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+      set net NULL
+    }
+  }
+}
+
 # Buffers and inverters that a repair left without a load
 # The resizer can move every load of a buffer that it added to another driver and keep the buffer. Such a
-# cell serves nothing, and its net has no wire, so it goes with its net. The wire of its input net is taken
-# up as well, so that incremental routing routes that net again without the stub to the removed pin.
+# cell serves nothing, so it goes with its net, on the routed block.
 proc remove_unloaded_buffers {block} {
   set unloaded {}
   foreach inst [$block getInsts] {
@@ -116,33 +141,21 @@ proc remove_unloaded_buffers {block} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-          lappend unloaded [list $inst $net]
-        }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "[$inst getName]: [$master getName] with its output unconnected"
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        puts "[$inst getName]: [$master getName] without a load, removed"
+        lappend unloaded $net
       }
     }
   }
-  foreach pair $unloaded {
-    lassign $pair inst net
-    puts "[$inst getName]: [[$inst getMaster] getName] without a load, removed"
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    foreach input $inputs {
-      set wire [$input getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+  foreach net $unloaded {
+    remove_dead_drivers $net 1
   }
   puts "[llength $unloaded] unloaded buffers removed"
 }

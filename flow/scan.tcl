@@ -61,24 +61,3 @@ proc nearest_neighbour_order {flops x y} {
   }
   return $path
 }
-
-# A net that a port no longer uses, and the cells that drive only it, back to the tie that fed them:
-# the RTL ties each scan output low, and synthesis may have buffered the tie
-proc remove_dead_drivers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set input_net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input_net [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
-      set net $input_net
-    } else {
-      set net NULL
-    }
-  }
-}
