@@ -334,8 +334,8 @@ Test
 Every flop is a scan flop except the clock controllers' flops. There are 32 chains. Each runs from a top
 segment through a lockup latch into one of a partition's eight chains, with a lockup latch wherever a chain
 changes clock domain. About 10,400 partition flops and 1,500 top flops give chains of about 370 flops, 325
-of them in the partition. Chains are ordered by location after placement, and no chain ends on a
-synchronizer's first stage. Clock gates use the kit's test-enabled cell, opened by ``scan_en``.
+of them in the partition. Chains are ordered by location after placement, and a synchronizer's later stages
+follow its first stage at once, so that stage never ends a chain or feeds a lockup latch. Clock gates use the kit's test-enabled cell, opened by ``scan_en``.
 
 The TAP follows IEEE 1149.1 with IDCODE, BYPASS and MBIST instructions. One March C− engine at the top
 drives the selected macros in parallel through the partitions' MBIST ports. Each partition compares the
