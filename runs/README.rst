@@ -334,6 +334,40 @@ been routed before run 12, so overflow and DRC were not measured before it ("non
      - 28 checks passed, crossings and electrical failed; 30,416 cells without fill; IR 0.81%; every
        project script passes
      - 12_top_signoff_closure
+   * - 29
+     - ``5ce2b9d``
+     - top
+     - whole sign-off, top alone with run 27's partition, chain order and ``trst_n`` buffer fixed
+     - +0.411
+     - 0
+     - +0.077 fast
+     - 0
+     - 0 router, 0 in the decks
+     - 28 checks passed; crossings and electrical failed only on their pending rows, where nothing failed
+       any more; 30,275 cells without fill
+     - 13_top_signed_off
+   * - 30
+     - ``5743ce8``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), recorded
+     - +0.132
+     - 0
+     - +0.063 fast
+     - 39 tracks at global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks; the same files as run 27, byte for byte
+     - 13_top_signed_off
+   * - 31
+     - ``5743ce8``
+     - top
+     - whole sign-off (``make signoff`` from an empty build folder), recorded
+     - +0.411 (sign-off), +0.155 (flat)
+     - 0
+     - +0.077 (sign-off), +0.050 (flat, shift)
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks; IR 0.84%; every project script passes
+     - 13_top_signed_off
 
-Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of runs 27 and 28 (commit ``c129b66``). In the top's
+Pictures: ``partition_place.png`` is the placement of run 15 and ``top_place.png`` that of runs 29 and 31 (commit ``5743ce8``). In the top's
 picture the partitions are drawn covered by their TopMetal1 strap pins.

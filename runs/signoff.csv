@@ -22,16 +22,16 @@ frp_top,bench_mbist_cycles,2767
 frp_top,bench_pair_cycles,7.953
 frp_top,bench_steady_end_ns,27512.5
 frp_top,bench_steady_start_ns,15592.9
-frp_top,cell_area_um2,504949
+frp_top,cell_area_um2,504316
 frp_top,core_area_um2,7.39597e+06
 frp_top,die_area_um2,7.39597e+06
-frp_top,excepted_endpoints,10590
+frp_top,excepted_endpoints,10584
 frp_top,exceptions,24
-frp_top,hold_slack_ns,0.067402
+frp_top,hold_slack_ns,0.077277
 frp_top,max_delays_ns,8.5
 frp_top,period_ns,6.45
-frp_top,power_mw,391.269
-frp_top,setup_slack_ns,0.135065
+frp_top,power_mw,392.361
+frp_top,setup_slack_ns,0.410552
 frp_top,synth_cells,25599
-frp_top,timed_endpoints,43677
-frp_top,wire_length_um,2.16651e+06
+frp_top,timed_endpoints,43674
+frp_top,wire_length_um,2.18843e+06
