@@ -20,9 +20,9 @@ the scan definitions now starts::
                 2  scan_lockup_1_0
 
 The first version matched the stage index anywhere in a name, so the derotator's pipeline registers
-(``u_datapath.u_derotator.stage[6][57]``) were taken for one synchronizer with ten stages. This design has
-no ``stage[0][...]`` register in a top segment, so nothing was lost, and the chains kept their 4,019 top
-flops, but a register with that name would have dropped the others of its pipeline from the chain. The
+(``u_datapath.u_derotator.stage[6][57]``) were taken for the stages of one synchronizer. The derotator's
+registers start at ``stage[1]``, so nothing was lost and the chains kept their 4,019 top flops, but a
+``stage[0][...]`` register would have dropped the rest of its pipeline from the chain. The
 pattern is now anchored at the end of the name. A short list of names with and without a second index was
 run through the procedure in tclsh, with the old and new pattern, and only the new one kept every name.
 
