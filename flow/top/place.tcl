@@ -54,12 +54,14 @@ proc synchronizer_stages_together {ordered} {
     if {[dict exists $placed $inst]} {
       continue
     }
-    if {[regexp $pattern [$inst getName] -> prefix stage] && $stage > 0 && [dict exists $stages $prefix 0]} {
+    set stage -1
+    regexp $pattern [$inst getName] -> prefix stage
+    if {$stage > 0 && [dict exists $stages $prefix 0]} {
       continue
     }
     lappend result $inst
     dict set placed $inst 1
-    if {[regexp $pattern [$inst getName] -> prefix stage] && $stage == 0} {
+    if {$stage == 0} {
       for {set stage 1} {[dict exists $stages $prefix $stage]} {incr stage} {
         set next [dict get $stages $prefix $stage]
         if {![dict exists $placed $next]} {
