@@ -14,6 +14,11 @@ cells = 29300
 # 0.6% inside each partition.
 ir_drop_pct = 1.0
 
+[decks]
+# The block is handed off filled. The kit's density rules take each layer
+# over the whole die, so they are judged here, on the merged GDS.
+density = true
+
 [power]
 # IR drop and power at sustained correlation: the workload run prints the
 # window in which every lane accumulates, without the dump.
