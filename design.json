@@ -16,6 +16,7 @@
   "rtl/estimator.sv",
   "rtl/frp_partition.sv",
   "rtl/frp_top.sv",
+  "rtl/identity_bit.sv",
   "rtl/input_stage.sv",
   "rtl/integration_control.sv",
   "rtl/lag_lane.sv",

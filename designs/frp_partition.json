@@ -40,6 +40,7 @@
    "rtl/derotator.sv",
    "rtl/estimator.sv",
    "rtl/frp_top.sv",
+   "rtl/identity_bit.sv",
    "rtl/input_stage.sv",
    "rtl/integration_control.sv",
    "rtl/mbist_engine.sv",

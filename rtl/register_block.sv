@@ -57,6 +57,16 @@ module register_block
   logic [1:0]  irq_enable;
   logic [15:0] frame_errors;
   logic [15:0] dump_count;
+  logic [15:0] block_id_low;
+
+  // ID: the low half from tie cells
+  for (genvar index = 0; index < 16; index++) begin : block_id
+    identity_bit #(
+      .VALUE(BLOCK_ID[index])
+    ) u_bit (
+      .value(block_id_low[index])
+    );
+  end
 
   assign command_take = command_request && !command_valid;
   assign command_angle = command_addr[15:6] == REG_ANGLE_BASE[15:6];
@@ -117,7 +127,7 @@ module register_block
       read_value = {16'b0, angle_value};
     end else begin
       case (command_addr)
-        REG_ID: read_value = BLOCK_ID;
+        REG_ID: read_value = {BLOCK_ID[31:16], block_id_low};
         REG_CONTROL: read_value = {30'b0, estimate, enable};
         REG_STATUS: read_value = {16'b0, pulses, 5'b0, mbist_busy, dumping, idle};
         REG_INTEGRATION: read_value = {24'b0, integration_length};

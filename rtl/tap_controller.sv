@@ -57,6 +57,27 @@ module tap_controller
   logic mbist_refused;
   logic [TOTAL_MACROS-1:0] mbist_fail;
   logic start;
+  logic [31:0] idcode;
+
+  // IDCODE: version and manufacturer bits from tie cells, part number and bit 0 fixed
+  for (genvar index = 0; index < 4; index++) begin : idcode_version
+    identity_bit #(
+      .VALUE(IDCODE[28 + index])
+    ) u_bit (
+      .value(idcode[28 + index])
+    );
+  end
+
+  for (genvar index = 0; index < 11; index++) begin : idcode_manufacturer
+    identity_bit #(
+      .VALUE(IDCODE[1 + index])
+    ) u_bit (
+      .value(idcode[1 + index])
+    );
+  end
+
+  assign idcode[27:12] = IDCODE[27:12];
+  assign idcode[0] = IDCODE[0];
 
   // TAP state machine
   always_comb begin
@@ -110,7 +131,7 @@ module tap_controller
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE: data_shift <= IDCODE;
+        IR_IDCODE: data_shift <= idcode;
         IR_MBIST: data_shift <= {6'b0, mbist_refused, mbist_done, mbist_fail};
         default: data_shift <= '0;
       endcase
