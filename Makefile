@@ -120,6 +120,7 @@ $(eval $(call layout_stage,frp_top,partitions,floorplan.odb))
 $(eval $(call layout_stage,frp_top,pins,partitions.odb))
 $(eval $(call layout_stage,frp_top,scan_swap,pins.odb))
 $(eval $(call layout_stage,frp_top,pdn,scan_swap.odb))
+$(B)/frp_top/place.sha: private STAGE_INPUTS_place = flow/identity.tcl
 $(eval $(call layout_stage,frp_top,place,pdn.odb))
 
 # Top clock tree and routing, with the partition's fast view at the fast corner

@@ -47,6 +47,7 @@ foreach inst $root_cells {
 # Rows exist only in the cross, and the partitions are fixed blocks, so the cells stay in the top region.
 # Cells take under half of its rows; 0.6 keeps each arm's logic near its pins.
 global_placement -timing_driven -density 0.6
+source flow/identity.tcl
 
 # Scan chains
 # Chain k runs from scan_in[k] through a segment of top flops and a lockup latch into scan_in[k % 8] of
