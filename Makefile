@@ -240,7 +240,7 @@ LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.l
 CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF = signoff run
 
-.PHONY: ci test-python check-clocks check-floorplan-% function-% early-%
+.PHONY: ci test-python check-clocks check-floorplan-% function-% early-% identity-check
 test-python:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist
 
@@ -261,12 +261,18 @@ check-floorplan-%: $(B)/%/place.odb
 function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(CHECKS) --out $(B)/signoff/function_$*
 
+# Identity bits of the top, on its placed and routed layouts: each bit's tie cell and its partner of the other value
+identity-check: $(B)/frp_top/place.odb $(B)/frp_top/route.odb
+	@mkdir -p $(B)/frp_top/reports
+	@$(PYTHON) scripts/identity_check.py --package $(RTL_PACKAGE) $(B)/frp_top/place.def $(B)/frp_top/final.def \
+	  -- $(SC_LEF) > $(B)/frp_top/reports/identity_check.txt; status=$$?; cat $(B)/frp_top/reports/identity_check.txt; exit $$status
+
 early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
-    route-checks-frp_partition route-checks-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
+    route-checks-frp_partition route-checks-frp_top identity-check $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.

@@ -1,0 +1,136 @@
+"""The identity check on a small layout of the 31 identity bits: it passes the good one and fails on each fault."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "identity_check.py"
+
+LEF = """MACRO sg13g2_tiehi
+  CLASS CORE ;
+  SIZE 1.92 BY 3.78 ;
+  PIN L_HI
+    DIRECTION OUTPUT ;
+  END L_HI
+END sg13g2_tiehi
+MACRO sg13g2_tielo
+  CLASS CORE ;
+  SIZE 1.92 BY 3.78 ;
+  PIN L_LO
+    DIRECTION OUTPUT ;
+  END L_LO
+END sg13g2_tielo
+MACRO sg13g2_inv_1
+  CLASS CORE ;
+  SIZE 1.44 BY 3.78 ;
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END sg13g2_inv_1
+"""
+
+PACKAGE = """package frp_pkg;
+  localparam logic [31:0] BLOCK_ID = 32'h4652_0100;
+  localparam logic [31:0] IDCODE = 32'h1F4A_0001;
+endpackage
+"""
+
+FIELDS = (("u_tap.idcode_version", "idcode_version", 28, 4, 0x1F4A0001),
+          ("u_tap.idcode_manufacturer", "idcode_manufacturer", 1, 11, 0x1F4A0001),
+          ("u_registers.block_id", "block_id", 0, 16, 0x46520100))
+
+
+def bits():
+    """(tie name, partner name, value) of each bit, as the layout draws them"""
+    for prefix, field, first, width, word in FIELDS:
+        for bit in range(width):
+            value = (word >> (first + bit)) & 1
+            tie = f"{prefix}\\[{bit}\\].u_bit.tie_{'high' if value else 'low'}.u_cell"
+            yield tie, f"identity_partner_{field}_{bit}", value
+
+
+def write_layout(folder, drop_partner=None, far_partner=None, same_partner=None, unloaded=None, drop_tie=None,
+                 swap_value=None):
+    components, nets = [], []
+    for index, (tie, partner, value) in enumerate(bits()):
+        x, y = 10000, 3780 * (index + 1)
+        master = "sg13g2_tiehi" if value else "sg13g2_tielo"
+        other = "sg13g2_tielo" if value else "sg13g2_tiehi"
+        pin = "L_HI" if value else "L_LO"
+        if swap_value == index:
+            tie = tie.replace("tie_high", "tie_x").replace("tie_low", "tie_high").replace("tie_x", "tie_low")
+            master, other, pin = other, master, "L_LO" if value else "L_HI"
+        if drop_tie != index:
+            components.append(f"- {tie} {master} + FIXED ( {x} {y} ) N ;")
+            components.append(f"- load_{index} sg13g2_inv_1 + PLACED ( {x + 20000} {y} ) N ;")
+            loads = "" if unloaded == index else f" ( load_{index} A )"
+            nets.append(f"- bit_{index} ( {tie} {pin} ){loads} + USE SIGNAL ;")
+        if drop_partner != index:
+            partner_x = x + 1920 + (40000 if far_partner == index else 0)
+            components.append(f"- {partner} {master if same_partner == index else other} + FIXED ( {partner_x} {y} ) FS ;")
+    text = ["VERSION 5.8 ;", "DESIGN frp_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+            f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+            "PINS 0 ;", "END PINS", f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""]
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "top.def").write_text("\n".join(text))
+    (folder / "cells.lef").write_text(LEF)
+    (folder / "frp_pkg.sv").write_text(PACKAGE)
+    return folder
+
+
+def run(folder):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--package", str(folder / "frp_pkg.sv"), str(folder / "top.def"),
+                             "--", str(folder / "cells.lef")], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_good_layout_passes(tmp_path):
+    code, output = run(write_layout(tmp_path))
+    assert code == 0, output
+    assert "identity-check: PASS (31 bits" in output
+    assert "IDCODE bits F0000FFE: drawn 10000000, RTL 10000000" in output
+
+
+def test_missing_partner_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, drop_partner=5))
+    assert code == 1
+    assert "idcode_manufacturer bit 1: partner missing" in output
+
+
+def test_far_partner_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, far_partner=20))
+    assert code == 1
+    assert "block_id bit 5: partner 41.92 um away, beyond 5.00 um" in output
+
+
+def test_partner_of_same_value_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, same_partner=0))
+    assert code == 1
+    assert "idcode_version bit 0: partner of the same value (sg13g2_tiehi)" in output
+
+
+def test_tie_that_drives_nothing_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, unloaded=30))
+    assert code == 1
+    assert "block_id bit 15: tie cell drives nothing" in output
+
+
+def test_missing_tie_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, drop_tie=3))
+    assert code == 1
+    assert "idcode_version bit 3: tie cell missing" in output
+
+
+def test_value_other_than_rtl_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, swap_value=22))
+    assert code == 1
+    assert "BLOCK_ID: the tie cells give 00000180, the RTL 00000100" in output
+
+
+def test_missing_lef_fails(tmp_path):
+    folder = write_layout(tmp_path)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder / "top.def"), "--", str(folder / "none.lef")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "identity-check: FAIL" in result.stdout
