@@ -287,8 +287,9 @@ the chip's ``tdo`` pad. The chip's chain description needs these values (Mankato
 ``tdo`` on the following rising edge. That leaves the chip 22.5 ns of the 50 ns period for the path from the
 block's pin to the next ``tdi``. ``tdo_en`` is high only in Shift-IR and Shift-DR. Where ``tdo`` goes to a
 pad, ``tdo_en`` drives the pad's output enable, and where it goes to another TAP the chip can leave
-``tdo_en`` unused. The manufacturer field of IDCODE is 0 until the chip assigns one, and the chip must then
-set it in the block's RTL and rebuild it, since the value is held in the block's logic.
+``tdo_en`` unused. The manufacturer field of IDCODE is 0 until the chip assigns one. Each of its bits is a
+tie cell with one of the other value beside it, so the chip can set the code by a change of Metal1, Metal2
+and their vias alone, with ``IDCODE`` in ``frp_pkg`` set to match.
 
 MBIST of all 24 macros runs through the MBIST instruction and takes about 2,700 core cycles. The macro
 numbering in the MBIST data register follows the table of partitions above.

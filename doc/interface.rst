@@ -332,6 +332,10 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
      - 1 bit
      - As BYPASS.
 
+The IDCODE version (bits 31:28) and manufacturer field (bits 11:1) and the low 16 bits of the ``ID``
+register are each drawn as a tie cell with a tie cell of the other value beside it, so a new revision or
+manufacturer code is a change of Metal1, Metal2 and their vias alone.
+
 MBIST data register
 ~~~~~~~~~~~~~~~~~~~
 
