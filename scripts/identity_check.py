@@ -3,11 +3,12 @@
 
 Usage: identity_check.py [--reach UM] [--package frp_pkg.sv] TOP.def.. -- LEF..
 
-A bit passes when its tie cell is placed and drives a load, and a tie cell of the other value, named
-identity_partner_<field>_<bit>, is placed with its centre within the reach of the tie cell's. The reach of 5 um
-takes in the sites next to the tie cell in its row (1.92 um centre to centre) and the cell above or below it
-(3.78 um), so that a new value is a short jumper in Metal1 or Metal2 among the wires already there. Given the
-package, the drawn values must also be the RTL's IDCODE and ID.
+A bit passes when its tie cell and a tie cell of the other value, named identity_partner_<field>_<bit>, are
+placed with their centres within the reach of each other, and one of the two drives the bit's load: the tie
+cell as built, the partner after a metal change. The reach of 5 um takes in the sites next to the tie cell in
+its row (1.92 um centre to centre) and the cell above or below it (3.78 um), so that a new value is a short
+jumper in Metal1 or Metal2 among the wires already there. Given the package, the values that the driving cells
+give must also be the RTL's IDCODE and ID.
 """
 import argparse
 import re
@@ -67,7 +68,7 @@ def check(path, lef, reach, expected):
             found = [name for name in names if name in components]
             partner = f"identity_partner_{field}_{bit}"
             row = {"field": field, "bit": bit, "value": "-", "tie": found[0] if found else "-", "partner": partner,
-                   "distance": "-", "faults": []}
+                   "distance": "-", "driver": "-", "faults": []}
             rows.append(row)
             if len(found) != 1:
                 row["faults"].append("tie cell missing" if not found else "two tie cells")
@@ -78,43 +79,53 @@ def check(path, lef, reach, expected):
                 row["faults"].append(f"tie cell is a {master}")
                 continue
             value, pin = TIES[master]
-            row["value"] = str(value)
             if (value == 1) != tie.endswith("tie_high.u_cell"):
                 row["faults"].append(f"{master} under a tie_{'low' if value else 'high'} name")
-            drawn.setdefault(constant, 0)
-            drawn[constant] |= value << (first + bit)
             if location is None or status.get(tie) not in PLACED:
                 row["faults"].append("tie cell not placed")
-            net, loads = drives.get((tie, pin), (None, 0))
-            if loads == 0:
-                row["faults"].append("tie cell drives nothing")
+            tie_loads = drives.get((tie, pin), (None, 0))[1]
+            partner_loads = 0
             if partner not in components:
                 row["faults"].append("partner missing")
+            else:
+                partner_master, partner_location = components[partner]
+                if partner_master not in TIES:
+                    row["faults"].append(f"partner is a {partner_master}")
+                    continue
+                if TIES[partner_master][0] == value:
+                    row["faults"].append(f"partner of the same value ({partner_master})")
+                partner_loads = drives.get((partner, TIES[partner_master][1]), (None, 0))[1]
+                if partner_location is None or status.get(partner) not in PLACED:
+                    row["faults"].append("partner not placed")
+                elif location is not None:
+                    (tie_x, tie_y), (partner_x, partner_y) = centre(tie), centre(partner)
+                    distance = ((tie_x - partner_x) ** 2 + (tie_y - partner_y) ** 2) ** 0.5
+                    row["distance"] = f"{distance:.2f}"
+                    if distance > reach:
+                        row["faults"].append(f"partner {distance:.2f} um away, beyond {reach:.2f} um")
+                    if distance < 1e-6:
+                        row["faults"].append("partner on top of the tie cell")
+
+            # After a metal change the partner drives the bit and the tie cell is the spare
+            if tie_loads and partner_loads:
+                row["faults"].append("tie cell and partner both drive a load")
+            elif partner_loads:
+                value = TIES[components[partner][0]][0]
+                row["driver"] = "partner"
+            elif tie_loads:
+                row["driver"] = "tie cell"
+            else:
+                row["faults"].append("tie cell drives nothing")
                 continue
-            partner_master, partner_location = components[partner]
-            if partner_master not in TIES:
-                row["faults"].append(f"partner is a {partner_master}")
-                continue
-            if TIES[partner_master][0] == value:
-                row["faults"].append(f"partner of the same value ({partner_master})")
-            if partner_location is None or status.get(partner) not in PLACED:
-                row["faults"].append("partner not placed")
-                continue
-            if location is None:
-                continue
-            (tie_x, tie_y), (partner_x, partner_y) = centre(tie), centre(partner)
-            distance = ((tie_x - partner_x) ** 2 + (tie_y - partner_y) ** 2) ** 0.5
-            row["distance"] = f"{distance:.2f}"
-            if distance > reach:
-                row["faults"].append(f"partner {distance:.2f} um away, beyond {reach:.2f} um")
-            if distance < 1e-6:
-                row["faults"].append("partner on top of the tie cell")
+            row["value"] = str(value)
+            drawn.setdefault(constant, 0)
+            drawn[constant] |= value << (first + bit)
 
     print(path)
-    print(f"{'field':<20} {'bit':>3} {'value':>5}  {'tie cell':<52} {'partner':<40} {'um':>6}  result")
+    print(f"{'field':<20} {'bit':>3} {'value':>5}  {'driven by':<9} {'tie cell':<52} {'partner':<40} {'um':>6}  result")
     for row in rows:
         result = "ok" if not row["faults"] else "FAIL " + ", ".join(row["faults"])
-        print(f"{row['field']:<20} {row['bit']:>3} {row['value']:>5}  {row['tie'].replace(chr(92), ''):<52} "
+        print(f"{row['field']:<20} {row['bit']:>3} {row['value']:>5}  {row['driver']:<9} {row['tie'].replace(chr(92), ''):<52} "
               f"{row['partner']:<40} {row['distance']:>6}  {result}")
         faults.extend(f"{row['field']} bit {row['bit']}: {fault}" for fault in row["faults"])
 

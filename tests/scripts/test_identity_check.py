@@ -51,7 +51,7 @@ def bits():
 
 
 def write_layout(folder, drop_partner=None, far_partner=None, same_partner=None, unloaded=None, drop_tie=None,
-                 swap_value=None):
+                 swap_value=None, flipped=None, both_drive=None, package=PACKAGE):
     components, nets = [], []
     for index, (tie, partner, value) in enumerate(bits()):
         x, y = 10000, 3780 * (index + 1)
@@ -64,18 +64,21 @@ def write_layout(folder, drop_partner=None, far_partner=None, same_partner=None,
         if drop_tie != index:
             components.append(f"- {tie} {master} + FIXED ( {x} {y} ) N ;")
             components.append(f"- load_{index} sg13g2_inv_1 + PLACED ( {x + 20000} {y} ) N ;")
-            loads = "" if unloaded == index else f" ( load_{index} A )"
+            loads = "" if unloaded == index or flipped == index else f" ( load_{index} A )"
             nets.append(f"- bit_{index} ( {tie} {pin} ){loads} + USE SIGNAL ;")
         if drop_partner != index:
             partner_x = x + 1920 + (40000 if far_partner == index else 0)
             components.append(f"- {partner} {master if same_partner == index else other} + FIXED ( {partner_x} {y} ) FS ;")
+            if flipped == index or both_drive == index:
+                partner_pin = "L_LO" if pin == "L_HI" else "L_HI"
+                nets.append(f"- spare_{index} ( {partner} {partner_pin} ) ( load_{index} B ) + USE SIGNAL ;")
     text = ["VERSION 5.8 ;", "DESIGN frp_top ;", "UNITS DISTANCE MICRONS 1000 ;",
             f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
             "PINS 0 ;", "END PINS", f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""]
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "top.def").write_text("\n".join(text))
     (folder / "cells.lef").write_text(LEF)
-    (folder / "frp_pkg.sv").write_text(PACKAGE)
+    (folder / "frp_pkg.sv").write_text(package)
     return folder
 
 
@@ -126,6 +129,24 @@ def test_value_other_than_rtl_fails(tmp_path):
     code, output = run(write_layout(tmp_path, swap_value=22))
     assert code == 1
     assert "BLOCK_ID: the tie cells give 00000180, the RTL 00000100" in output
+
+
+def test_flipped_bit_passes_with_the_package_changed_to_match(tmp_path):
+    code, output = run(write_layout(tmp_path, flipped=1, package=PACKAGE.replace("1F4A_0001", "3F4A_0001")))
+    assert code == 0, output
+    assert "IDCODE bits F0000FFE: drawn 30000000, RTL 30000000" in output
+
+
+def test_flipped_bit_against_the_old_package_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, flipped=1))
+    assert code == 1
+    assert "IDCODE: the tie cells give 30000000, the RTL 10000000" in output
+
+
+def test_tie_cell_and_partner_both_driving_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, both_drive=7))
+    assert code == 1
+    assert "idcode_manufacturer bit 3: tie cell and partner both drive a load" in output
 
 
 def test_missing_lef_fails(tmp_path):
