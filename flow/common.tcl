@@ -132,12 +132,13 @@ proc remove_dead_drivers {net {routed 0}} {
 
 # Buffers and inverters that a repair left without a load
 # The resizer can move every load of a buffer that it added to another driver and keep the buffer. Such a
-# cell serves nothing, so it goes with its net, on the routed block.
+# cell serves nothing, so it goes with its net, on the routed block. Spare cells, which are untouchable and
+# have open outputs, stay.
 proc remove_unloaded_buffers {block} {
   set unloaded {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    if {[$master isBlock] || [$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

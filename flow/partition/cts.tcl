@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 source flow/partition/clock_arrivals.tcl
 source flow/partition/mouths.tcl
 source flow/common.tcl
+source flow/spares.tcl
 
 # Nets across the macro column
 buffer_at_mouths $block
@@ -120,6 +121,7 @@ summary_report cts_summary.txt [slack_lines {slow fast}] [clock_summary {slow fa
 report_design_area > $::env(REPORTS_DIR)/cts_area.txt
 path_reports cts
 report_design_area
+check_spares $block cts
 
 write_db $::env(RESULTS_DIR)/cts.odb
 write_def $::env(RESULTS_DIR)/cts.def

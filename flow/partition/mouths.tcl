@@ -51,7 +51,7 @@ proc buffer_at_mouths {block} {
   set clock_pins {CLK A_CLK A_BIST_CLK}
   set buffers 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set driver_channel -1

@@ -143,6 +143,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Spare cells
+source flow/spares.tcl
+place_spares $block
+
 # Scan chains
 # Eight chains of equal length, each in its own part of the core: the flops are halved by x,
 # then by y, then by x again, each part ordered by nearest neighbour from its scan_in pin
@@ -271,6 +275,7 @@ check_placement -verbose
 
 # Reports
 place_reports
+check_spares $block place
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source flow/partition/mouths.tcl
 source flow/common.tcl
+source flow/spares.tcl
 
 # Global routing
 # The tracks are those of the floorplan. Metal2 is kept the emptiest, since crowding it slows detailed
@@ -111,6 +112,7 @@ path_reports route
 source flow/partition/clock_arrivals.tcl
 summary_report route_clock.txt [clock_summary {slow fast}]
 report_design_area
+check_spares $block route
 
 write_db $::env(RESULTS_DIR)/route.odb
 write_def $::env(RESULTS_DIR)/final.def

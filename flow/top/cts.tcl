@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 
 source flow/top/clock_arrivals.tcl
 source flow/common.tcl
+source flow/spares.tcl
 
 proc output_net {cell} {
   return [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
@@ -189,6 +190,7 @@ summary_report cts_summary.txt [slack_lines {slow fast}] $shift_slack [clock_sum
 report_design_area > $::env(REPORTS_DIR)/cts_area.txt
 path_reports cts
 report_design_area
+check_spares $block cts
 
 write_db $::env(RESULTS_DIR)/cts.odb
 write_def $::env(RESULTS_DIR)/cts.def

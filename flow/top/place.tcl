@@ -49,6 +49,10 @@ foreach inst $root_cells {
 global_placement -timing_driven -density 0.6
 source flow/identity.tcl
 
+# Spare cells
+source flow/spares.tcl
+place_spares $block
+
 # Scan chains
 # Chain k runs from scan_in[k] through a segment of top flops and a lockup latch into scan_in[k % 8] of
 # partition k / 8, whose scan_out[k % 8] drives scan_out[k]. Where the segment changes clock root it has
@@ -286,6 +290,7 @@ puts $utilization
 set area_report [open $::env(REPORTS_DIR)/place_area.txt a]
 puts $area_report $utilization
 close $area_report
+check_spares $block place
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -29,6 +29,7 @@ set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 
 source flow/top/clock_arrivals.tcl
 source flow/common.tcl
+source flow/spares.tcl
 
 # Antenna diodes at the partitions
 # The partition's abstract has no antenna areas, so the router sees neither the gates behind its inputs nor
@@ -178,6 +179,7 @@ path_reports route
 
 summary_report route_clock.txt [clock_summary {slow fast}]
 report_design_area
+check_spares $block route
 
 write_db $::env(RESULTS_DIR)/route.odb
 write_def $::env(RESULTS_DIR)/final.def
