@@ -240,7 +240,7 @@ LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(VIEWS)/frp_partition.l
 CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF = signoff run
 
-.PHONY: ci test-python check-clocks check-floorplan-% function-% early-% identity-check
+.PHONY: ci test-python check-clocks check-floorplan-% function-% early-% identity-check spare-check-%
 test-python:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist
 
@@ -270,9 +270,18 @@ identity-check: $(B)/frp_top/place.odb $(B)/frp_top/route.odb
 early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
 
+# Spare cells of the placed and the routed layout against the record that placement wrote
+spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
+	@for layout in place final; do \
+	  $(PYTHON) scripts/spare_check.py $* $(B)/$*/$$layout.def $(B)/$*/reports/spares.txt -- $(LEFS_$*) \
+	    > $(B)/$*/reports/spare_check_$$layout.txt; status=$$?; \
+	  sed -n '/ clusters, \|cannot check/,$$p' $(B)/$*/reports/spare_check_$$layout.txt; [ $$status = 0 ] || exit 1; \
+	done
+
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
-    route-checks-frp_partition route-checks-frp_top identity-check $(EQUIVALENCE_CHECKS) netlist-checks
+    route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition spare-check-frp_top \
+    $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.

@@ -64,15 +64,16 @@ def read_def(path):
     """Components, pins, rows, and each regular net's connections, use and routed length."""
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    design = {"units": units, "components": {}, "pins": {}, "rows": [], "nets": {}}
+    design = {"units": units, "components": {}, "status": {}, "pins": {}, "rows": [], "nets": {}}
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
         design["rows"].append((x / units, y / units, (x + count_x * step_x) / units))
     for match in re.finditer(r"- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.S):
         name, master, rest = match.groups()
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-        location = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)) if place else None
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None
         design["components"][name] = (master, location)
+        design["status"][name] = place.group(1) if place else "UNPLACED"
     for block in re.split(r"\n\s*- ", section(text, "PINS"))[1:]:
         words = block.split()
         direction = re.search(r"\+ DIRECTION (\S+)", block)
