@@ -351,6 +351,81 @@ edge of the south arm, on Metal2 and Metal4 at 0.96 µm.
 Partitions route on Metal1 to Metal5, with TopMetal1 for their grid. The top may use every layer, with
 TopMetal1 and TopMetal2 carrying power.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare gates for metal-only changes. A cluster holds 15 cells in two touching
+rows, about 17.8 × 7.6 µm and 127 µm² in all. Every input is tied to a tie cell of its own cluster, and every
+output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Each
+     - Inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``sg13g2_a21oi_1`` (AND-OR-invert)
+     - 1
+     - high
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 2
+     - low
+   * - ``sg13g2_o21ai_1`` (OR-AND-invert), ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+   * - ``sg13g2_tielo``
+     - 2
+     -
+
+The kit's Liberty limits every output, a tie cell's included, to a fanout of 8. The tie-high cell drives the
+seven high inputs, and the 16 low inputs share two tie-low cells, one in each row.
+
+The clusters are placed after global placement and before the placement repair. The standard-cell area is
+taken from the rows, cut into rectangles wherever the rows' ends change, and each rectangle is divided into
+cells of about 150 µm with a cluster at each cell's centre. A rectangle under a quarter of such a cell gets
+none. A cluster goes into the pair of rows nearest its point where it covers the fewest placed cells, and
+detailed placement moves those cells aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Area
+     - Farthest cell
+   * - Partition
+     - 5 in each lane channel, 4 × 7 beside the column
+     - 43
+     - 645
+     - 5,461 µm², 0.35% of the core
+     - 114 µm
+   * - Top
+     - 16 along the vertical arm, 10 in each half of the horizontal arm
+     - 36
+     - 540
+     - 4,572 µm²
+     - 124 µm
+
+The farthest cell is the largest distance from a standard cell to the nearest cluster centre on the routed
+layout. A spare is named ``spare_<cluster>_<function>_<n>`` (``spare_12_nand2_1``), and a tie cell's net takes
+its name with ``_net`` added. Spares are FIRM and dont_touch, so detailed placement treats them as fixed and
+no repair sizes or removes them. The database itself refuses to move, resize or reconnect such a cell. The
+route stage's removal of unloaded buffers and the buffers at the channel mouths pass over untouchable cells
+and nets. There are no spare flops, because the test rule would put them on the tree and in the chains.
+
+Placement writes every spare's master, place, orientation and input nets to ``spares.txt`` in the level's
+reports, and placement, clock tree and routing each end by comparing the database with it. A missing, moved,
+resized, freed or rewired spare fails the stage. ``make spare-check-<level>`` compares the placed and the
+routed DEF with the same record, checks each cluster's contents, and prints the farthest cell.
+
 Power
 -----
 
