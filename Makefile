@@ -242,7 +242,7 @@ SIGNOFF = signoff run
 
 .PHONY: ci test-python check-clocks check-floorplan-% function-% early-% identity-check spare-check-%
 test-python:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist
+	PNR_CMD="$(PNR_CMD)" $(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist
 
 # Root pulses of both clock controllers in func, shift and capture, against the tester's protocol
 CLOCK_BENCH = rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_controller.sv tb/kit_cells.sv \
