@@ -247,7 +247,7 @@ proc place_spares {block {pitch_um 150.0}} {
       continue
     }
 
-    # Cells side by side from the left end of each row, ties first wired, then the gates' inputs
+    # Cells side by side from the cluster's west end in each row
     lassign $best cluster_x lower upper
     set prefix spare_$clusters
     set counts {}
@@ -274,6 +274,7 @@ proc place_spares {block {pitch_um 150.0}} {
     lappend obstacles [list [expr {$cluster_x - $gap}] [lindex $lower 1] [expr {$cluster_x + $width + $gap}] \
       [lindex $upper 3]]
 
+    # Each input to its own row's tie cell of that level, else to the cluster's
     set ties {}
     set tie_nets {}
     foreach row_cells $placed {
