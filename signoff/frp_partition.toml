@@ -29,7 +29,10 @@ sdc = ["constraints/frp_partition/mbist.sdc"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/sram_fault_pkg.sv", "tb/sram_model.sv"]
 
-# The partition alone, with noise on its operand pins between frames and reads driven as its reset is released
+# The partition alone, with noise on its operand pins between frames and reads driven as its reset is released.
+# It stays an extra bench, which counts for coverage and mutants but not at a release, because sign-off takes
+# one bench top for each level. The partition's own bench is the top-level testbench, which also gives its
+# gate-level runs and its power, and this bench alone catches 25 of 30 and 15 of 20 mutants.
 [[extra_bench]]
 top = "partition_tb"
 files = ["tb/frp_tb_pkg.sv", "tests/partition/partition_tb.sv"]
