@@ -3,7 +3,9 @@ Mankato-FRP design review
 
 The plan was reviewed against the requirements before the RTL was written, and again when the crossing,
 framing, estimator and test-clock rules were settled. Rows 24 to 27 come from the review of the outline
-that was fixed from the frozen contents at 62%. Each row gives the failing case, its severity, what
+that was fixed from the frozen contents at 62%, and rows 28 to 32 from the review of the base-layer
+changes of release 1.1 (spare cells, identity tie cells and metal fill), read against the released layout,
+the flow scripts and the kit's fill and density decks. Each row gives the failing case, its severity, what
 the design does about it, and the testbench run or flow run that covers it. A run named here is a
 ``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which
 of them have been run and with what result.
@@ -192,3 +194,40 @@ of them have been run and with what result.
      - One picture of the routed top in the README. The partition's picture and the congestion maps go in
        the run record.
      - the README
+   * - 28
+     - The kit's fill scripts fill only the inside of a seal ring, and neither level has one, so both GDS
+       files would come out unfilled and density would fail (TopMetal2 at about 4% of the die against 25%).
+       The kit's Activ fill also keeps no distance from cell outlines.
+     - serious
+     - The project draws its own fill, bounded by each level's outline, with the kit's shape sizes and
+       keep-outs, Activ and GatPoly off every cell outline.
+     - sign-off ``drc`` with the density rules on the merged top GDS
+   * - 29
+     - Density cannot pass at each level alone: a partition has no TopMetal2, so it fails that layer's global
+       density at 0%. TopMetal2 fill in the cross alone reaches at most about 10.6% of the die.
+     - serious
+     - A partition fills Activ, GatPoly and Metal1 to Metal5. The top fills its cross on those layers and
+       TopMetal1 and TopMetal2 over the whole die after its routing. Density is judged at the top only.
+     - sign-off at both levels, with the density rules at the top
+   * - 30
+     - The partition's route stage removes every buffer and inverter without a load, so the spare buffers
+       and inverters would vanish there, or the stage would stop on an output with no net.
+     - serious
+     - Spares are FIRM and dont_touch, the removal skips dont_touch cells, and every stage from placement on
+       ends by comparing the spares with the record that placement wrote.
+     - the stages' spare check, and ``make spare-check-frp_partition`` and ``spare-check-frp_top``, both
+       seen to fail on a removed, moved or resized spare
+   * - 31
+     - Fill drawn in the GDS alone is not in sign-off's extraction, so no slack would be signed off with it.
+       Metal fill comes within about 0.4 µm of drawn wires, the clock wires over the macros included, against
+       hold slack of +0.044 to +0.058 ns.
+     - serious
+     - Metal fill goes into the database, which sign-off's extraction reads, and keeps a set distance from
+       clock nets. What the extraction does not see is bounded and stated beside the slack.
+     - sign-off timing on the filled database, and the fill bound in the run record
+   * - 32
+     - Spare flops would join the clock tree and the chains, a dont_touch flop stops the tree builder, and
+       the partition's equivalence pairs registers one to one, so a spare flop would have no partner.
+     - serious
+     - No spare flops. A fix that needs a new register is a base-layer change.
+     - equivalence in continuous integration
