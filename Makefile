@@ -103,10 +103,13 @@ $(eval $(call layout_stage,frp_partition,place,pdn.odb))
 
 # Clock tree and routing, after the stages that continuous integration runs. Hold is repaired at the fast
 # corner too, and the routed layout is streamed with the kit's cell and macro layouts.
-STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl
+STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl \
+  $(B)/frp_partition/mode_cases.txt
 $(eval $(call layout_stage,frp_partition,cts,place.odb))
-STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl
+STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl \
+  $(B)/frp_partition/mode_cases.txt
 $(eval $(call layout_stage,frp_partition,route,cts.odb))
+$(B)/frp_partition/cts.sha $(B)/frp_partition/route.sha: $(B)/frp_partition/mode_cases.txt
 
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds
 $(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py
@@ -125,12 +128,35 @@ $(eval $(call layout_stage,frp_top,place,pdn.odb))
 
 # Top clock tree and routing, with the partition's fast view at the fast corner
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(VIEWS)/frp_partition_fast.lib
-$(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl
-$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl flow/spef.tcl
+$(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl \
+  $(B)/frp_top/mode_cases.txt
+$(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl flow/spef.tcl \
+  $(B)/frp_top/mode_cases.txt
 $(B)/frp_top/cts.odb $(B)/frp_top/route.odb: private FAST_LIB_FILES = $(TOP_FAST_LIB_FILES)
 $(eval $(call layout_stage,frp_top,cts,place.odb))
 $(eval $(call layout_stage,frp_top,route,cts.odb))
-$(B)/frp_top/cts.sha $(B)/frp_top/route.sha: $(VIEWS)/frp_partition_fast.lib
+$(B)/frp_top/cts.sha $(B)/frp_top/route.sha: $(VIEWS)/frp_partition_fast.lib $(B)/frp_top/mode_cases.txt
+
+# Case analysis of each mode alone, each read in a session of its own from the placed layout, which the
+# clock tree and route stages hold every mode round to
+$(B)/%/mode_cases.txt: $(B)/%/place.odb flow/mode_cases.tcl
+	@rm -f $@.part
+	@for mode in $(MODES); do \
+	  DESIGN_NAME=$* RESULTS_DIR=$(@D) MODE=$$mode RECORD=$@.part SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_$*)" \
+	    $(PNR_CMD) flow/mode_cases.tcl > $(@D)/logs/mode_cases_$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/logs/mode_cases_$$mode.log; exit 1; }; \
+	  grep '^mode ' $(@D)/logs/mode_cases_$$mode.log; \
+	done
+	@mv $@.part $@
+
+# The check of the mode rounds, seen to fail on shift read straight over func and to pass with read_mode
+.PHONY: mode-leftovers
+mode-leftovers: $(B)/frp_partition/mode_cases.txt
+	@mkdir -p $(B)/frp_partition/mode_leftovers
+	DESIGN_NAME=frp_partition RESULTS_DIR=$(B)/frp_partition REPORTS_DIR=$(B)/frp_partition/mode_leftovers \
+	  $(PNR_CMD) tests/flow/mode_leftovers.tcl > $(B)/frp_partition/mode_leftovers/run.log 2>&1 \
+	  || { tail -20 $(B)/frp_partition/mode_leftovers/run.log; exit 1; }
+	@grep -E '^(uncleared|cleared):' $(B)/frp_partition/mode_leftovers/run.log
 
 # The top's layout takes in the partition's own routed layout
 $(B)/frp_top/final.gds: $(B)/frp_top/route.odb $(B)/frp_partition/final.gds scripts/stream_gds.py
@@ -280,8 +306,8 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
-    route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition spare-check-frp_top \
-    $(EQUIVALENCE_CHECKS) netlist-checks
+    mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
+    spare-check-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.

@@ -60,6 +60,104 @@ proc path_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/${stage}_electrical.txt
 }
 
+# Case analysis in force in the mode of commands, a sorted list of {pin|port name value}, read back from
+# the constraints that the tool writes out
+proc case_analysis {} {
+  set file $::env(RESULTS_DIR)/case_analysis_[pid].sdc
+  write_sdc $file
+  set cases {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![string match set_case_analysis* $line]} {
+      continue
+    }
+    if {![regexp {^set_case_analysis (\S+) \[get_(pin|port)s ([^-].*)\]$} $line -> value kind names]} {
+      close $stream
+      error "unread case analysis in $file: $line"
+    }
+    foreach name [lindex $names 0] {
+      lappend cases [list $kind $name $value]
+    }
+  }
+  close $stream
+  file delete $file
+  return [lsort $cases]
+}
+
+# Constraints of one mode over those of another
+# A second read_sdc replaces what the first set on the same clocks, ports and paths, but case analysis only
+# adds up, and the modes hold different pins (func holds the macros' BIST pins, shift leaves them free). So
+# the previous mode's case analysis is cleared before the mode is read, and the round's case analysis must
+# then be what the mode's own constraints set, as recorded for the level with each mode read alone
+# (mode_cases.txt). At the top every mode has constraints of its own (set_mode), and nothing is cleared.
+proc read_mode {mode stage} {
+  foreach case [case_analysis] {
+    lassign $case kind name
+    set objects [get_${kind}s -quiet $name]
+    if {[llength $objects] == 0} {
+      error "case analysis on $kind $name, which is not found"
+    }
+    unset_case_analysis $objects
+  }
+  read_sdc constraints/$::env(DESIGN_NAME)/$mode.sdc
+  check_mode_cases $mode $stage
+}
+
+# The mode's case analysis against the record, into REPORTS_DIR/STAGE_modes.txt
+proc check_mode_cases {mode stage} {
+  set record $::env(RESULTS_DIR)/mode_cases.txt
+  set expected {}
+  set count -1
+  set stream [open $record]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] ne $mode} {
+      continue
+    }
+    if {[lindex $line 1] eq "count"} {
+      set count [lindex $line 2]
+    } else {
+      lappend expected [lrange $line 1 end]
+    }
+  }
+  close $stream
+  if {$count != [llength $expected]} {
+    error "$record: no complete record of mode $mode"
+  }
+  set actual [case_analysis]
+  set extra {}
+  foreach case $actual {
+    if {$case ni $expected} {
+      lappend extra $case
+    }
+  }
+  set missing {}
+  foreach case $expected {
+    if {$case ni $actual} {
+      lappend missing $case
+    }
+  }
+  set report_file $::env(REPORTS_DIR)/${stage}_modes.txt
+  if {![info exists ::mode_reports] || $report_file ni $::mode_reports} {
+    lappend ::mode_reports $report_file
+    file delete -force $report_file
+  }
+  set report [open $report_file a]
+  puts $report "mode $mode: [llength $actual] pins and ports under case analysis, [llength $expected] in the record,\
+    [llength $extra] more, [llength $missing] missing"
+  foreach case $extra {
+    puts $report "  more: $case"
+  }
+  foreach case $missing {
+    puts $report "  missing: $case"
+  }
+  close $report
+  if {[llength $extra] + [llength $missing] > 0} {
+    error "mode $mode: case analysis differs from its own constraints' ([llength $extra] more, [llength $missing]\
+      missing), see $::env(REPORTS_DIR)/${stage}_modes.txt"
+  }
+  puts "mode $mode: case analysis as recorded, [llength $actual] pins and ports"
+}
+
 # Supply port
 # The port is made if it is missing, and every pin on it goes, since pdngen leaves one at each strap end on
 # the die's edge. The caller draws the pins where the supply is to enter.

@@ -57,7 +57,7 @@ detailed_placement
 # buffers go in front of the register tree's root until the mean register arrival is that far behind the
 # macros' clock pins at the slow corner.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_mode func cts
 estimate_parasitics -placement
 set advance_target 0.9
 for {set step 0} {$step < 24} {incr step} {
@@ -87,7 +87,7 @@ set hold_area [new_cell_area $block $before]
 # Shift is repaired after the functional mode, because only in test mode does rst_n reach every flop, with a
 # 4.4 ns bound, and the scan chains run on TCK. With a 50 ns clock the repair would otherwise size functional
 # paths down or take their buffers out, so here it may only add buffers and size cells up.
-read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+read_mode shift cts
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 set before [cell_names $block]
@@ -95,19 +95,14 @@ repair_timing -hold -hold_margin 0.03 -skip_size_down
 set hold_area [expr {$hold_area + [new_cell_area $block $before]}]
 
 # The BIST ports are timed only in the mbist mode, since func holds A_BIST_MEN low, so their paths get a
-# round of their own. The BIST data flop drives the DIN pins of all six macros (384 pins). A second
-# read_sdc adds to the first, so the macro pins' case analysis is cleared before each mode is read.
+# round of their own. The BIST data flop drives the DIN pins of all six macros (384 pins).
 # Sign-off's extraction reads these long trees about 0.3 ns worse than the flow's, hence the margin.
-set macro_mode_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] \
-  -filter "lib_pin_name == A_BIST_MEN || lib_pin_name == A_BIST_EN || lib_pin_name == A_MEN"]
-unset_case_analysis $macro_mode_pins
-read_sdc constraints/$::env(DESIGN_NAME)/mbist.sdc
+read_mode mbist cts
 estimate_parasitics -placement
 puts [format "mbist before repair: setup %.3f" [sta::worst_slack -max -scene slow]]
 repair_timing -setup -setup_margin 0.5 -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 puts [format "mbist after repair: setup %.3f" [sta::worst_slack -max -scene slow]]
-unset_case_analysis $macro_mode_pins
-read_sdc $::env(SDC_FILE)
+read_mode func cts
 
 buffer_at_mouths $block
 detailed_placement

@@ -46,10 +46,10 @@ repair_design -slew_margin 40 -cap_margin 20
 # That repair can lengthen the test-mode reset tree, which shift and capture bound to 4.4 ns from rst_n to
 # every flop, so the shift constraints are mended here too, by adding cells and sizing up alone. The reset
 # tree reads up to 0.45 ns better on global routes than extracted, hence the margin.
-read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+read_mode shift route
 estimate_parasitics -global_routing
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 0.5
-read_sdc $::env(SDC_FILE)
+read_mode func route
 buffer_at_mouths $block
 detailed_placement
 global_route -end_incremental

@@ -120,7 +120,7 @@ proc delay_branch {root name early_command} {
 # A partition's registers see the clock its view's insertion delay after its pin. The branch that arrives
 # early waits until the partitions' registers and the top's, on the mean, are within 30 ps of one another.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_mode func cts
 estimate_parasitics -placement
 set registers_early {expr {[mean [partition_arrivals slow]] - [mean [register_arrivals core_clk slow]]}}
 set partitions_early {expr {[mean [register_arrivals core_clk slow]] - [mean [partition_arrivals slow]]}}
@@ -138,7 +138,7 @@ if {[eval $registers_early] > 0} {
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+read_mode shift cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 delay_branch $reg_root reg_clk_root \
@@ -150,7 +150,7 @@ detailed_placement
 
 # Setup and hold repair against the budgets of the built tree
 # Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
-read_sdc $::env(SDC_FILE)
+read_mode func cts
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -164,10 +164,10 @@ set hold_area [new_cell_area $block $before]
 set_mode capture
 define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
 define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
-read_sdc constraints/$::env(DESIGN_NAME)/capture.sdc
+read_mode capture cts
 set_propagated_clock [all_clocks]
 set_mode shift
-read_sdc constraints/$::env(DESIGN_NAME)/shift.sdc
+read_mode shift cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

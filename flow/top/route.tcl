@@ -10,14 +10,16 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
+source flow/common.tcl
 set_mode func
 read_sdc $::env(SDC_FILE)
+check_mode_cases func route
 set_propagated_clock [all_clocks]
 foreach mode {shift capture} {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-  read_sdc constraints/$::env(DESIGN_NAME)/$mode.sdc
+  read_mode $mode route
   set_propagated_clock [all_clocks]
 }
 set_mode func
@@ -28,7 +30,6 @@ set db [ord::get_db]
 set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 
 source flow/top/clock_arrivals.tcl
-source flow/common.tcl
 source flow/spares.tcl
 
 # Antenna diodes at the partitions
