@@ -158,6 +158,22 @@ proc check_mode_cases {mode stage} {
   puts "mode $mode: case analysis as recorded, [llength $actual] pins and ports"
 }
 
+# Port nets
+# Repair can move loads onto a port's own net, past the buffer that placement gave the port (the clock tree
+# stage's repair left the TAP's tdo and tdo_en flops on trst_n), where sign-off wants a buffer between port
+# and logic. Each stage keeps these nets as they are while it repairs, and frees them after, since the mark
+# is saved with the database.
+proc port_nets {block} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Supply port
 # The port is made if it is missing, and every pin on it goes, since pdngen leaves one at each strap end on
 # the die's edge. The caller draws the pins where the supply is to enter.

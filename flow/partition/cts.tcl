@@ -77,6 +77,8 @@ detailed_placement
 
 # Setup and hold repair against the budgets of the built tree
 # Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
+set port_nets [port_nets $block]
+set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -103,6 +105,7 @@ puts [format "mbist before repair: setup %.3f" [sta::worst_slack -max -scene slo
 repair_timing -setup -setup_margin 0.5 -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 puts [format "mbist after repair: setup %.3f" [sta::worst_slack -max -scene slow]]
 read_mode func cts
+unset_dont_touch $port_nets
 
 buffer_at_mouths $block
 detailed_placement

@@ -40,6 +40,8 @@ foreach corner {slow fast} {
   puts [format "global route %s: setup %.3f tns %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
     [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
+set port_nets [port_nets $block]
+set_dont_touch $port_nets
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 20
 
@@ -50,6 +52,7 @@ read_mode shift route
 estimate_parasitics -global_routing
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 0.5
 read_mode func route
+unset_dont_touch $port_nets
 buffer_at_mouths $block
 detailed_placement
 global_route -end_incremental
@@ -79,10 +82,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 remove_fillers
+set_dont_touch $port_nets
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.03
+unset_dont_touch $port_nets
 
 # Unloaded buffers
 # One buffer that placement's repair added lost every load to later repairs. It goes here, inside the

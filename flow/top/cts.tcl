@@ -151,6 +151,8 @@ detailed_placement
 # Setup and hold repair against the budgets of the built tree
 # Hold is repaired at both corners with 30 ps in hand, and the cells that it adds are counted apart.
 read_mode func cts
+set port_nets [port_nets $block]
+set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -178,6 +180,7 @@ set shift_slack [slack_lines {shift_slow shift_fast capture_slow capture_fast}]
 report_checks -path_delay max -scene shift_slow -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/cts_shift_paths.txt
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 >> $::env(REPORTS_DIR)/cts_shift_paths.txt
 set_mode func
+unset_dont_touch $port_nets
 
 detailed_placement
 check_placement -verbose

@@ -89,8 +89,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -v
 # Slew and load repair on the global routes
 estimate_parasitics -global_routing
 puts "global route:\n[slack_lines $scenes]"
+set port_nets [port_nets $block]
+set_dont_touch $port_nets
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 20
+unset_dont_touch $port_nets
 detailed_placement
 global_route -end_incremental
 
@@ -121,28 +124,13 @@ read_spef -max $::env(RESULTS_DIR)/final_slow.spef
 read_spef -min $::env(RESULTS_DIR)/final_fast.spef
 puts "detailed route:\n[slack_lines $scenes]"
 remove_fillers
+set_dont_touch $port_nets
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4
 set before [cell_names $block]
 repair_timing -hold -hold_margin 0.03
 set hold_area [new_cell_area $block $before]
-
-# Flops on an input port
-# Repair can hang a flop straight on an input port's net, where sign-off wants a buffer between them, so
-# such a port gets a buffer of its own again. The clock ports and test_mode meet their multiplexers.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer -net_name port_net
-      puts "[$bterm getName]: a buffer between the port and its flops"
-      break
-    }
-  }
-}
+unset_dont_touch $port_nets
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
