@@ -495,7 +495,7 @@ handoff: frp_partition-handoff frp_top-handoff scan-handoff
 	$(PYTHON) scripts/handoff_check.py $(B)/reports/handoff.txt frp_partition:$(HANDOFF):8 frp_top:$(TOP_HANDOFF):32
 
 # Checks of a routed level for continuous integration: the layout in one session, then each mode in its own,
-# into one report that the gate holds to signoff/pending
+# into one report that the gate holds to signoff/pending, and the global router's overflow from the route log
 VIEW_FAST_LIBS_frp_top = $(VIEWS)/frp_partition_fast.lib
 route-checks-frp_top: $(VIEW_FAST_LIBS_frp_top)
 route-checks-%: $(B)/%/route.odb
@@ -505,7 +505,9 @@ route-checks-%: $(B)/%/route.odb
 	    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_$*)" FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_FAST_LIBS_$*)" \
 	    $(PNR_CMD) flow/route_checks.tcl >> $(B)/$*/reports/route_checks.txt 2>&1 || status=1; \
 	done; \
-	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) && exit $$status
+	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) || status=1; \
+	$(PYTHON) scripts/route_overflow.py $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
+	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
 # Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
 # latest layout: routed once it has its SPEF, else placed, with wires estimated from the placement. Each
