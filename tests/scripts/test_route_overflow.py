@@ -20,7 +20,7 @@ Total           244800         90720           37.06%             0 /  0 /  0
 [INFO GRT-0018] Total wirelength: 2222861 um
 """
 
-# The top's first global route of the baseline, shortened to three layers
+# The top's first global route as routed from commit 47f5fcf, shortened to three layers
 OVERFLOW = """[INFO GRT-0096] Final congestion report:
 Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
 ---------------------------------------------------------------------------------------
