@@ -4,7 +4,6 @@
 Usage: density_report.py GDS [--top CELL] [--layers Activ,GatPoly,...]
 """
 import argparse
-import math
 import sys
 import time
 
