@@ -111,10 +111,12 @@ STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/pa
 $(eval $(call layout_stage,frp_partition,route,cts.odb))
 $(B)/frp_partition/cts.sha $(B)/frp_partition/route.sha: $(B)/frp_partition/mode_cases.txt
 
+# Each level's GDS gets its Activ and GatPoly fill in its own top cell, off every cell outline
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds
-$(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py
+$(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py scripts/fill_gds.py
 	$(PYTHON) scripts/stream_gds.py $@ $(@D)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_partition) -- $(GDS_FILES) \
 	  > $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+	$(PYTHON) scripts/fill_gds.py $@ >> $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
 
 frp_partition-gds: $(B)/frp_partition/final.gds ;
 
@@ -159,9 +161,10 @@ mode-leftovers: $(B)/frp_partition/mode_cases.txt
 	@grep -E '^(uncleared|cleared):' $(B)/frp_partition/mode_leftovers/run.log
 
 # The top's layout takes in the partition's own routed layout
-$(B)/frp_top/final.gds: $(B)/frp_top/route.odb $(B)/frp_partition/final.gds scripts/stream_gds.py
+$(B)/frp_top/final.gds: $(B)/frp_top/route.odb $(B)/frp_partition/final.gds scripts/stream_gds.py scripts/fill_gds.py
 	$(PYTHON) scripts/stream_gds.py $@ $(@D)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_top) -- $(GDS_FILES) \
 	  $(B)/frp_partition/final.gds > $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+	$(PYTHON) scripts/fill_gds.py $@ >> $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
 
 frp_top-gds: $(B)/frp_top/final.gds ;
 
