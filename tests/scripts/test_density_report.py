@@ -30,7 +30,7 @@ def write_small(path):
     gate = layout.create_cell("gate")
     box(gate, layout, 5, 0, 0, 0, 10, 10)
     for x, y in ((0, 0), (50, 50)):
-        top.insert(klayout_db.DCellInstArray(gate.cell_index(), klayout_db.DTrans(x, y)))
+        top.insert(klayout_db.DCellInstArray(gate.cell_index(), klayout_db.DTrans(klayout_db.DVector(x, y))))
     layout.write(str(path))
 
 
