@@ -3,8 +3,9 @@
 
 usage: route_overflow.py LEVEL LOG
 Reads every final congestion table in the log, one for each full global route, and prints one line for each
-and a verdict. Exits 1 on overflow in any table, and where the log is missing, holds no table or a table
-that cannot be read.
+and a verdict. An incremental global route prints no table, only a warning where it ends with gcell edges
+that have more wires than free tracks, so each such warning counts as overflow too. Exits 1 on overflow
+anywhere, and where the log is missing, holds no table or a table that cannot be read.
 """
 
 import re
@@ -14,6 +15,7 @@ from pathlib import Path
 TITLE = re.compile(r"\bFinal congestion report:\s*$")
 HEADER = re.compile(r"^Layer\s+Resource\s+Demand\s+Usage \(%\)\s+Max H / Max V / Total \w+$")
 RULE = re.compile(r"^-{20,}$")
+LEFT_OVER = re.compile(r"\[WARNING GRT-9014\] (\d+) gcell edges have more wires than free tracks")
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
 
 
@@ -74,6 +76,11 @@ def main():
         verdict = "PASS" if total == 0 else "FAIL"
         failed += total != 0
         print(f"{verdict} overflow {level} global route {route}: {total} tracks" + (f" ({crowded})" if crowded else ""))
+    for number, line in enumerate(lines, 1):
+        match = LEFT_OVER.search(line)
+        if match:
+            print(f"FAIL overflow {level} incremental global route at line {number}: {match.group(1)} gcell edges over")
+            failed += 1
     print(f"route overflow {level}: {len(starts)} global routes, {failed} failed")
     return 1 if failed else 0
 

@@ -87,3 +87,16 @@ def test_total_against_layers_fails(tmp_path):
     code, out = run(tmp_path, OVERFLOW.replace("1 /  0 /  8\nMetal4", "1 /  0 /  0\nMetal4"))
     assert code == 1
     assert "not the layers' sum" in out
+
+
+# An incremental route of the top from commit 47f5fcf, after its repair on the global routes
+INCREMENTAL = """[INFO GRT-0752] Incremental routing of 0 nets left an overflow of 303. Rerouting them with the nets around the congestion, in up to 50 passes.
+[WARNING GRT-9014] 8 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+"""
+
+
+def test_overflow_left_by_an_incremental_route_fails(tmp_path):
+    code, out = run(tmp_path, CLEAN + INCREMENTAL)
+    assert code == 1
+    assert "PASS overflow small global route 1" in out
+    assert "FAIL overflow small incremental global route at line 12: 8 gcell edges over" in out
