@@ -60,6 +60,62 @@ foreach {name x y orient} $placements {
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Rows clear of the gcells at the partitions' edges
+# The global router's gcells are 15 Metal2 tracks square from the die's origin (7.2 um), so the partitions'
+# edges cut through them. Such a gcell keeps only the tracks beside the partition, which closes Metal1 to
+# Metal5. At the vertical arm's east edge the partitions cover 60% of it and leave two tracks on Metal3, and
+# cells at the ends of the rows put their pins there, so that each of their nets overflowed the gcell's edge
+# by a track. Where a partition covers most of a gcell, the rows therefore stop at the gcell's far line.
+set metal2_grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+set gcell [expr {15 * ([lindex [$metal2_grid getGridX] 1] - [lindex [$metal2_grid getGridX] 0])}]
+proc cut_row_span {block row from to} {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set pieces {}
+  if {$from > [$box xMin]} {
+    lappend pieces [$box xMin] [expr {[$box xMin] + ($from - [$box xMin]) / $site_width * $site_width}]
+  }
+  if {$to < [$box xMax]} {
+    lappend pieces [expr {[$box xMin] + ($to - [$box xMin] + $site_width - 1) / $site_width * $site_width}] [$box xMax]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach {start end} $pieces {
+    if {$end - $start >= $site_width} {
+      odb::dbRow_create $block ${name}_$index $site $start $y $orient HORIZONTAL [expr {($end - $start) / $site_width}] \
+        $site_width
+      incr index
+    }
+  }
+}
+set die_edges [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach {name x y orient} $placements {
+  set box [[$block findInst $name] getBBox]
+  set keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set lines [list [expr {[$box xMin] / $gcell * $gcell}] [expr {[$box yMin] / $gcell * $gcell}] \
+    [expr {([$box xMax] + $gcell - 1) / $gcell * $gcell}] [expr {([$box yMax] + $gcell - 1) / $gcell * $gcell}]]
+  foreach side {0 1 2 3} {
+    set edge [lindex $keep $side]
+    set line [lindex $lines $side]
+    if {$edge != [lindex $die_edges $side] && 2 * ($gcell - abs($edge - $line)) > $gcell} {
+      lset keep $side $line
+    }
+  }
+  lassign $keep keep_lx keep_ly keep_ux keep_uy
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > $keep_ly && [$row_box yMin] < $keep_uy && [$row_box xMax] > $keep_lx &&
+        [$row_box xMin] < $keep_ux} {
+      cut_row_span $block $row $keep_lx $keep_ux
+    }
+  }
+  puts [format "%s: rows kept out of (%.2f, %.2f) to (%.2f, %.2f)" $name {*}[lmap value $keep {ord::dbu_to_microns $value}]]
+}
+
 # Rows left for the top region
 set row_area 0.0
 foreach row [$block getRows] {
