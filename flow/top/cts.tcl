@@ -87,10 +87,13 @@ foreach {controller port} {u_core_clock core_clk u_reg_clock reg_clk} {
 detailed_placement
 
 # Trees
-# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well
+# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well. The trees get no skew on
+# purpose: the branches are set against each other below, by the partitions' views, and the builder's own
+# trade of skew for slack had put 0.1 ns between the four partition pins. Which way it went there turned on
+# placement changes as far off as one spare cluster in the west arm.
 estimate_parasitics -placement
 set tree_nets [lmap root [list $register_root $partition_root $reg_root $tap_root] {[buffer_net $root] getName}]
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0
 set_propagated_clock [all_clocks]
 detailed_placement
 
