@@ -2,7 +2,7 @@
 read_db $::env(DATABASE)
 
 # Routing layers
-set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set_routing_layers -signal Metal2-Metal5
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
