@@ -25,3 +25,6 @@ $(foreach level,frp_partition frp_top,$(eval $(call equivalence_check,$(level)))
 
 # Netlist simulation: one bench on the final netlists, in four states from X, with the kit's cell models
 NETSIM_CMD = tools/netsim.sh
+
+# Global-route overflow, read from a level's route log
+ROUTE_OVERFLOW_CMD = $(PYTHON) tools/route_overflow.py

@@ -1,0 +1,113 @@
+"""The overflow check on short excerpts of route logs: a clean table passes, and overflow, a missing log, a log
+without a table and a table that cannot be read each fail."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "tools" / "route_overflow.py"
+
+CLEAN = """[INFO GRT-0096] Final congestion report:
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+---------------------------------------------------------------------------------------
+Metal1               0             0            0.00%             0 /  0 /  0
+Metal2           90199         33089           36.68%             0 /  0 /  0
+Metal3          154601         57631           37.28%             0 /  0 /  0
+---------------------------------------------------------------------------------------
+Total           244800         90720           37.06%             0 /  0 /  0
+
+[INFO GRT-0018] Total wirelength: 2222861 um
+"""
+
+# The top's first global route as routed from commit 47f5fcf, shortened to three layers
+OVERFLOW = """[INFO GRT-0096] Final congestion report:
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+---------------------------------------------------------------------------------------
+Metal2          257917         58900           22.84%             0 /  0 /  0
+Metal3          304912         69502           22.79%             1 /  0 /  8
+Metal4          299099         96982           32.42%             0 /  0 /  0
+---------------------------------------------------------------------------------------
+Total           861928        225384           26.15%             1 /  0 /  8
+"""
+
+
+def run(tmp_path, text):
+    log = tmp_path / "route.log"
+    if text is not None:
+        log.write_text(text)
+    result = subprocess.run([sys.executable, str(SCRIPT), "small", str(log)], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_clean_table_passes(tmp_path):
+    code, out = run(tmp_path, CLEAN)
+    assert code == 0, out
+    assert "PASS overflow small global route 1: 0 tracks" in out
+
+
+def test_overflow_fails(tmp_path):
+    code, out = run(tmp_path, OVERFLOW)
+    assert code == 1
+    assert "FAIL overflow small global route 1: 8 tracks (Metal3 8)" in out
+
+
+def test_overflow_in_a_later_route_fails(tmp_path):
+    code, out = run(tmp_path, CLEAN + OVERFLOW)
+    assert code == 1
+    assert "PASS overflow small global route 1" in out
+    assert "FAIL overflow small global route 2: 8 tracks" in out
+
+
+def test_missing_log_fails(tmp_path):
+    code, out = run(tmp_path, None)
+    assert code == 1
+    assert "no route log" in out
+
+
+def test_log_without_table_fails(tmp_path):
+    code, out = run(tmp_path, "[INFO GRT-0018] Total wirelength: 2222861 um\n")
+    assert code == 1
+    assert "no congestion table" in out
+
+
+def test_unread_row_fails(tmp_path):
+    code, out = run(tmp_path, CLEAN.replace("0 /  0 /  0\nMetal3", "0 /  0 / n/a\nMetal3"))
+    assert code == 1
+    assert "unread layer row" in out
+
+
+def test_cut_off_table_fails(tmp_path):
+    code, out = run(tmp_path, "\n".join(OVERFLOW.splitlines()[:5]) + "\n")
+    assert code == 1
+    assert "not judged" in out
+
+
+def test_total_against_layers_fails(tmp_path):
+    code, out = run(tmp_path, OVERFLOW.replace("1 /  0 /  8\nMetal4", "1 /  0 /  0\nMetal4"))
+    assert code == 1
+    assert "not the layers' sum" in out
+
+
+# An incremental route of the top from commit 47f5fcf, after its repair on the global routes
+INCREMENTAL = """[INFO GRT-0752] Incremental routing of 0 nets left an overflow of 303. Rerouting them with the nets around the congestion, in up to 50 passes.
+[WARNING GRT-9014] 8 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+"""
+
+
+def test_overflow_left_by_an_incremental_route_fails(tmp_path):
+    code, out = run(tmp_path, CLEAN + INCREMENTAL)
+    assert code == 1
+    assert "PASS overflow small global route 1" in out
+    assert "FAIL overflow small incremental global route at line 12: 8 gcell edges over" in out
+
+
+# The top's incremental route after its post-route repair, from commit 1fd064b
+OVER_ADJUSTED = """[INFO GRT-9010] 23 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
+"""
+
+
+def test_edges_over_the_adjusted_capacity_fail(tmp_path):
+    code, out = run(tmp_path, CLEAN + OVER_ADJUSTED)
+    assert code == 1
+    assert "FAIL overflow small incremental global route at line 11: 23 gcell edges over" in out
