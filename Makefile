@@ -271,7 +271,7 @@ SIGNOFF = signoff run
 
 .PHONY: ci test-python check-clocks check-floorplan-% function-% early-% identity-check spare-check-%
 test-python:
-	PNR_CMD="$(PNR_CMD)" $(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist
+	PNR_CMD="$(PNR_CMD)" $(PYTHON) -m pytest -q -p no:cacheprovider model/tests tests/scripts tests/netlist tools
 
 # Root pulses of both clock controllers in func, shift and capture, against the tester's protocol
 CLOCK_BENCH = rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_controller.sv tb/kit_cells.sv \
@@ -509,7 +509,7 @@ route-checks-%: $(B)/%/route.odb
 	    $(PNR_CMD) flow/route_checks.tcl >> $(B)/$*/reports/route_checks.txt 2>&1 || status=1; \
 	done; \
 	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) || status=1; \
-	$(PYTHON) scripts/route_overflow.py $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
+	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
 # Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
