@@ -15,7 +15,22 @@ foreach partition $partitions {
 read_spef $::env(TOP_SPEF)
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated unread
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+if {[regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)} $annotation -> listed drivers]} {
+  if {[llength $drivers] != $listed} {
+    error "unannotated drivers: $listed found, [llength $drivers] listed"
+  }
+
+  # Spare gates and the identity bits' partner ties have open outputs, which no extraction annotates and
+  # which time nothing, so only a driver with a load counts
+  set unannotated 0
+  foreach driver $drivers {
+    set net [get_nets -quiet -of_objects [get_pins $driver]]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+                       || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+      incr unannotated
+    }
+  }
+}
 
 # The top's constraints with propagated clocks, so that every port budget counts from the mean register
 # arrival of the whole die, partitions included
