@@ -143,6 +143,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 # Decap cells to fill
 decaps_to_fill $block
 
+# Metal fill
+source flow/fill.tcl
+metal_fill $block {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
 # Reports from extracted wires, scaled as for the repair
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef

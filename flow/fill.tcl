@@ -1,0 +1,161 @@
+# Metal fill of a routed level
+
+# Fill within this distance of a clock wire, on the wire's own layer and the metal layers directly above and
+# below it, is taken out again. The router's fill keeps 1.0 um from every other wire on Metal1 to Metal5. The
+# clock nets get twice that, about four tracks, so that no fill shape couples to a clock wire more than it does
+# to a signal wire.
+set ::fill_clock_space 2.0
+
+# The fill step reads no port pins, so fill is also kept this far from them, the rules' largest spacing to
+# other metal (TopMetal1 and TopMetal2)
+set ::fill_pin_space 4.9
+
+# Rectangles in bins of this size, in microns, to find the keep-outs near a fill shape
+set ::fill_bin 20.0
+
+# Density fill with the kit's rules over the core, kept to the layers named. Instances' pins and obstructions
+# are kept out by the rules' spacing, so on Metal1 to Metal5 a partition's copy at the top is filled only by
+# the partition itself.
+proc metal_fill {block layers} {
+  foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+  }
+  density_fill -rules $::env(PLATFORM_DIR)/fill.json
+
+  set dropped 0
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ni $layers} {
+      odb::dbFill_destroy $fill
+      incr dropped
+    }
+  }
+  puts "metal fill: $dropped shapes on other layers removed"
+
+  set bins {}
+  clock_keepouts $block $::fill_clock_space bins
+  pin_keepouts $block $::fill_pin_space bins
+  clear_fill $block $bins
+  summary_report route_fill.txt [fill_report $block]
+}
+
+# A rectangle, grown by a distance, into the bins of each routing level given
+proc add_keepout {binsVar levels x0 y0 x1 y1 grow} {
+  upvar $binsVar bins
+  set bin [ord::microns_to_dbu $::fill_bin]
+  set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+  lassign $box x0 y0 x1 y1
+  foreach level $levels {
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend bins "$level $i $j" $box
+      }
+    }
+  }
+}
+
+# Clock wires, on their own layer and its neighbours
+proc clock_keepouts {block space binsVar} {
+  upvar $binsVar bins
+  set grow [ord::microns_to_dbu $space]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr nets
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set levels [list [expr {$bottom - 1}] $bottom [expr {$bottom + 1}] [expr {$bottom + 2}]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        set levels [list [expr {$level - 1}] $level [expr {$level + 1}]]
+      }
+      add_keepout bins $levels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
+    }
+  }
+  puts "metal fill: $nets clock nets kept [format %.1f $space] um clear"
+}
+
+# Port pins, on their own layer
+proc pin_keepouts {block space binsVar} {
+  upvar $binsVar bins
+  set grow [ord::microns_to_dbu $space]
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+          add_keepout bins [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $grow
+          incr pins
+        }
+      }
+    }
+  }
+  puts "metal fill: $pins port pin shapes kept [format %.1f $space] um clear"
+}
+
+# Fill shapes that overlap a keep-out go
+proc clear_fill {block bins} {
+  set bin [ord::microns_to_dbu $::fill_bin]
+  set removed 0
+  foreach fill [$block getFills] {
+    set level [[$fill getTechLayer] getRoutingLevel]
+    set rect [$fill getRect]
+    set x0 [$rect xMin]
+    set y0 [$rect yMin]
+    set x1 [$rect xMax]
+    set y1 [$rect yMax]
+    set hit 0
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && !$hit} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin && !$hit} {incr j} {
+        if {![dict exists $bins "$level $i $j"]} {
+          continue
+        }
+        foreach box [dict get $bins "$level $i $j"] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbFill_destroy $fill
+      incr removed
+    }
+  }
+  puts "metal fill: $removed shapes in keep-outs removed"
+}
+
+# Fill shapes and their share of the die, a line a layer
+proc fill_report {block} {
+  set die [$block getDieArea]
+  set die_area [expr {double([$die dx]) * [$die dy]}]
+  set counts {}
+  set areas {}
+  foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    dict incr counts $layer
+    if {![dict exists $areas $layer]} {
+      dict set areas $layer 0.0
+    }
+    dict set areas $layer [expr {[dict get $areas $layer] + double([$rect dx]) * [$rect dy]}]
+  }
+  set lines [list [format "%-10s %8s %8s" layer shapes "share %"]]
+  foreach layer [lsort -dictionary [dict keys $counts]] {
+    lappend lines [format "%-10s %8d %8.2f" $layer [dict get $counts $layer] \
+      [expr {100.0 * [dict get $areas $layer] / $die_area}]]
+  }
+  return [join $lines \n]
+}
