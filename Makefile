@@ -512,6 +512,17 @@ route-checks-%: $(B)/%/route.odb
 	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
+# Bound on what the metal fill, which sign-off's extraction does not read, costs the worst paths: every mode
+# at both corners, with the fill left out and with it grounded. The partition's bound also takes the top's
+# TopMetal1 and TopMetal2 fill over all its copies.
+fill-bound-frp_partition: $(B)/frp_top/route.odb
+fill-bound-frp_top: $(VIEW_FAST_LIBS_frp_top)
+fill-bound-%: $(B)/%/route.odb scripts/fill_bound.py flow/fill_bound.tcl
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_$*)" $(PYTHON) scripts/fill_bound.py --level $* \
+	  --def $(B)/$*/final.def --modes $(MODES) --jobs $(THREADS) --out $(B)/$*/fill_bound \
+	  --slow-libs $(SLOW_LIB_FILES) $(VIEW_LIBS_$*) --fast-libs $(FAST_LIB_FILES) $(VIEW_FAST_LIBS_$*) \
+	  $(if $(filter frp_partition,$*),--above $(B)/frp_top/final.def)
+
 # Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
 # latest layout: routed once it has its SPEF, else placed, with wires estimated from the placement. Each
 # prints its figures and a PASS or FAIL line; `make -k metrics` runs them all. Any input can be given on the
