@@ -107,7 +107,7 @@ STAGE_INPUTS_cts = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/part
   $(B)/frp_partition/mode_cases.txt
 $(eval $(call layout_stage,frp_partition,cts,place.odb))
 STAGE_INPUTS_route = $(FAST_LIB_FILES) flow/partition/clock_arrivals.tcl flow/partition/mouths.tcl \
-  $(B)/frp_partition/mode_cases.txt flow/fill.tcl
+  $(B)/frp_partition/mode_cases.txt flow/fill.tcl flow/fill_rules.json
 $(eval $(call layout_stage,frp_partition,route,cts.odb))
 $(B)/frp_partition/cts.sha $(B)/frp_partition/route.sha: $(B)/frp_partition/mode_cases.txt
 
@@ -133,7 +133,7 @@ TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(VIEWS)/frp_partition_fast.lib
 $(B)/frp_top/cts.sha: private STAGE_INPUTS_cts = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl \
   $(B)/frp_top/mode_cases.txt
 $(B)/frp_top/route.sha: private STAGE_INPUTS_route = $(TOP_FAST_LIB_FILES) flow/top/clock_arrivals.tcl flow/spef.tcl \
-  $(B)/frp_top/mode_cases.txt flow/fill.tcl
+  $(B)/frp_top/mode_cases.txt flow/fill.tcl flow/fill_rules.json
 $(B)/frp_top/cts.odb $(B)/frp_top/route.odb: private FAST_LIB_FILES = $(TOP_FAST_LIB_FILES)
 $(eval $(call layout_stage,frp_top,cts,place.odb))
 $(eval $(call layout_stage,frp_top,route,cts.odb))

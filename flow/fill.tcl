@@ -1,14 +1,19 @@
 # Metal fill of a routed level
 
-# Fill within this distance of a clock wire, on the wire's own layer and the metal layers directly above and
-# below it, is taken out again. The router's fill keeps 1.0 um from every other wire on Metal1 to Metal5. The
-# clock nets get twice that, about four tracks, so that no fill shape couples to a clock wire more than it does
-# to a signal wire.
+# The kit's fill rules (MFil.a2, MFil.b, MFil.c and their TopMetal equivalents) in flow/fill_rules.json:
+# squares of 4 um, then 2 x 5 um and 1 x 5 um bars, then 1 um squares, 0.6 um apart and 0.42 um from other
+# metal. The platform's rules keep 1 um from every wire with 2 x 5 um shapes alone, which left Metal2 to
+# Metal5 between 21% and 28% against the kit's 35% minimum.
+
+# Fill within this distance of a clock wire on its own layer is taken out again, about four tracks, so that
+# the clock wires see fill only beyond their usual neighbours. On the layers directly above and below, fill
+# keeps the rules' 0.42 um from the wire's outline, so that no fill lies over or under a clock wire.
 set ::fill_clock_space 2.0
+set ::fill_clock_neighbour_space 0.42
 
 # The fill step reads no port pins, so fill is also kept this far from them, the rules' largest spacing to
 # other metal (TopMetal1 and TopMetal2)
-set ::fill_pin_space 4.9
+set ::fill_pin_space 3.0
 
 # Rectangles in bins of this size, in microns, to find the keep-outs near a fill shape
 set ::fill_bin 20.0
@@ -20,7 +25,7 @@ proc metal_fill {block layers} {
   foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
   }
-  density_fill -rules $::env(PLATFORM_DIR)/fill.json
+  density_fill -rules flow/fill_rules.json
 
   set dropped 0
   foreach fill [$block getFills] {
@@ -32,7 +37,7 @@ proc metal_fill {block layers} {
   puts "metal fill: $dropped shapes on other layers removed"
 
   set bins {}
-  clock_keepouts $block $::fill_clock_space bins
+  clock_keepouts $block $::fill_clock_space $::fill_clock_neighbour_space bins
   pin_keepouts $block $::fill_pin_space bins
   clear_fill $block $bins
   summary_report route_fill.txt [fill_report $block]
@@ -54,9 +59,10 @@ proc add_keepout {binsVar levels x0 y0 x1 y1 grow} {
 }
 
 # Clock wires, on their own layer and its neighbours
-proc clock_keepouts {block space binsVar} {
+proc clock_keepouts {block space neighbour_space binsVar} {
   upvar $binsVar bins
   set grow [ord::microns_to_dbu $space]
+  set neighbour_grow [ord::microns_to_dbu $neighbour_space]
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
   set nets 0
@@ -73,15 +79,18 @@ proc clock_keepouts {block space binsVar} {
           set via [$shape getVia]
         }
         set bottom [[$via getBottomLayer] getRoutingLevel]
-        set levels [list [expr {$bottom - 1}] $bottom [expr {$bottom + 1}] [expr {$bottom + 2}]]
+        set levels [list $bottom [expr {$bottom + 1}]]
+        set neighbours [list [expr {$bottom - 1}] [expr {$bottom + 2}]]
       } else {
         set level [[$shape getTechLayer] getRoutingLevel]
-        set levels [list [expr {$level - 1}] $level [expr {$level + 1}]]
+        set levels [list $level]
+        set neighbours [list [expr {$level - 1}] [expr {$level + 1}]]
       }
       add_keepout bins $levels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
+      add_keepout bins $neighbours [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $neighbour_grow
     }
   }
-  puts "metal fill: $nets clock nets kept [format %.1f $space] um clear"
+  puts "metal fill: $nets clock nets kept [format %.1f $space] um clear, [format %.2f $neighbour_space] um on the layers beside"
 }
 
 # Port pins, on their own layer
