@@ -523,6 +523,11 @@ fill-bound-%: $(B)/%/route.odb scripts/fill_bound.py flow/fill_bound.tcl
 	  --slow-libs $(SLOW_LIB_FILES) $(VIEW_LIBS_$*) --fast-libs $(FAST_LIB_FILES) $(VIEW_FAST_LIBS_$*) \
 	  $(if $(filter frp_partition,$*),--above $(B)/frp_top/final.def)
 
+# Clearance of the metal fill in a level's DEF from other metal and from the clock wires
+fill-clearance-%: $(B)/%/route.odb scripts/fill_clearance.py
+	$(PYTHON) scripts/fill_clearance.py $(B)/$*/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_$*) | tee $(B)/$*/reports/fill_clearance.txt
+	@tail -1 $(B)/$*/reports/fill_clearance.txt | grep -qx PASS
+
 # Flat timing and the targets that sign-off doesn't measure, on the routed partition and on the top's
 # latest layout: routed once it has its SPEF, else placed, with wires estimated from the placement. Each
 # prints its figures and a PASS or FAIL line; `make -k metrics` runs them all. Any input can be given on the
