@@ -6,6 +6,7 @@ on the layers directly above and below. Ends in PASS or FAIL.
 Usage: fill_clearance.py DEF MAP LEF.. [--clock-space UM]
 """
 import argparse
+import os
 import re
 import sys
 
@@ -37,11 +38,16 @@ def main():
     parser.add_argument("--clock-space", type=float, default=2.0)
     args = parser.parse_args()
 
+    # The DEF reader takes a relative LEF path from the DEF's folder and skips a LEF that it can't find
+    lefs = [os.path.abspath(name) for name in args.lefs]
+    missing = [name for name in lefs if not os.path.isfile(name)]
+    if missing:
+        raise ValueError(f"missing {', '.join(missing)}")
     with open(args.def_file) as stream:
         clocks = clock_nets(stream.read())
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = args.lefs
+    config.lef_files = lefs
     config.read_lef_with_def = False
     config.map_file = args.map_file
     config.net_property_name = "net"
