@@ -23,6 +23,29 @@ foreach iterm [$release_net getITerms] {
 if {[llength $root_cells] != 3} {
   error "expected the core reset's two release flops and its multiplexer, found [llength $root_cells] cells"
 }
+
+# The partitions' rst_n pins take their own buffer from the multiplexer, placed with it, so that they never
+# hang at the end of the top flops' reset tree: in test mode the run from core_rst_n to those pins has only
+# 2.05 ns, most of it spent on the port's wire up the arm. Left on the shared tree, the repair reached them
+# through up to ten buffers, 1.1 ns late.
+set reset_mux [lindex $root_cells end]
+set reset_pins [lmap iterm [[[$reset_mux findITerm X] getNet] getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  set iterm
+}]
+if {[llength $reset_pins] != 4} {
+  error "expected the core reset to reach 4 partition pins, found [llength $reset_pins]"
+}
+set partition_reset [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] partition_reset_buffer]
+set partition_reset_net [odb::dbNet_create $block partition_reset]
+[$partition_reset findITerm A] connect [[$reset_mux findITerm X] getNet]
+[$partition_reset findITerm X] connect $partition_reset_net
+foreach iterm $reset_pins {
+  $iterm disconnect
+  $iterm connect $partition_reset_net
+}
+lappend root_cells $partition_reset
+
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
