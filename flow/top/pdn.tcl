@@ -14,12 +14,45 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top region
-# The cross draws about 25 mA (its share of the logic's 180 mW), so the partitions' strap size serves:
-# TopMetal1 straps of 10 um at a 40 um pitch. pdngen leaves them out over the partitions, whose own
-# TopMetal1 straps lie there.
+# The vertical arm's TopMetal1 straps take the cross's current to the north and south rows, so the drop
+# at the horizontal arm's far ends goes with their total width. The horizontal arm needs TopMetal1 only
+# to join its rails to its TopMetal2 rows, and has the partitions' straps of 10 um at a 40 um pitch.
+# pdngen leaves all of them out over the partitions.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
+
+# Vertical arm
+# Its straps are laid from the arm's own edges, since it carries the horizontal arm's current as well.
+# Counted from the die's west edge on the 40 um pitch, the 203.52 um arm of the 62% outline kept five VSS
+# and six VDD straps of 10 um, where the 228.48 um arm had six and seven, and the top's drop rose by an
+# eighth. Three straps of 24 um a net give 72 um, more than either net had. The 8 um gaps leave pdngen
+# room for the short strap with which it joins the south edge's VSS rail under the pin row; 14 um straps
+# on the 40 um pitch left it none.
+set partition_width [ord::dbu_to_microns [[[ord::get_db] findMaster frp_partition] getWidth]]
+set vertical_west $partition_width
+set vertical_east [expr {$die_width - $partition_width}]
+set vertical_width [expr {$vertical_east - $vertical_west}]
+set vertical_strap_width 24.0
+set vertical_strap_pitch 64.0
+set vertical_sets [expr {int(($vertical_width - $vertical_strap_width) / $vertical_strap_pitch * 2 + 1) / 2}]
+set vertical_inset [expr {($vertical_width - (2 * $vertical_sets - 1) * $vertical_strap_pitch / 2) / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $vertical_strap_width -pitch $vertical_strap_pitch \
+  -offset [expr {$vertical_west + $vertical_inset}] -number_of_straps $vertical_sets -starts_with GROUND \
+  -extend_to_boundary
+puts [format "vertical arm %.2f to %.2f um: %d TopMetal1 straps a net of %.1f um, %.2f um from its edges" \
+  $vertical_west $vertical_east $vertical_sets $vertical_strap_width \
+  [expr {$vertical_inset - $vertical_strap_width / 2}]]
+
+# Horizontal arm, from the die's west and east edges
+set strap_width 10.0
+set strap_pitch 40.0
+set strap_edge 5.0
+set sets [expr {int(($vertical_west - 2 * $strap_edge - $strap_pitch / 2 - $strap_width) / $strap_pitch) + 1}]
+set east_offset [expr {$die_width - $strap_edge - $strap_width / 2 - ($sets - 0.5) * $strap_pitch}]
+foreach offset [list [expr {$strap_edge + $strap_width / 2}] $east_offset] {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $offset \
+    -number_of_straps $sets -starts_with GROUND -extend_to_boundary
+}
 
 # TopMetal2 rows
 # The partitions' supply pins are the outer 20 um of their TopMetal1 straps, at the die's north and south
