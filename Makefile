@@ -310,7 +310,7 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
     mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
-    spare-check-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
+    spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
@@ -326,6 +326,7 @@ signoff: handoff
 	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
+	$(MAKE) --no-print-directory -k layout-checks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing metrics \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
@@ -333,6 +334,14 @@ signoff: handoff
 	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/frp_top/parasitics/slow_1p08V_125C.spef \
 	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/frp_top/parasitics/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
+
+# The project's checks of both routed layouts: route checks with the router's overflow, spare cells,
+# identity bits, the mode rounds' case analysis, and the metal fill's clearance and its bound on timing
+LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top spare-check-frp_partition spare-check-frp_top \
+  identity-check mode-leftovers fill-clearance-frp_partition fill-clearance-frp_top fill-bound-frp_partition \
+  fill-bound-frp_top
+.PHONY: layout-checks
+layout-checks: $(LAYOUT_CHECKS)
 
 # Final netlists: the chains traced and shifted, MBIST through the TAP, the control outputs from an
 # unknown start, and a scan capture across the three domains. The top's netlist is read with each
