@@ -447,6 +447,13 @@ cross (finding 7). Six pairs of TopMetal2 rows, 4.8 µm wide at a 28 µm pitch, 
 current out to the east and west. The top's signal wires on TopMetal2 run between them, so the rows stay
 under 5 µm, the width above which the kit's rule TM2.bR wants 5 µm of space beside a long parallel wire.
 
+Those rows bring the horizontal arm's current to the vertical arm, whose full-height TopMetal1 straps take it
+to the edge rows. The horizontal arm's TopMetal1 straps are 10 µm wide at a 40 µm pitch, counted from the
+die's east and west edges. The vertical arm has its own: three straps a net, each 24 µm wide, centred on the
+arm and 9.76 µm from each partition. Counted from the die's edge instead, as at first, the number of straps
+that fall inside the arm depends on where its edges land on the pitch, and the 62% outline lost one of each
+net there, which raised the top's drop by about half of its rise from 0.84% to 0.95%.
+
 Test
 ----
 
@@ -461,6 +468,21 @@ drives the selected macros in parallel through the partitions' MBIST ports. Each
 read data with the expected background and keeps a sticky fail flag per macro. MBIST starts only while the
 correlator is disabled and idle, and while it runs it holds the input, the sequencer and the enable
 (finding 13).
+
+Identity bits
+~~~~~~~~~~~~~
+
+The IDCODE is 0x1F4A0001 and the ID register reads 0x46520100. The IDCODE's version (bits 31:28) and
+manufacturer field (bits 11:1), and the ID register's low 16 bits, each come from a kit tie cell of their own
+(``identity_bit``), which synthesis and every repair keep. The part number, bit 0 and the ID register's high
+half are plain constants. The top's placement puts a tie cell of the other value beside each of the 31, in
+the next free sites of its row (1.92 µm centre to centre), with its output open, and fixes both. A new
+revision, or the manufacturer code that the chip assigns, is then a change of Metal1, Metal2 and their vias
+at the tie end of the bit's net: the wire is cut at the old tie cell's pin and joined to its partner's. Of
+the 31 nets, 14 reach their load over Metal3 as well, and that part of the wire stays as it is.
+``make identity-check`` lists every bit with its tie cell, its partner and their distance, reads each bit's
+value from the cell that drives the net, and fails on a missing partner, one of the same value, one more
+than 5 µm away, or a drawn value that differs from the RTL package's.
 
 Capture on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
