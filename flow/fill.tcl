@@ -1,9 +1,10 @@
 # Metal fill of a routed level
 
-# The kit's fill rules (MFil.a2, MFil.b, MFil.c and their TopMetal equivalents) in flow/fill_rules.json:
-# squares of 4 um, then 2 x 5 um and 1 x 5 um bars, then 1 um squares, 0.6 um apart and 0.42 um from other
-# metal. The platform's rules keep 1 um from every wire with 2 x 5 um shapes alone, which left Metal2 to
-# Metal5 between 21% and 28% against the kit's 35% minimum.
+# The kit's fill rules (MFil.a1, MFil.a2, MFil.b, MFil.c and their TopMetal equivalents) in
+# flow/fill_rules.json: shapes from 4 x 5 um down to 1 x 1 um in whole microns, largest first and long side
+# along the layer's direction, 0.6 um apart and 0.42 um from other metal. Each size fills what the larger
+# ones left, so the in-between sizes take the gaps of 1.5 to 4 um between wires that the 4, 2 and 1 um
+# shapes alone left partly empty. 5 um squares came out lower on Metal2 and Metal3 than 4 x 5 um first.
 
 # Fill within this distance of a clock wire on its own layer is taken out again, about four tracks, so that
 # the clock wires see fill only beyond their usual neighbours. On the layers directly above and below, fill
@@ -25,7 +26,13 @@ proc metal_fill {block layers} {
   foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
   }
+
+  # The keep-outs are drawn as wires of a temporary net before the fill is placed and taken away after, so
+  # that the fill is fitted around them. Cutting whole shapes out afterwards left Metal2 and Metal3 up to
+  # 4 um gaps beside every clock wire.
+  set keepout [keepout_net $block flow/fill_rules.json]
   density_fill -rules flow/fill_rules.json
+  odb::dbNet_destroy $keepout
 
   set dropped 0
   foreach fill [$block getFills] {
@@ -41,6 +48,89 @@ proc metal_fill {block layers} {
   pin_keepouts $block $::fill_pin_space bins
   clear_fill $block $bins
   summary_report route_fill.txt [fill_report $block]
+}
+
+# Each layer's space_to_non_fill from the rules, in database units
+proc rule_spaces {rules} {
+  set file [open $rules]
+  set text [read $file]
+  close $file
+  set spaces {}
+  set start 0
+  while {[regexp -start $start -indices {"name": "([^"]+)"} $text match name]} {
+    set start [lindex $match 1]
+    regexp -start $start {"space_to_non_fill": ([0-9.]+)} $text -> space
+    dict set spaces [string range $text {*}$name] [ord::microns_to_dbu $space]
+  }
+  return $spaces
+}
+
+# A net of the clock and pin keep-outs, less the rules' own spacing, for the fill to keep clear of
+proc keepout_net {block rules} {
+  set spaces [rule_spaces $rules]
+  set tech [[$block getDataBase] getTech]
+  set net [odb::dbNet_create $block fill_keepout]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set boxes 0
+
+  set draw {{level x0 y0 x1 y1 grow} {
+    upvar tech tech spaces spaces swire swire boxes boxes
+    set layer [$tech findRoutingLayer $level]
+    if {$layer eq "NULL" || ![dict exists $spaces [$layer getName]]} {
+      return
+    }
+    set grow [expr {max($grow - [dict get $spaces [$layer getName]], 0)}]
+    odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] \
+      [expr {$y1 + $grow}] NONE
+    incr boxes
+  }}
+
+  set grow [ord::microns_to_dbu $::fill_clock_space]
+  set neighbour_grow [ord::microns_to_dbu $::fill_clock_neighbour_space]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach clock [$block getNets] {
+    if {[$clock getSigType] ne "CLOCK" || [$clock getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$clock getWire]
+    while {[$iterator next $shape]} {
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set levels [list $bottom [expr {$bottom + 1}]]
+        set neighbours [list [expr {$bottom - 1}] [expr {$bottom + 2}]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        set levels [list $level]
+        set neighbours [list [expr {$level - 1}] [expr {$level + 1}]]
+      }
+      foreach level $levels {
+        apply $draw $level {*}$box $grow
+      }
+      foreach level $neighbours {
+        apply $draw $level {*}$box $neighbour_grow
+      }
+    }
+  }
+
+  set grow [ord::microns_to_dbu $::fill_pin_space]
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+          apply $draw [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $grow
+        }
+      }
+    }
+  }
+  puts "metal fill: $boxes keep-out shapes drawn before the fill"
+  return $net
 }
 
 # A rectangle, grown by a distance, into the bins of each routing level given

@@ -9,14 +9,34 @@
         "datatype": 22,
         "width": [
           4.0,
+          4.0,
+          3.0,
+          3.0,
+          3.0,
           2.0,
+          2.0,
+          2.0,
+          2.0,
+          1.0,
+          1.0,
+          1.0,
           1.0,
           1.0
         ],
         "height": [
+          5.0,
           4.0,
           5.0,
+          4.0,
+          3.0,
           5.0,
+          4.0,
+          3.0,
+          2.0,
+          5.0,
+          4.0,
+          3.0,
+          2.0,
           1.0
         ],
         "space_to_fill": 0.6,
@@ -32,14 +52,34 @@
         "datatype": 22,
         "width": [
           4.0,
+          4.0,
+          3.0,
+          3.0,
+          3.0,
           2.0,
+          2.0,
+          2.0,
+          2.0,
+          1.0,
+          1.0,
+          1.0,
           1.0,
           1.0
         ],
         "height": [
+          5.0,
           4.0,
           5.0,
+          4.0,
+          3.0,
           5.0,
+          4.0,
+          3.0,
+          2.0,
+          5.0,
+          4.0,
+          3.0,
+          2.0,
           1.0
         ],
         "space_to_fill": 0.6,
@@ -55,14 +95,34 @@
         "datatype": 22,
         "width": [
           4.0,
+          4.0,
+          3.0,
+          3.0,
+          3.0,
           2.0,
+          2.0,
+          2.0,
+          2.0,
+          1.0,
+          1.0,
+          1.0,
           1.0,
           1.0
         ],
         "height": [
+          5.0,
           4.0,
           5.0,
+          4.0,
+          3.0,
           5.0,
+          4.0,
+          3.0,
+          2.0,
+          5.0,
+          4.0,
+          3.0,
+          2.0,
           1.0
         ],
         "space_to_fill": 0.6,
@@ -78,14 +138,34 @@
         "datatype": 22,
         "width": [
           4.0,
+          4.0,
+          3.0,
+          3.0,
+          3.0,
           2.0,
+          2.0,
+          2.0,
+          2.0,
+          1.0,
+          1.0,
+          1.0,
           1.0,
           1.0
         ],
         "height": [
+          5.0,
           4.0,
           5.0,
+          4.0,
+          3.0,
           5.0,
+          4.0,
+          3.0,
+          2.0,
+          5.0,
+          4.0,
+          3.0,
+          2.0,
           1.0
         ],
         "space_to_fill": 0.6,
@@ -101,14 +181,34 @@
         "datatype": 22,
         "width": [
           4.0,
+          4.0,
+          3.0,
+          3.0,
+          3.0,
           2.0,
+          2.0,
+          2.0,
+          2.0,
+          1.0,
+          1.0,
+          1.0,
           1.0,
           1.0
         ],
         "height": [
+          5.0,
           4.0,
           5.0,
+          4.0,
+          3.0,
           5.0,
+          4.0,
+          3.0,
+          2.0,
+          5.0,
+          4.0,
+          3.0,
+          2.0,
           1.0
         ],
         "space_to_fill": 0.6,
