@@ -27,7 +27,7 @@ under ``build/``:
    * - Layout
      - ``frp_top/handoff/frp_top.gds``
      - ``make frp_top-handoff``
-     - Partitions, macros and kit cells merged in, with filler and decap cells but no metal fill
+     - Partitions, macros and kit cells merged in, with filler cells and metal and Activ fill
    * - Abstract
      - ``frp_top/handoff/frp_top.lef``
      - ``make frp_top-handoff``
@@ -103,7 +103,7 @@ capacitance, and resistance is the same in all three. These views rest on that o
 - The port budgets in the SDCs, which count from the registers' mean clock arrival on the slow SPEF.
 
 A chip flow that extracts the block again with corner rule files of its own will see other wire values than
-these views do. Metal fill added by the chip is in none of them (see below).
+these views do. The block's own metal fill is in the SPEFs, but not in sign-off's extraction (see below).
 
 Partitions inside the block
 ---------------------------
@@ -170,12 +170,27 @@ about 63 mA a tap, and 78 mA at 1.25 times the power.
 Metal fill and density
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Neither level has metal fill, and density was not checked on either level, since sign-off leaves density
-out. The chip must therefore fill the block's area on every layer, Activ and GatPoly included, and check
-density over the whole chip with the kit's density rules. Because the LEF closes every layer over the
-outline, the fill step must work from the block's GDS and not from its abstract. Fill adds coupling that the
-hand-off SPEFs do not hold, so the block's port timing should be checked again on the chip's extraction
-after fill.
+The block is handed off filled. Each partition fills Metal1 to Metal5 over its own core, and its GDS carries
+Activ fill in its top cell, in the few places off every cell outline (mostly the ring between core and
+outline). The top fills Metal1 to Metal5 in its cross, TopMetal1 and TopMetal2 over the whole die, the
+partitions included, and Activ off every cell outline in its own cell. Metal fill is in each level's
+database and DEF (the FILLS section), so the hand-off DEF, the GDS and the flow's own SPEFs all have it.
+Fill keeps 2.0 µm from clock wires on their own layer and lies neither over nor under them, and 3.0 µm from
+port pins. No GatPoly fill fits anywhere, and GatPoly is at 23.5% of the die without it. The kit's density
+rules pass on the merged top GDS (runs/16_base_layers.rst gives each layer's figure).
+
+What the chip still adds:
+
+- Fill and density checks around the block, in the chip's own area, and over the seal ring and pads. The
+  block's outline is filled up to 0.5 µm from its edge on Activ and to its edge on the metals, so the chip's
+  fill must keep the kit's spacing to the block's outline.
+- Nothing inside the outline. The LEF closes Metal1 to Metal5 and leaves TopMetal1 open only between the
+  partitions' straps, and the top's TopMetal1 and TopMetal2 are already filled, so no chip fill goes over the
+  block.
+- Timing after fill. Sign-off's extraction does not see metal fill, so the signed-off slack is without it.
+  Its effect is bounded by timing every mode with the fill taken as grounded metal (``make fill-bound-LEVEL``),
+  and the bound is stated beside the slack in the run record. The hand-off SPEFs come from the flow's
+  extraction, which does see the fill.
 
 Clocks and resets
 -----------------
