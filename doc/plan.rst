@@ -426,6 +426,33 @@ reports, and placement, clock tree and routing each end by comparing the databas
 resized, freed or rewired spare fails the stage. ``make spare-check-<level>`` compares the placed and the
 routed DEF with the same record, checks each cluster's contents, and prints the farthest cell.
 
+Metal fill
+~~~~~~~~~~
+
+Both levels are filled, each within its own outline, because neither has the seal ring inside which the kit's
+fill scripts work. A partition fills Metal1 to Metal5 over its core. The top fills Metal1 to Metal5 in its
+cross, where the partitions' abstracts leave those layers free, and TopMetal1 and TopMetal2 over the whole
+die, partitions included, after its own routing. Density is judged at the top only, on the merged GDS,
+since the kit's rules take each layer over the whole die and a partition alone has no TopMetal2.
+
+Metal fill is drawn into the database at the end of each route stage by the router's fill command, with the
+project's rule file (flow/fill_rules.json). Its figures are the kit's fill rules: shapes 1 to 5 µm wide
+(MFil.a1, MFil.a2), 0.6 µm apart (the stricter of the kit's two values for MFil.b), 0.42 µm from other metal
+(MFil.c), and 5 × 10 µm shapes 3.05 µm apart and 3.0 µm from metal on TopMetal1 and TopMetal2. Shapes run
+from 4 × 5 µm down to 1 × 1 µm, largest first, so that the gaps of 1.5 to 4 µm between wires are filled
+too. Keep-outs are drawn as a temporary net before the fill and taken away after: 2.0 µm from clock wires on
+their own layer, none over or under them, and 3.0 µm from port pins. ``make fill-clearance-LEVEL`` holds the
+DEF to these distances.
+
+Activ fill is added to each level's GDS alone, in its top cell, off every cell outline (standard cells,
+filler cells, macros and, at the top, the partitions), with the kit's spacings (AFil.b to AFil.e). The kit's
+3.4 µm squares fit in none of the gaps, which are 2.4 to 3.8 µm wide, so the fill uses 2 µm squares. No
+GatPoly fill fits, and GatPoly is at 23.5% of the die without it.
+
+Sign-off's extraction does not see fill, so its slack is that of the layout without fill. ``make
+fill-bound-LEVEL`` bounds the fill's effect: it extracts the DEF once as it is and once with every fill
+shape as a grounded wire, which couples more than floating fill, and times every mode at both corners.
+
 Power
 -----
 
