@@ -126,7 +126,11 @@ puts "detailed route:\n[slack_lines $scenes]"
 remove_fillers
 set_dont_touch $port_nets
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.4
+
+# Setup is mended here by sizing alone. The routed junction of the two arms has no tracks to spare, and the
+# 1,000 to 1,500 buffers that a setup repair with buffering put there left its incremental global route over
+# capacity.
+repair_timing -setup -setup_margin 0.4 -skip_buffering
 set before [cell_names $block]
 repair_timing -hold -hold_margin 0.03
 set hold_area [new_cell_area $block $before]
