@@ -7,7 +7,9 @@ estimated from placement, and hold at the partition was taken before the planned
 advance. From run 11 the clock trees are built and their clocks propagated, and routed runs are timed on
 extracted wires (sign-off's own extraction in the sign-off rows). No level was routed before run 12, so
 overflow and DRC were not measured before it ("none yet"). Overflow is that of the router's first global
-route, in tracks over the adjusted capacity.
+route, in tracks over the adjusted capacity. From run 47 the project's overflow check reads every global
+route of the stage, and it shows that the top's rows before it missed overflow: runs 44 and 46 list 0, but a
+rebuild of their sources (run 47) has 8 edges over on Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -538,9 +540,97 @@ route, in tracks over the adjusted capacity.
      - 0 router, 0 in the decks
      - SIGNOFF PASS, 31 checks (record compared)
      - 15_release
+   * - 47
+     - ``47f5fcf``
+     - top
+     - detailed route, the 1.0 sources rebuilt on a new machine, as a baseline
+     - +0.300
+     - 0
+     - +0.048 fast (capture)
+     - 8 edges on Metal3 (runs 44 and 46 list 0)
+     - 0 router
+     - 30,422 cells without fill; IR 1.188% at 1.25 times; density unfilled, Metal2 17.6%, TopMetal2 4.9%
+     - 16_base_layers
+   * - 48
+     - ``65e6c28``
+     - both
+     - detailed route with spare clusters and identity tie cells
+     - +0.526 partition, +0.269 top
+     - 0
+     - +0.039 fast (top, capture)
+     - 1 track (partition), 9 edges (top)
+     - 0 router
+     - partition pins of the top's clock tree spread 0.992 to 1.089 ns
+     - 16_base_layers
+   * - 49
+     - ``2ee4e4d`` and the top's row and tree fixes
+     - top
+     - detailed route with the mode rounds and port-net rule
+     - -1.082 (shift, capture)
+     - -3.992
+     - +0.049 fast
+     - 0, then 1 edge after the post-route repair
+     - 0 router
+     - partitions' rst_n pins at the end of the top's reset tree
+     - 16_base_layers
+   * - 50
+     - ``54156b1`` and ``89c23a5``
+     - top
+     - detailed route with the partitions' own reset buffer and the vertical arm's own TopMetal1 straps
+     - +0.302
+     - 0
+     - +0.050 fast (capture)
+     - 0
+     - 0 router
+     - IR at 1.25 times 0.950%
+     - 16_base_layers
+   * - 51
+     - ``c12a235``
+     - both
+     - detailed route with fill fitted around its keep-outs
+     - +0.440 partition, +0.301 top
+     - 0
+     - +0.054 fast (top, capture)
+     - 0 first routes; 1 edge after the top's post-route repair
+     - 0 router
+     - Metal2 35.80%, Metal3 36.84% of the die
+     - 16_base_layers
+   * - 52
+     - ``ec1ad4c``
+     - top
+     - detailed route, post-route setup repair by sizing alone
+     - +0.247
+     - 0
+     - +0.061 fast (capture)
+     - 0 in every global route
+     - 0 router
+     - 30,163 cells without fill
+     - 16_base_layers
+   * - 53
+     - ``ec1ad4c``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), recorded
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 29 checks; 421,540 µm² cells, 63.16% of the core; IR 0.29%; every project script passes
+     - 16_base_layers
+   * - 54
+     - ``ec1ad4c``
+     - top
+     - whole sign-off (``make signoff`` from an empty build folder), recorded; then sign-off alone at ``a1cef8b``, after the density row left signoff/pending
+     - +0.351 (sign-off), +0.312 (flat)
+     - 0
+     - +0.061 (sign-off, capture fast), +0.063 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF FAIL on the stale pending row alone, then SIGNOFF PASS, 31 checks (record compared); IR 0.77%; every project script passes
+     - 16_base_layers
 
-Pictures: ``top_route.png`` is the routed top level and ``partition_place.png`` the placed partition of
-runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
+Pictures: ``top_route.png`` is the routed top level of run 54 (commit ``ec1ad4c``), drawn without metal fill, and
+``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
 30's clocked database) and at the 62% outline (runs 41 and 43), drawn by ``make frp_partition-congestion``

@@ -4,34 +4,34 @@ frp_partition,bench_mbist_cycles,2767
 frp_partition,bench_pair_cycles,7.953
 frp_partition,bench_steady_end_ns,27512.5
 frp_partition,bench_steady_start_ns,15592.9
-frp_partition,cell_area_um2,410849
+frp_partition,cell_area_um2,421540
 frp_partition,core_area_um2,1.55249e+06
 frp_partition,die_area_um2,1.57169e+06
 frp_partition,excepted_endpoints,15756
 frp_partition,exceptions,16
-frp_partition,hold_slack_ns,0.043511
+frp_partition,hold_slack_ns,0.046981
 frp_partition,max_delays_ns,7.6
 frp_partition,period_ns,6.45
-frp_partition,power_mw,89.6414
-frp_partition,setup_slack_ns,0.518936
+frp_partition,power_mw,89.9673
+frp_partition,setup_slack_ns,0.446541
 frp_partition,synth_cells,23519
 frp_partition,timed_endpoints,34522
-frp_partition,wire_length_um,1.70165e+06
+frp_partition,wire_length_um,1.7033e+06
 frp_top,bench_dump_cycles,6144
 frp_top,bench_mbist_cycles,2767
 frp_top,bench_pair_cycles,7.953
 frp_top,bench_steady_end_ns,27512.5
 frp_top,bench_steady_start_ns,15592.9
-frp_top,cell_area_um2,502719
+frp_top,cell_area_um2,496783
 frp_top,core_area_um2,7.25533e+06
 frp_top,die_area_um2,7.25533e+06
-frp_top,excepted_endpoints,10590
+frp_top,excepted_endpoints,10608
 frp_top,exceptions,24
-frp_top,hold_slack_ns,0.057787
+frp_top,hold_slack_ns,0.060986
 frp_top,max_delays_ns,8.5
 frp_top,period_ns,6.45
-frp_top,power_mw,394.844
-frp_top,setup_slack_ns,0.383188
-frp_top,synth_cells,25599
-frp_top,timed_endpoints,43677
-frp_top,wire_length_um,2.21367e+06
+frp_top,power_mw,394.854
+frp_top,setup_slack_ns,0.351404
+frp_top,synth_cells,24403
+frp_top,timed_endpoints,43684
+frp_top,wire_length_um,2.17685e+06
