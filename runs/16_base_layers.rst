@@ -304,6 +304,13 @@ The partition's setup fell by 72 ps with the spare clusters and the port-net rul
 register-to-register path of the window into the multipliers. The top's fell by 32 ps, after its setup repair
 on the extracted wires lost its buffering. Both keep more than twice the fill's bound in hand.
 
+Antennas at the partitions' edges
+---------------------------------
+
+Sign-off's antenna check passes the top, but it still does not see a net that crosses a partition's edge,
+so the pending row that says so stays. ``make antenna-strict`` on the top GDS of run 54 (15.6 minutes at four
+threads) gives 0 violations of every rule, as on run 44's.
+
 Not run or not checked
 ----------------------
 
@@ -311,5 +318,7 @@ Not run or not checked
   table (MFil.a1 to MFil.c), and to 0.6 µm between fill shapes, the stricter of the table's and the Magic
   deck's values. The Magic deck was not run.
 - The fill's effect on timing is bounded, not signed off: sign-off's slack is without fill.
+- The stricter antenna deck was not run again with its limit lowered to list the worst ratios, as it was
+  for run 44 (worst Ant.b 199.5 there).
 - A metal change of a spare or an identity bit was tried only on a copy of the top's routed database.
   Once a spare is used, the spare checks fail until the record is written again.
