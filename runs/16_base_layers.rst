@@ -6,6 +6,13 @@ This release changes the base layers once to remove all three, fixes the flow's 
 cause, and is signed off again by a whole ``make signoff`` from an empty build folder (runs 53 and 54, commit
 ``ec1ad4c``) with the kit's density rules on at the top, and by the release runs 55 and 56.
 
+The partition's whole sign-off gave SIGNOFF PASS (29 checks). The top's failed on one item alone: the pending
+row that listed the density rules had nothing left under it ("nothing fails under the pending row
+frp_top:drc: remove the row"). With the row removed (commit ``a1cef8b``, which changes no built file), the
+top's sign-off of the same build gave SIGNOFF PASS (31 checks, the record compared). Every project script
+passed in the whole run. The release runs give SIGNOFF PASS for the partition (30 checks) and the top (31
+checks).
+
 What was added
 --------------
 

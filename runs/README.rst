@@ -628,6 +628,28 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF FAIL on the stale pending row alone, then SIGNOFF PASS, 31 checks (record compared); IR 0.77%; every project script passes
      - 16_base_layers
+   * - 55
+     - ``ec1ad4c``
+     - partition
+     - release run (``signoff run --release``) on the build of run 53
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 16_base_layers
+   * - 56
+     - ``ec1ad4c``
+     - top
+     - release run (``signoff run --release``) on the build of run 54, at ``8877258``
+     - +0.351
+     - 0
+     - +0.061 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks (record compared); strict antenna deck 0 violations
+     - 16_base_layers
 
 Pictures: ``top_route.png`` is the routed top level of run 54 (commit ``ec1ad4c``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
