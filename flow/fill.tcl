@@ -6,8 +6,8 @@
 # ones left, so the in-between sizes take the gaps of 1.5 to 4 um between wires that the 4, 2 and 1 um
 # shapes alone left partly empty. 5 um squares came out lower on Metal2 and Metal3 than 4 x 5 um first.
 
-# Fill within this distance of a clock wire on its own layer is taken out again, about four tracks, so that
-# the clock wires see fill only beyond their usual neighbours. On the layers directly above and below, fill
+# Fill keeps this distance from a clock wire on its own layer, about four tracks, so that the clock wires see
+# fill only beyond their usual neighbours. On the layers directly above and below, fill
 # keeps the rules' 0.42 um from the wire's outline, so that no fill lies over or under a clock wire.
 set ::fill_clock_space 2.0
 set ::fill_clock_neighbour_space 0.42
@@ -65,6 +65,20 @@ proc rule_spaces {rules} {
   return $spaces
 }
 
+# Routing levels of a wire shape (a via's two layers) and of the layers directly below and above it
+proc shape_levels {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set bottom [[$via getBottomLayer] getRoutingLevel]
+    return [list [list $bottom [expr {$bottom + 1}]] [list [expr {$bottom - 1}] [expr {$bottom + 2}]]]
+  }
+  set level [[$shape getTechLayer] getRoutingLevel]
+  return [list [list $level] [list [expr {$level - 1}] [expr {$level + 1}]]]
+}
+
 # A net of the clock and pin keep-outs, less the rules' own spacing, for the fill to keep clear of
 proc keepout_net {block rules} {
   set spaces [rule_spaces $rules]
@@ -96,19 +110,7 @@ proc keepout_net {block rules} {
     $iterator begin [$clock getWire]
     while {[$iterator next $shape]} {
       set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set bottom [[$via getBottomLayer] getRoutingLevel]
-        set levels [list $bottom [expr {$bottom + 1}]]
-        set neighbours [list [expr {$bottom - 1}] [expr {$bottom + 2}]]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-        set levels [list $level]
-        set neighbours [list [expr {$level - 1}] [expr {$level + 1}]]
-      }
+      lassign [shape_levels $shape] levels neighbours
       foreach level $levels {
         apply $draw $level {*}$box $grow
       }
@@ -163,19 +165,7 @@ proc clock_keepouts {block space neighbour_space binsVar} {
     incr nets
     $iterator begin [$net getWire]
     while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set bottom [[$via getBottomLayer] getRoutingLevel]
-        set levels [list $bottom [expr {$bottom + 1}]]
-        set neighbours [list [expr {$bottom - 1}] [expr {$bottom + 2}]]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-        set levels [list $level]
-        set neighbours [list [expr {$level - 1}] [expr {$level + 1}]]
-      }
+      lassign [shape_levels $shape] levels neighbours
       add_keepout bins $levels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
       add_keepout bins $neighbours [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $neighbour_grow
     }
