@@ -647,3 +647,6 @@ metrics-ir: $(foreach level,frp_partition frp_top,$(foreach case,shift correlati
 	$(PYTHON) scripts/ir_summary.py $^
 
 metrics: metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilization metrics-clocks metrics-ir
+
+# Revision 2 (release 1.2): the change on the 1.1 layout and its checks
+include eco/revision2.mk

@@ -206,8 +206,9 @@ access is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x46520100
-     - Block identity.
+     - see below
+     - Block identity. The low byte counts metal revisions: 0x46520100 in revision 1, 0x46520101 in
+       revision 2.
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -251,15 +252,37 @@ access is acknowledged.
      - [1:0] Enables for ``IRQ_STATUS``.
    * - 0x0009
      - ``DUMP_COUNT``
-     - RO
+     - RO, read clears (revision 2)
      - 0
-     - [15:0] Dumps completed since the core reset, wrapping.
+     - [15:0] Dumps completed, wrapping at 16 bits. Revision 1 counts from the core reset and never
+       clears. Revision 2 counts since the last answered read of this register (see below).
    * - 0x0040 + g
      - ``ANGLE[g]``
      - RW
      - 0
      - [15:0] Derotation phase code of gate g (0 to 63). The right sample is turned by
        ``ANGLE[g]`` × 2π / 65536, which is twice the gate's Faraday angle.
+
+Clearing the counters
+~~~~~~~~~~~~~~~~~~~~~
+
+In revision 2 a read of ``DUMP_COUNT`` returns the count and clears it in the core cycle in which it
+executes, so the interrupt routine gets the number of dumps since its last visit, and a value above one
+shows a missed interrupt. A dump whose last word leaves in that same cycle is not in the value returned,
+and the count is left at 1. Writes to ``DUMP_COUNT`` are ignored in both revisions. In revision 1 the
+count is never cleared.
+
+A read that a register-port reset cuts leaves the count unchanged, so the next answered read still returns
+it. The core sees ``reg_rst_n`` through a synchronizer, a few core cycles after it falls. A read that the
+core executes from then on is executed without an answer (see "Resets") and does not clear. A read that the
+core had already answered clears the count, even if the reset then drops ``reg_ack`` before the host has
+seen it.
+
+``FRAME_ERRORS`` is the same in both revisions: a read returns the count and leaves it, and any write
+clears it. An error in the cycle of the clearing write leaves the count at 1. A clearing write executes
+about 30 core cycles after the routine's read, so an error counted in between is lost with the clear.
+Software that must not lose errors reads without clearing and keeps the difference between reads, which
+holds until the count saturates.
 
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +341,8 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 0b0001
      - 32 bits
-     - Reads 0x1F4A0001 (version 1, part 0xF4A0, manufacturer field 0 until the chip assigns one).
+     - Reads 0x1F4A0001 in revision 1 and 0x2F4A0001 in revision 2 (version in bits 31:28, part
+       0xF4A0, manufacturer field 0 until the chip assigns one).
    * - MBIST
      - 0b1000
      - 26 bits
@@ -334,7 +358,8 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
 
 The IDCODE version (bits 31:28) and manufacturer field (bits 11:1) and the low 16 bits of the ``ID``
 register are each drawn as a tie cell with a tie cell of the other value beside it, so a new revision or
-manufacturer code is a change of Metal1, Metal2 and their vias alone.
+manufacturer code is a change of the lower metal alone. Revision 2 moved IDCODE bits 28 and 29 and ``ID``
+bit 0 to their partner cells.
 
 MBIST data register
 ~~~~~~~~~~~~~~~~~~~
