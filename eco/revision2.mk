@@ -19,3 +19,17 @@ $(REV2_SRC)/applied: $(REV2)/src.sha
 	touch $@
 
 revision2-src: $(REV2_SRC)/applied ;
+
+# Base layers of release 1.1
+# The change is made on a rebuilt 1.1 database, which can differ from the taped-out layout (one cell placed
+# elsewhere at another thread count or tool version) and holds no Activ fill. Each level's GDS must therefore
+# match the release's layer digests before the change starts from it.
+REV2_BASE_GDS = $(B)/frp_partition/final.gds $(B)/frp_top/final.gds
+
+$(REV2)/base_layers.txt: $(REV2_BASE_GDS) eco/release_1_1_layers.txt scripts/layer_digest.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON) scripts/layer_digest.py compare eco/release_1_1_layers.txt $(REV2_BASE_GDS) -o $@
+
+.PHONY: revision2-base
+revision2-base: $(REV2)/base_layers.txt ;
