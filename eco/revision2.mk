@@ -33,3 +33,54 @@ $(REV2)/base_layers.txt: $(REV2_BASE_GDS) eco/release_1_1_layers.txt scripts/lay
 
 .PHONY: revision2-base
 revision2-base: $(REV2)/base_layers.txt ;
+
+# Synthesis of the patched RTL with the frozen synthesis script. Sign-off compares the revision's netlist with it.
+REV2_TOP = $(B)/frp_top_rev2
+RTL_frp_top_rev2 = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_frp_top))
+
+$(REV2_TOP)/synth.sha: $(REV2_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SYNTH_SCRIPT) $(RTL_frp_top_rev2) $(SDC_frp_top) $(wildcard constraints/frp_top/*.sdc) \
+	  $(SLOW_LIB_FILES) $(TECH_LEF) -- "$(SYNTH_CMD)" "$(SYNTH_DONT_USE)" "$(BLACKBOXES_frp_top)"
+
+$(REV2_TOP)/synth.v: $(REV2_TOP)/synth.sha
+	@mkdir -p $(@D)/logs
+	printf '%s\n' $(RTL_frp_top_rev2) > $(@D)/rtl.f
+	DESIGN_NAME=frp_top RESULTS_DIR=$(@D) RTL_LIST=$(@D)/rtl.f SDC_FILE=$(SDC_frp_top) \
+	  LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_frp_top)" \
+	  $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(@D)/logs/synth.log 2>&1
+
+frp_top_rev2-synth: $(REV2_TOP)/synth.v ;
+
+# The change on the routed, filled 1.1 top, in four steps: the netlist edit on the 1.1 database, the wiring of
+# the changed nets stripped from its DEF, those nets routed with every other wire held, and the spliced layout
+# filled again, extracted and timed. It starts only once both levels' GDS match the release's layer digests.
+REV2_STAGE = flow/top/revision2_netlist.tcl flow/top/revision2_route.tcl flow/top/revision2_final.tcl \
+  flow/common.tcl flow/top/clock_arrivals.tcl flow/fill.tcl flow/fill_rules.json flow/spef.tcl scripts/eco_def.py
+REV2_TOP_LAYER = Metal3
+
+$(REV2_TOP)/route.sha: $(REV2)/base_layers.txt $(B)/frp_top/route.odb $(B)/frp_top/mode_cases.txt \
+    $(VIEWS)/frp_partition_fast.lib FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(REV2_STAGE) $(B)/frp_top/route.odb $(B)/frp_top/mode_cases.txt $(LEFS_frp_top) \
+	  $(SLOW_LIB_FILES) $(TOP_FAST_LIB_FILES) $(VIEW_LIBS_frp_top) $(SDC_frp_top) $(wildcard constraints/frp_top/*.sdc) \
+	  -- "$(PNR_CMD)" "$(REV2_TOP_LAYER)"
+
+$(REV2_TOP)/route.odb: $(REV2_TOP)/route.sha
+	@mkdir -p $(@D)/logs $(@D)/reports
+	cp $(B)/frp_top/mode_cases.txt $(@D)/mode_cases.txt
+	BASE_DB=$(B)/frp_top/route.odb CHANGE_RECORD=$(@D)/change.txt PATCHED_DEF=$(@D)/patched.def \
+	  $(PNR_CMD) flow/top/revision2_netlist.tcl > $(@D)/logs/netlist.log 2>&1 || (tail -20 $(@D)/logs/netlist.log; exit 1)
+	$(PYTHON) scripts/eco_def.py unroute --patched $(@D)/patched.def --record $(@D)/change.txt --out $(@D)/unrouted.def \
+	  --route $(@D)/route_nets.txt
+	LEF_FILES="$(LEFS_frp_top)" PATCHED_DEF=$(@D)/unrouted.def ROUTE_LIST=$(@D)/route_nets.txt RESULTS_DIR=$(@D) \
+	  REPORTS_DIR=$(@D)/reports TOP_LAYER=$(REV2_TOP_LAYER) ROUTED_DEF=$(@D)/routed.def \
+	  $(PNR_CMD) flow/top/revision2_route.tcl > $(@D)/logs/route.log 2>&1 || (tail -20 $(@D)/logs/route.log; exit 1)
+	$(PYTHON) scripts/eco_def.py splice --base $(@D)/unrouted.def --routed $(@D)/routed.def --route $(@D)/route_nets.txt \
+	  --out $(@D)/spliced.def
+	DESIGN_NAME=frp_top LEF_FILES="$(LEFS_frp_top)" SPLICED_DEF=$(@D)/spliced.def FILL_REMOVED=$(@D)/fill_removed.txt \
+	  RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports SDC_FILE=$(SDC_frp_top) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" \
+	  $(PNR_CMD) flow/top/revision2_final.tcl > $(@D)/logs/final.log 2>&1 || (tail -20 $(@D)/logs/final.log; exit 1)
+
+frp_top_rev2-route: $(REV2_TOP)/route.odb ;
