@@ -61,7 +61,7 @@ diff -ruN a/tb/frp_tb.sv b/tb/frp_tb.sv
      check(common_period > 0.0, $sformatf("no common period of reg_clk and core_clk at %0.3f ns", core_period));
      if (common_period == 0.0) return;
  
-@@ -1956,6 +1969,268 @@
+@@ -1956,6 +1969,269 @@
    endtask
  
    // ---------------------------------------------------------------------------------------------
@@ -269,6 +269,7 @@ diff -ruN a/tb/frp_tb.sv b/tb/frp_tb.sv
 +                    lowest, highest, pattern));
 +    note($sformatf("DUMP_COUNT reads with the last word at offsets %0d to %0d included it %s: %0d hit, at offset %0d",
 +                   lowest, highest, pattern, hits, read_offset));
++    read_dump_count("DUMP_COUNT after the read in the cycle of the last word");
 +
 +    // which reset times let a write execute
 +    // A write cut by the reset keeps its effect once its request has crossed, so it shows from which reset time
@@ -330,7 +331,7 @@ diff -ruN a/tb/frp_tb.sv b/tb/frp_tb.sv
    // Run selection, watchdog and verdict
    string test_name = "";
    real watchdog_us = 0.0;
-@@ -1996,6 +2271,7 @@
+@@ -1996,6 +2272,7 @@
        "reset_all": watchdog_us = 200.0;
        "tap": watchdog_us = 200.0;
        "mbist": watchdog_us = 1000.0;
@@ -338,7 +339,7 @@ diff -ruN a/tb/frp_tb.sv b/tb/frp_tb.sv
        default: watchdog_us = 1.0;
      endcase
      #0.5;
-@@ -2011,6 +2287,7 @@
+@@ -2011,6 +2288,7 @@
        "reset_all": test_reset_all();
        "tap": test_tap();
        "mbist": test_mbist();
