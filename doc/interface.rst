@@ -268,8 +268,9 @@ Clearing the counters
 
 In revision 2 a read of ``DUMP_COUNT`` returns the count and clears it in the core cycle in which it
 executes, so the interrupt routine gets the number of dumps since its last visit, and a value above one
-shows a missed interrupt. A dump whose last word leaves in that same cycle is not in the value returned,
-and the count is left at 1. Writes to ``DUMP_COUNT`` are ignored in both revisions. In revision 1 the
+shows a missed interrupt. A dump is counted at the core clock edge after the one on which its last word
+leaves (``result_valid``, ``result_ready`` and ``result_last`` high together). A read that executes in the
+cycle between those two edges returns the count without that dump and leaves the count at 1. Writes to ``DUMP_COUNT`` are ignored in both revisions. In revision 1 the
 count is never cleared.
 
 A read that a register-port reset cuts leaves the count unchanged, so the next answered read still returns
