@@ -84,3 +84,44 @@ $(REV2_TOP)/route.odb: $(REV2_TOP)/route.sha
 	  $(PNR_CMD) flow/top/revision2_final.tcl > $(@D)/logs/final.log 2>&1 || (tail -20 $(@D)/logs/final.log; exit 1)
 
 frp_top_rev2-route: $(REV2_TOP)/route.odb ;
+
+# Revision 2's GDS, with the 1.1 partition's, and its Activ fill drawn as in 1.1 off every cell outline
+$(REV2_TOP)/final.gds: $(REV2_TOP)/route.odb $(B)/frp_partition/final.gds scripts/stream_gds.py scripts/fill_gds.py
+	$(PYTHON) scripts/stream_gds.py $@ $(@D)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_top) -- $(GDS_FILES) \
+	  $(B)/frp_partition/final.gds > $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+	$(PYTHON) scripts/fill_gds.py $@ >> $(@D)/logs/gds.log 2>&1 || (tail -5 $(@D)/logs/gds.log; exit 1)
+
+frp_top_rev2-gds: $(REV2_TOP)/final.gds ;
+
+# Hand-off views of revision 2, made as the top's are
+REV2_HANDOFF = $(REV2_TOP)/handoff
+REV2_HANDOFF_SLOW = $(REV2_HANDOFF)/frp_top.lef $(REV2_HANDOFF)/frp_top.v $(REV2_HANDOFF)/frp_top_slow.lib \
+  $(foreach mode,$(MODES),$(REV2_HANDOFF)/frp_top_$(mode).sdc)
+
+$(REV2_HANDOFF)/frp_top_%.spef: $(REV2_TOP)/route.odb flow/spef.tcl
+	@mkdir -p $(@D)
+	tclsh flow/spef.tcl $* $(REV2_TOP)/final.spef $@
+
+define rev2_handoff_run
+	@mkdir -p $(REV2_HANDOFF)
+	DESIGN_NAME=frp_top RESULTS_DIR=$(REV2_TOP) HANDOFF_DIR=$(REV2_HANDOFF) SDC_FILE=$(SDC_frp_top) CORNER=$(1) \
+	  CORNER_LIB_FILES="$(VIEW_LIBS_$(1)) $(VIEWS)/frp_partition_$(1).lib" SPEF_FILE=$(REV2_HANDOFF)/frp_top_$(1).spef \
+	  $(PNR_CMD) flow/top/handoff.tcl > $(REV2_TOP)/logs/handoff_$(1).log 2>&1 \
+	  || (tail -20 $(REV2_TOP)/logs/handoff_$(1).log; exit 1)
+endef
+
+$(REV2_HANDOFF_SLOW) &: $(REV2_TOP)/route.odb $(REV2_HANDOFF)/frp_top_slow.spef $(VIEWS)/frp_partition_slow.lib \
+    flow/top/handoff.tcl
+	$(call rev2_handoff_run,slow)
+
+$(REV2_HANDOFF)/frp_top_%.lib: $(REV2_TOP)/route.odb $(REV2_HANDOFF)/frp_top_%.spef $(VIEWS)/frp_partition_%.lib \
+    flow/top/handoff.tcl
+	$(call rev2_handoff_run,$*)
+
+$(REV2_HANDOFF)/frp_top.gds: $(REV2_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+frp_top_rev2-handoff: $(REV2_HANDOFF_SLOW) $(REV2_HANDOFF)/frp_top.gds \
+  $(foreach corner,slow typ fast,$(REV2_HANDOFF)/frp_top_$(corner).spef) \
+  $(foreach corner,typ fast,$(REV2_HANDOFF)/frp_top_$(corner).lib) ;

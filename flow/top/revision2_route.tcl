@@ -91,6 +91,13 @@ close $file
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $::env(REPORTS_DIR)/revision2_drc.rpt -verbose 1
 
+set drc [open $::env(REPORTS_DIR)/revision2_drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+if {$violations > 0} {
+  error "revision 2: the router left $violations violations, see $::env(REPORTS_DIR)/revision2_drc.rpt"
+}
+
 # The held nets go back to plain nets without wires: the DEF is read only for the changed nets and the fill
 foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
