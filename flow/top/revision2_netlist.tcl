@@ -254,31 +254,41 @@ proc output_pin {inst} {
   error "revision 2: [$inst getName] has no output"
 }
 
-# IDCODE bits: the bit's net moves from its tie cell to the partner of the other value beside it
-foreach {bit cell partner} {
-  28 u_tap.idcode_version[0].u_bit.tie_high.u_cell identity_partner_idcode_version_0
-  29 u_tap.idcode_version[1].u_bit.tie_low.u_cell identity_partner_idcode_version_1
-} {
-  set tie_pin [output_pin [find_inst $cell]]
-  set net [$tie_pin getNet]
-  set partner_pin [output_pin [find_inst $partner]]
-  connect_pin $cell [[$tie_pin getMTerm] getName] NULL
-  connect_pin $partner [[$partner_pin getMTerm] getName] $net
-  lappend record "bit idcode $bit [[find_inst $cell] getName] $partner [$net getName]"
-}
-
-# ID bit 0: the partner's output pin lies under another net's Metal2, on the only track over it, so it cannot
-# be reached without moving that wire. The bit's load moves instead to the tie-high net of spare cluster 12,
-# which no spare input uses any longer.
-set cell {u_registers.block_id[0].u_bit.tie_low.u_cell}
-set net [[output_pin [find_inst $cell]] getNet]
-set high [tie_net 12 tiehi_0]
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal]} {
-    connect_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $high
+# IDCODE bits 28 and 29 swap their tie cells: the version goes from 1 (bit 28 high) to 2 (bit 29 high). Each
+# bit's loads move to the other bit's tie net. The partner cells stay unused, since a cell that had no net in
+# 1.1 and gains one counts as added in the sign-off's comparison of the netlists.
+set high_tie [find_inst {u_tap.idcode_version[0].u_bit.tie_high.u_cell}]
+set low_tie [find_inst {u_tap.idcode_version[1].u_bit.tie_low.u_cell}]
+set high_net [[output_pin $high_tie] getNet]
+set low_net [[output_pin $low_tie] getNet]
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
   }
+  return $pins
 }
-lappend record "bit id 0 [[find_inst $cell] getName] spare_12_tiehi_0 [$high getName]"
+set high_loads [load_pins $high_net]
+foreach load [load_pins $low_net] {
+  connect_pin {*}$load $high_net
+}
+foreach load $high_loads {
+  connect_pin {*}$load $low_net
+}
+lappend record "bit idcode 28 [$high_tie getName] [$low_tie getName] [$low_net getName]"
+lappend record "bit idcode 29 [$low_tie getName] [$high_tie getName] [$high_net getName]"
+
+# ID bit 0 goes from 0 to 1. Its partner's output pin lies under another net's Metal2, on the only track over
+# it, and would count as added as well, so the bit's load moves to the tie-high net of spare cluster 12, which
+# that cluster's gates have left. The bit's own tie keeps its net, with no load.
+set cell [find_inst {u_registers.block_id[0].u_bit.tie_low.u_cell}]
+set high [tie_net 12 tiehi_0]
+foreach load [load_pins [[output_pin $cell] getNet]] {
+  connect_pin {*}$load $high
+}
+lappend record "bit id 0 [$cell getName] spare_12_tiehi_0 [$high getName]"
 
 # Drivers and fanout of every net whose pins changed
 foreach name $changed_nets {
