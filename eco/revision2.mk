@@ -79,6 +79,7 @@ $(REV2_TOP)/route.odb: $(REV2_TOP)/route.sha
 	$(PYTHON) scripts/eco_def.py splice --base $(@D)/unrouted.def --routed $(@D)/routed.def --route $(@D)/route_nets.txt \
 	  --out $(@D)/spliced.def
 	DESIGN_NAME=frp_top LEF_FILES="$(LEFS_frp_top)" SPLICED_DEF=$(@D)/spliced.def FILL_REMOVED=$(@D)/fill_removed.txt \
+	  ROUTE_LIST=$(@D)/route_nets.txt \
 	  RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports SDC_FILE=$(SDC_frp_top) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" \
 	  $(PNR_CMD) flow/top/revision2_final.tcl > $(@D)/logs/final.log 2>&1 || (tail -20 $(@D)/logs/final.log; exit 1)
@@ -125,3 +126,45 @@ $(REV2_HANDOFF)/frp_top.gds: $(REV2_TOP)/final.gds
 frp_top_rev2-handoff: $(REV2_HANDOFF_SLOW) $(REV2_HANDOFF)/frp_top.gds \
   $(foreach corner,slow typ fast,$(REV2_HANDOFF)/frp_top_$(corner).spef) \
   $(foreach corner,typ fast,$(REV2_HANDOFF)/frp_top_$(corner).lib) ;
+
+# Checks of revision 2's layout, as 1.1's are made, each against the change's record where the change may
+# differ from 1.1: route checks and overflow, spares, identity bits, fill clearance and the fill's bound
+REV2_RTL_IDENTITY = $(REV2_SRC)/rtl/tap_controller.sv $(REV2_SRC)/rtl/register_block.sv
+
+route-checks-frp_top_rev2: $(REV2_TOP)/route.odb $(VIEW_FAST_LIBS_frp_top)
+	@rm -f $(REV2_TOP)/reports/route_checks.txt
+	@status=0; for mode in "" $(MODES); do \
+	  DESIGN_NAME=frp_top RESULTS_DIR=$(REV2_TOP) REPORTS_DIR=$(REV2_TOP)/reports MODE=$$mode \
+	    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEW_FAST_LIBS_frp_top)" \
+	    $(PNR_CMD) flow/route_checks.tcl >> $(REV2_TOP)/reports/route_checks.txt 2>&1 || status=1; \
+	done; \
+	$(PYTHON) scripts/flow_gate.py frp_top_rev2 $(REV2_TOP)/reports/route_checks.txt signoff/pending $(MODES) || status=1; \
+	$(ROUTE_OVERFLOW_CMD) frp_top_rev2 $(REV2_TOP)/logs/route.log > $(REV2_TOP)/reports/route_overflow.txt || status=1; \
+	cat $(REV2_TOP)/reports/route_overflow.txt; exit $$status
+
+spare-check-frp_top_rev2: $(REV2_TOP)/route.odb
+	@$(PYTHON) scripts/spare_check.py frp_top_rev2 $(REV2_TOP)/final.def $(B)/frp_top/reports/spares.txt \
+	  --change $(REV2_TOP)/change.txt -- $(LEFS_frp_top) > $(REV2_TOP)/reports/spare_check.txt; status=$$?; \
+	  sed -n '/ clusters, \|cannot check/,$$p' $(REV2_TOP)/reports/spare_check.txt; exit $$status
+
+identity-check-frp_top_rev2: $(REV2_TOP)/route.odb $(REV2_SRC)/applied
+	@$(PYTHON) scripts/identity_check.py $(foreach file,$(REV2_RTL_IDENTITY),--package $(file)) \
+	  --change $(REV2_TOP)/change.txt $(REV2_TOP)/final.def -- $(SC_LEF) > $(REV2_TOP)/reports/identity_check.txt; \
+	  status=$$?; cat $(REV2_TOP)/reports/identity_check.txt; exit $$status
+
+fill-clearance-frp_top_rev2: $(REV2_TOP)/route.odb scripts/fill_clearance.py
+	$(PYTHON) scripts/fill_clearance.py $(REV2_TOP)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_top) \
+	  | tee $(REV2_TOP)/reports/fill_clearance.txt
+	@tail -1 $(REV2_TOP)/reports/fill_clearance.txt | grep -qx PASS
+
+fill-bound-frp_top_rev2: $(REV2_TOP)/route.odb $(VIEW_FAST_LIBS_frp_top) scripts/fill_bound.py flow/fill_bound.tcl
+	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_frp_top)" $(PYTHON) scripts/fill_bound.py --level frp_top \
+	  --constraints constraints/frp_top --def $(REV2_TOP)/final.def --modes $(MODES) --jobs $(THREADS) \
+	  --out $(REV2_TOP)/fill_bound --slow-libs $(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top) \
+	  --fast-libs $(FAST_LIB_FILES) $(VIEW_FAST_LIBS_frp_top)
+
+REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-check-frp_partition \
+  spare-check-frp_top_rev2 identity-check-frp_top_rev2 mode-leftovers fill-clearance-frp_partition \
+  fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2
+.PHONY: revision2-layout-checks $(REV2_LAYOUT_CHECKS)
+revision2-layout-checks: $(REV2_LAYOUT_CHECKS)

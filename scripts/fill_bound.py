@@ -17,6 +17,7 @@ import sys
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--constraints", help="folder of the level's constraints by mode; default constraints/LEVEL")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--slow-libs", nargs="+", required=True)
@@ -148,7 +149,7 @@ def main():
         jobs = {}
         for reading, mode, corner in runs:
             env = dict(base_env, STEP="timing", LIB_FILES=" ".join(libs[corner]),
-                       SDC_FILE=f"constraints/{args.level}/{mode}.sdc",
+                       SDC_FILE=os.path.join(args.constraints or f"constraints/{args.level}", f"{mode}.sdc"),
                        SPEF_FILE=os.path.join(args.out, f"{reading}_{corner}.spef"))
             log = os.path.join(args.out, f"timing_{reading}_{mode}_{corner}.log")
             jobs[(reading, mode, corner)] = (pool.submit(run, openroad, env, log), log)

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Identity bits of the top's layout: each bit's tie cell, its partner of the other value and the distance between them.
 
-Usage: identity_check.py [--reach UM] [--package frp_pkg.sv] TOP.def.. -- LEF..
+Usage: identity_check.py [--reach UM] [--package FILE..] [--change CHANGE.txt] TOP.def.. -- LEF..
 
 A bit passes when its tie cell and a tie cell of the other value, named identity_partner_<field>_<bit>, are
 placed with their centres within the reach of each other, and one of the two drives the bit's load: the tie
 cell as built, the partner after a metal change. The reach of 5 um takes in the sites next to the tie cell in
 its row (1.92 um centre to centre) and the cell above or below it (3.78 um), so that a new value is a short
-jumper in Metal1 or Metal2 among the wires already there. Given the package, the values that the driving cells
-give must also be the RTL's IDCODE and ID.
+jumper in Metal1 or Metal2 among the wires already there. Given the package, or the RTL files that hold the
+revision's own constants (IDCODE_VALUE, ID_VALUE), the values that the driving cells give must also be the
+RTL's IDCODE and ID. After a metal change, the change's record of bits ('bit FIELD BIT OLD NEW NET', FIELD
+idcode or id) names each bit whose load another tie cell drives now: that cell must drive NET and the bit's
+load, and its value counts for the bit. Every other bit is checked as built.
 """
 import argparse
 import re
@@ -26,22 +29,49 @@ TIES = {"sg13g2_tiehi": (1, "L_HI"), "sg13g2_tielo": (0, "L_LO")}
 PLACED = ("FIXED", "FIRM", "PLACED", "COVER")
 
 
-def package_values(path):
-    text = open(path).read()
+# Each value's constant, the revision's own name first
+CONSTANTS = {"IDCODE": ("IDCODE_VALUE", "IDCODE"), "BLOCK_ID": ("ID_VALUE", "BLOCK_ID")}
+
+
+def package_values(paths):
+    texts = [open(path).read() for path in paths]
     values = {}
-    for name in ("IDCODE", "BLOCK_ID"):
-        match = re.search(rf"\b{name}\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
-        if match is None:
-            raise LayoutError(f"{path}: no 32-bit constant {name}")
-        values[name] = int(match.group(1).replace("_", ""), 16)
+    for constant, names in CONSTANTS.items():
+        for name in names:
+            for text in texts:
+                match = re.search(rf"\b{name}\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
+                if match and constant not in values:
+                    values[constant] = int(match.group(1).replace("_", ""), 16)
+        if constant not in values:
+            raise LayoutError(f"{' '.join(paths)}: no 32-bit constant {' or '.join(names)}")
     return values
+
+
+def read_change(path):
+    """{(field, bit in field): (old cell, new driver, net)} from the change's 'bit' lines"""
+    changes = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if words[:1] != ["bit"]:
+            continue
+        if len(words) != 6 or words[1] not in ("idcode", "id") or not words[2].isdigit():
+            raise LayoutError(f"{path} line {number} not understood: {line.strip()}")
+        _, kind, register_bit, old, new, net = words
+        register_bit = int(register_bit)
+        for field, _, first, width, constant in FIELDS:
+            if (constant == "IDCODE") == (kind == "idcode") and first <= register_bit < first + width:
+                changes[(field, register_bit - first)] = (old, new, net)
+                break
+        else:
+            raise LayoutError(f"{path} line {number}: {kind} bit {register_bit} is no identity bit")
+    return changes
 
 
 def tie_name(prefix, bit, value):
     return f"{prefix}\\[{bit}\\].u_bit.tie_{'high' if value else 'low'}.u_cell"
 
 
-def check(path, lef, reach, expected):
+def check(path, lef, reach, expected, changes):
     design = read_def(path)
     components = design["components"]
     status = dict(re.findall(r"- (\S+) \S+[^;]*?\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", section(open(path).read(), "COMPONENTS")))
@@ -106,6 +136,28 @@ def check(path, lef, reach, expected):
                     if distance < 1e-6:
                         row["faults"].append("partner on top of the tie cell")
 
+            # A bit that the change moved takes its value from its new driver
+            if (field, bit) in changes:
+                old, new, net = changes[(field, bit)]
+                if old != tie:
+                    row["faults"].append(f"the change names {old} as the bit's tie cell")
+                if new not in components or components[new][0] not in TIES:
+                    row["faults"].append(f"new driver {new} is no tie cell")
+                    continue
+                new_pin = TIES[components[new][0]][1]
+                if drives.get((new, new_pin), (None, 0))[0] != net:
+                    row["faults"].append(f"{new} does not drive {net}")
+                elif drives[(new, new_pin)][1] == 0:
+                    row["faults"].append(f"{net} has no load")
+                if drives.get((tie, pin), (None, 0))[0] == net:
+                    row["faults"].append(f"the bit's own tie cell still drives {net}")
+                value = TIES[components[new][0]][0]
+                row["driver"] = "change"
+                row["value"] = str(value)
+                drawn.setdefault(constant, 0)
+                drawn[constant] |= value << (first + bit)
+                continue
+
             # After a metal change the partner drives the bit and the tie cell is the spare
             if tie_loads and partner_loads:
                 row["faults"].append("tie cell and partner both drive a load")
@@ -144,7 +196,8 @@ def check(path, lef, reach, expected):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reach", type=float, default=5.0, help="largest centre-to-centre distance in um")
-    parser.add_argument("--package", help="RTL package with IDCODE and BLOCK_ID")
+    parser.add_argument("--package", action="append", help="RTL file with IDCODE and BLOCK_ID, or IDCODE_VALUE and ID_VALUE; may repeat")
+    parser.add_argument("--change", help="the metal change's record, with its 'bit' lines")
     parser.add_argument("defs", nargs="+")
     words = sys.argv[1:]
     if "--" not in words:
@@ -159,8 +212,11 @@ def main():
     try:
         lef = read_lef(lefs)
         expected = package_values(arguments.package) if arguments.package else None
+        changes = read_change(arguments.change) if arguments.change else {}
+        if arguments.change and not changes:
+            raise LayoutError(f"{arguments.change} changes no bit")
         for path in defs:
-            faults.extend(f"{path}: {fault}" for fault in check(path, lef, arguments.reach, expected))
+            faults.extend(f"{path}: {fault}" for fault in check(path, lef, arguments.reach, expected, changes))
     except (LayoutError, OSError, ValueError, KeyError) as error:
         print(f"identity-check: FAIL ({error})")
         return 1

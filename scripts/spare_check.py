@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Spare-cell clusters of a placed or routed level against the record that placement wrote.
 
-usage: spare_check.py LEVEL LAYOUT.def SPARES.txt -- LEF...
+usage: spare_check.py LEVEL LAYOUT.def SPARES.txt [--change CHANGE.txt] -- LEF...
 Every recorded spare must be in the layout with its master, place and orientation, fixed, with each input on
-its recorded net and every gate output open, and each cluster must hold exactly the planned cells. The
-largest distance from a standard cell to the nearest cluster centre is printed for information.
+its recorded net and every gate output open, and each cluster must hold exactly the planned cells. After a
+metal change, the change's record of moved pins ('move INSTANCE PIN OLD NEW') gives the nets that the spares
+it names take instead, outputs included. The largest distance from a standard cell to the nearest cluster
+centre is printed for information.
 """
 
 import math
@@ -46,8 +48,37 @@ def read_record(path):
     return spares
 
 
-def check(design, lef, record):
+def read_change(path, record):
+    """The record with the change's moved pins applied, and {(spare, output pin): net} of the outputs it uses"""
+    outputs = {}
+    changed = {name: (master, x, y, orientation, dict(inputs))
+               for name, (master, x, y, orientation, inputs) in record.items()}
+    moves = 0
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if words[:1] != ["move"]:
+            continue
+        if len(words) != 5:
+            raise layout_reader.LayoutError(f"{path} line {number} not understood: {line.strip()}")
+        _, name, pin, old, new = words
+        moves += 1
+        if name not in changed:
+            continue
+        inputs = changed[name][4]
+        if pin in inputs or old.startswith("spare_"):
+            if inputs.get(pin) != old:
+                raise layout_reader.LayoutError(f"{path} line {number}: {name} {pin} is recorded on {inputs.get(pin)}, not {old}")
+            inputs[pin] = new
+        else:
+            outputs[(name, pin)] = new
+    if moves == 0:
+        raise layout_reader.LayoutError(f"{path} moves no pin")
+    return changed, outputs
+
+
+def check(design, lef, record, outputs=None):
     """Faults, and the clusters as {number: [names]}"""
+    outputs = outputs or {}
     faults = []
     units = design["units"]
     components = design["components"]
@@ -78,6 +109,9 @@ def check(design, lef, record):
         for pin in lef[master]["outputs"]:
             if master in TIES and (name, pin) not in net_of:
                 faults.append(f"{name}: tie output {pin} drives nothing")
+            elif (name, pin) in outputs:
+                if net_of.get((name, pin)) != outputs[(name, pin)]:
+                    faults.append(f"{name}: output {pin} on {net_of.get((name, pin))}, changed to {outputs[(name, pin)]}")
             elif master not in TIES and (name, pin) in net_of:
                 faults.append(f"{name}: output {pin} on {net_of[(name, pin)]}, not open")
 
@@ -111,6 +145,10 @@ def centre(design, lef, name):
 
 
 def main(argv):
+    change_path = None
+    if len(argv) > 4 and argv[3] == "--change":
+        change_path = argv[4]
+        argv = argv[:3] + argv[5:]
     if len(argv) < 5 or argv[3] != "--":
         sys.exit(__doc__)
     level, def_path, record_path = argv[:3]
@@ -118,13 +156,16 @@ def main(argv):
         lef = layout_reader.read_lef(argv[4:])
         design = layout_reader.read_def(def_path)
         record = read_record(record_path)
+        outputs = {}
+        if change_path:
+            record, outputs = read_change(change_path, record)
         for master in set(CLUSTER) | {master for master, _ in design["components"].values()}:
             if master not in lef or lef[master]["size"] is None:
                 raise layout_reader.LayoutError(f"no LEF size for {master}")
-        faults, clusters = check(design, lef, record)
+        faults, clusters = check(design, lef, record, outputs)
 
         # Cluster centres, and each standard cell's distance to the nearest
-        print(f"{level}: spares of {def_path} against {record_path}")
+        print(f"{level}: spares of {def_path} against {record_path}" + (f" changed by {change_path}" if change_path else ""))
         print(f"{'cluster':>8} {'x um':>9} {'y um':>9} {'cells':>6} {'area um2':>9}")
         centres = []
         area = 0.0
@@ -150,6 +191,9 @@ def main(argv):
         print(f"largest distance to a cluster centre: {farthest:.1f} um ({farthest_cell})")
         for fault in faults:
             print(f"FAULT {fault}")
+        used = sorted({name for name, _ in outputs})
+        if change_path:
+            print(f"{len(used)} spares used by the change: {' '.join(used)}")
         print(f"{len(record)} recorded spares, {len(faults)} faults")
         passed = not faults
     except (layout_reader.LayoutError, OSError, KeyError, ValueError, AttributeError) as error:

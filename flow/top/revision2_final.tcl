@@ -147,7 +147,29 @@ foreach fill [$block getFills] {
     incr dropped
   }
 }
+# Fill left within the rules' spacing of a new wire goes: the router may leave its guides, near which the
+# fill was taken out
 set bins {}
+set spaces [rule_spaces flow/fill_rules.json]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach name [split [string trim [read [set file [open $::env(ROUTE_LIST)]]]] \n] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    foreach level [lindex [shape_levels $shape] 0] {
+      set layer [[[$block getDataBase] getTech] findRoutingLayer $level]
+      if {$layer ne "NULL" && [dict exists $spaces [$layer getName]]} {
+        add_keepout bins $level [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [expr {[dict get $spaces [$layer getName]] + 5}]
+      }
+    }
+  }
+}
+close $file
 clock_keepouts $block $::fill_clock_space $::fill_clock_neighbour_space bins
 pin_keepouts $block $::fill_pin_space bins
 clear_fill $block $bins

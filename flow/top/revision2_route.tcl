@@ -89,13 +89,13 @@ close $file
 
 # Detailed route
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-  -output_drc $::env(REPORTS_DIR)/revision2_drc.rpt -verbose 1
+  -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 
-set drc [open $::env(REPORTS_DIR)/revision2_drc.rpt]
+set drc [open $::env(REPORTS_DIR)/route_drc.rpt]
 set violations [regexp -all {violation type} [read $drc]]
 close $drc
 if {$violations > 0} {
-  error "revision 2: the router left $violations violations, see $::env(REPORTS_DIR)/revision2_drc.rpt"
+  error "revision 2: the router left $violations violations, see $::env(REPORTS_DIR)/route_drc.rpt"
 }
 
 # The held nets go back to plain nets without wires: the DEF is read only for the changed nets and the fill

@@ -155,3 +155,47 @@ def test_missing_lef_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "identity-check: FAIL" in result.stdout
+
+
+REVISION_2 = """  localparam logic [31:0] IDCODE_VALUE = 32'h2F4A_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4652_0100;
+"""
+
+
+def swapped_layout(folder):
+    """Version bits 28 and 29 with their loads swapped between their tie cells, as a metal change draws them"""
+    write_layout(folder)
+    text = (folder / "top.def").read_text()
+    text = text.replace("( load_0 A )", "( load_x A )").replace("( load_1 A )", "( load_0 A )")
+    text = text.replace("( load_x A )", "( load_1 A )")
+    (folder / "top.def").write_text(text)
+    (folder / "revision2.sv").write_text(REVISION_2)
+    ties = [tie for tie, _, _ in bits()][:2]
+    return folder, f"bit idcode 28 {ties[0]} {ties[1]} bit_1\nbit idcode 29 {ties[1]} {ties[0]} bit_0\n"
+
+
+def run_change(folder, change):
+    arguments = [sys.executable, str(SCRIPT), "--package", str(folder / "revision2.sv")]
+    if change is not None:
+        (folder / "change.txt").write_text(change)
+        arguments += ["--change", str(folder / "change.txt")]
+    result = subprocess.run(arguments + [str(folder / "top.def"), "--", str(folder / "cells.lef")],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_swapped_bits_pass_with_the_change_record(tmp_path):
+    folder, change = swapped_layout(tmp_path)
+    code, output = run_change(folder, change)
+    assert code == 0, output
+    assert "IDCODE bits F0000FFE: drawn 20000000, RTL 20000000" in output
+
+
+def test_swapped_bits_fail_without_or_with_a_wrong_record(tmp_path):
+    folder, change = swapped_layout(tmp_path)
+    code, output = run_change(folder, None)
+    assert code == 1, output
+    assert "IDCODE: the tie cells give 10000000, the RTL 20000000" in output
+    code, output = run_change(folder, change.replace("bit_1\n", "bit_0\n", 1))
+    assert code == 1, output
+    assert "does not drive bit_0" in output

@@ -130,3 +130,43 @@ def test_missing_record_fails(tmp_path):
     assert result.returncode == 1
     assert "cannot check" in result.stdout
     assert result.stdout.rstrip().endswith("SPARES FAIL")
+
+
+def changed_layout():
+    """The cluster with its first inverter taken by a metal change: input on far_d, output on a new net"""
+    text, record = layout()
+    text = text.replace(" ( spare_0_inv_0 A )", "")
+    text = text.replace("- far_d ( u_far D ) + USE SIGNAL ;",
+                        "- far_d ( u_far D ) ( spare_0_inv_0 A ) + USE SIGNAL ;\n- inverted ( spare_0_inv_0 Y ) + USE SIGNAL ;")
+    low = [line.split()[1] for line in text.splitlines() if line.startswith("- spare_0_tielo_0_net")][0]
+    change = f"move spare_0_inv_0 A {low} far_d\nmove spare_0_inv_0 Y NULL inverted\n"
+    return text, record, change
+
+
+def run_change(tmp_path, text, record, change):
+    (tmp_path / "cells.lef").write_text(lef_text())
+    (tmp_path / "small.def").write_text(text)
+    (tmp_path / "spares.txt").write_text(record)
+    arguments = [sys.executable, str(SCRIPT), "small", str(tmp_path / "small.def"), str(tmp_path / "spares.txt")]
+    if change is not None:
+        (tmp_path / "change.txt").write_text(change)
+        arguments += ["--change", str(tmp_path / "change.txt")]
+    result = subprocess.run(arguments + ["--", str(tmp_path / "cells.lef")], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_change_record_allows_exactly_its_moves(tmp_path):
+    text, record, change = changed_layout()
+    code, out = run_change(tmp_path, text, record, change)
+    assert code == 0, out
+    assert "1 spares used by the change: spare_0_inv_0" in out
+    assert out.rstrip().endswith("SPARES PASS")
+
+    code, out = run_change(tmp_path, text, record, None)
+    assert code == 1, out
+    assert "FAULT spare_0_inv_0: input A on far_d, recorded on spare_0_tielo_0_net" in out
+    assert "FAULT spare_0_inv_0: output Y on inverted, not open" in out
+
+    code, out = run_change(tmp_path, text, record, change.splitlines()[0] + "\n")
+    assert code == 1, out
+    assert "FAULT spare_0_inv_0: output Y on inverted, not open" in out
