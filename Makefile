@@ -319,20 +319,26 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
 SIGNOFF_OUT = $(B)/signoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
 SIGNOFF_FLAGS ?=
+# The top that is signed off: revision 2 (release 1.2) by default, or SIGNOFF_TOP=frp_top for revision 1. Each
+# top names its hand-off, its layout checks and the files that the netlist simulations and metrics read.
+SIGNOFF_TOP ?= frp_top_rev2
+SIGNOFF_HANDOFF_frp_top = handoff
+SIGNOFF_CHECKS_frp_top = layout-checks
+SIGNOFF_FILES_frp_top =
 .PHONY: signoff
-signoff: handoff
+signoff: $(SIGNOFF_HANDOFF_$(SIGNOFF_TOP))
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	for level in frp_partition frp_top; do \
+	for level in frp_partition $(SIGNOFF_TOP); do \
 	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k layout-checks || status=1; \
-	$(MAKE) --no-print-directory netlist-checks || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing metrics \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_$(SIGNOFF_TOP)) || status=1; \
+	$(MAKE) --no-print-directory netlist-checks $(SIGNOFF_FILES_$(SIGNOFF_TOP)) || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing metrics $(SIGNOFF_FILES_$(SIGNOFF_TOP)) \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
-	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/frp_top/parasitics/slow_1p08V_125C.spef \
-	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/frp_top/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
+	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
 # The project's checks of both routed layouts: route checks with the router's overflow, spare cells,
@@ -420,12 +426,13 @@ netlist-checks:
 # hour. It reads whatever GDS the build holds and never builds one.
 ANTENNA_GDS ?= $(B)/frp_top/final.gds
 ANTENNA_ALLOW ?= 220
+ANTENNA_TOP_DEF ?= $(B)/frp_top/final.def
 .PHONY: antenna-strict
 antenna-strict:
 	@mkdir -p $(B)/reports
 	nice $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top frp_top --work $(B)/antenna_strict \
 	  --summary $(B)/reports/antenna_strict.txt --threads $(THREADS) --allow $(ANTENNA_ALLOW) \
-	  --top-def $(B)/frp_top/final.def --block-def $(B)/frp_partition/final.def --lef $(LEFS_frp_top)
+	  --top-def $(ANTENNA_TOP_DEF) --block-def $(B)/frp_partition/final.def --lef $(LEFS_frp_top)
 
 # The netlist simulations on the final netlists, each run even where one before it failed, and their key lines
 # in $(B)/reports/test_results.txt. The old reports go first, so that a check that stops early leaves none.

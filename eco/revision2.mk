@@ -168,3 +168,22 @@ REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-
   fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2
 .PHONY: revision2-layout-checks $(REV2_LAYOUT_CHECKS)
 revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
+
+# Sign-off of revision 2 with the 1.1 partition (make signoff): its hand-off and checks, and the files that the
+# netlist simulations, flat timing and metrics read
+SIGNOFF_HANDOFF_frp_top_rev2 = frp_partition-handoff frp_top_rev2-synth frp_top_rev2-handoff revision2-scan-handoff
+SIGNOFF_CHECKS_frp_top_rev2 = revision2-layout-checks
+SIGNOFF_FILES_frp_top_rev2 = FINAL_NETLIST_frp_top=$(REV2_HANDOFF)/frp_top.v METRICS_TOP_DB=$(REV2_TOP)/route.odb \
+  METRICS_TOP_DEF=$(REV2_TOP)/final.def METRICS_TOP_SPEF=$(REV2_TOP)/final.spef \
+  METRICS_TOP_POWER=$(SIGNOFF_OUT)/frp_top_rev2/power/instances.tsv
+
+# Scan definitions of revision 2, traced from its hand-off netlist with the partition's
+$(REV2_HANDOFF)/scan_definitions_frp_top.txt: $(REV2_HANDOFF)/frp_top.v $(HANDOFF)/frp_partition.v scripts/scan_definitions.py
+	@mkdir -p $(REV2)/scan_handoff
+	$(PYTHON) scripts/scan_definitions.py --top $(REV2_HANDOFF)/frp_top.v --partition $(HANDOFF)/frp_partition.v \
+	  --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v --out $(REV2)/scan_handoff --report $(REV2)/scan_handoff/chains.txt
+	cp $(REV2)/scan_handoff/scan_definitions_frp_top.txt $@
+
+revision2-scan-handoff: $(REV2_HANDOFF)/scan_definitions_frp_top.txt
+	@mkdir -p $(B)/reports
+	$(PYTHON) scripts/handoff_check.py $(B)/reports/handoff_rev2.txt frp_partition:$(HANDOFF):8 frp_top:$(REV2_HANDOFF):32
