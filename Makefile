@@ -323,6 +323,7 @@ SIGNOFF_FLAGS ?=
 # top names its hand-off, its layout checks and the files that the netlist simulations and metrics read.
 SIGNOFF_TOP ?= frp_top_rev2
 SIGNOFF_HANDOFF_frp_top = handoff
+SIGNOFF_HANDOFF_frp_top_rev2 = frp_partition-handoff frp_top_rev2-synth frp_top_rev2-handoff revision2-scan-handoff
 SIGNOFF_CHECKS_frp_top = layout-checks
 SIGNOFF_FILES_frp_top =
 .PHONY: signoff

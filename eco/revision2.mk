@@ -169,9 +169,8 @@ REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-
 .PHONY: revision2-layout-checks $(REV2_LAYOUT_CHECKS)
 revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
 
-# Sign-off of revision 2 with the 1.1 partition (make signoff): its hand-off and checks, and the files that the
-# netlist simulations, flat timing and metrics read
-SIGNOFF_HANDOFF_frp_top_rev2 = frp_partition-handoff frp_top_rev2-synth frp_top_rev2-handoff revision2-scan-handoff
+# Sign-off of revision 2 with the 1.1 partition (make signoff): its checks, and the files that the netlist
+# simulations, flat timing and metrics read
 SIGNOFF_CHECKS_frp_top_rev2 = revision2-layout-checks
 SIGNOFF_FILES_frp_top_rev2 = FINAL_NETLIST_frp_top=$(REV2_HANDOFF)/frp_top.v METRICS_TOP_DB=$(REV2_TOP)/route.odb \
   METRICS_TOP_DEF=$(REV2_TOP)/final.def METRICS_TOP_SPEF=$(REV2_TOP)/final.spef \
