@@ -307,10 +307,16 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 	  sed -n '/ clusters, \|cannot check/,$$p' $(B)/$*/reports/spare_check_$$layout.txt; [ $$status = 0 ] || exit 1; \
 	done
 
+# Revision 2 in continuous integration: the function group on the patched sources, the change from the digest
+# check on, its spare, identity and fill checks, and its equivalence
+REV2_CI = function-frp_top_rev2 frp_top_rev2-route spare-check-frp_top_rev2 identity-check-frp_top_rev2 \
+  fill-clearance-frp_top_rev2 equivalence-frp_top_rev2
+
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
     mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
-    spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
+    spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks \
+    $(REV2_CI)
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
