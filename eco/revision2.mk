@@ -183,7 +183,7 @@ $(REV2_HANDOFF)/scan_definitions_frp_top.txt: $(REV2_HANDOFF)/frp_top.v $(HANDOF
 	  --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v --out $(REV2)/scan_handoff --report $(REV2)/scan_handoff/chains.txt
 	cp $(REV2)/scan_handoff/scan_definitions_frp_top.txt $@
 
-revision2-scan-handoff: $(REV2_HANDOFF)/scan_definitions_frp_top.txt
+revision2-scan-handoff: $(REV2_HANDOFF)/scan_definitions_frp_top.txt $(HANDOFF)/scan_definitions_frp_partition.txt
 	@mkdir -p $(B)/reports
 	$(PYTHON) scripts/handoff_check.py $(B)/reports/handoff_rev2.txt frp_partition:$(HANDOFF):8 frp_top:$(REV2_HANDOFF):32
 
