@@ -57,7 +57,7 @@ frp_top_rev2-synth: $(REV2_TOP)/synth.v ;
 # filled again, extracted and timed. It starts only once both levels' GDS match the release's layer digests.
 REV2_STAGE = flow/top/revision2_netlist.tcl flow/top/revision2_route.tcl flow/top/revision2_final.tcl \
   flow/common.tcl flow/top/clock_arrivals.tcl flow/fill.tcl flow/fill_rules.json flow/spef.tcl scripts/eco_def.py
-REV2_TOP_LAYER = Metal3
+REV2_TOP_LAYER = Metal4
 
 $(REV2_TOP)/route.sha: $(REV2)/base_layers.txt $(B)/frp_top/route.odb $(B)/frp_top/mode_cases.txt \
     $(VIEWS)/frp_partition_fast.lib FORCE
