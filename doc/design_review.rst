@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
 framing, estimator and test-clock rules were settled. Rows 24 to 27 come from the review of the outline
 that was fixed from the frozen contents at 62%, and rows 28 to 32 from the review of the base-layer
 changes of release 1.1 (spare cells, identity tie cells and metal fill), read against the released layout,
-the flow scripts and the kit's fill and density decks. Each row gives the failing case, its severity, what
+the flow scripts and the kit's fill and density decks. Rows 33 to 36 come from the review of revision 2, the
+metal-only change of release 1.2, read against the released RTL, plan and flow. Each row gives the failing case, its severity, what
 the design does about it, and the testbench run or flow run that covers it. A run named here is a
 ``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which
 of them have been run and with what result.
@@ -231,3 +232,36 @@ of them have been run and with what result.
      - serious
      - No spare flops. A fix that needs a new register is a base-layer change.
      - equivalence in continuous integration
+   * - 33
+     - A count cleared by a separate write loses dumps. The routine reads 0, a dump ends 10 core cycles
+       later, and the clearing write executes about 31 cycles after the read, so the visit that the dump
+       raises reads 0. With one-pulse integrations about one visit in 200 loses a dump.
+     - serious
+     - ``DUMP_COUNT`` clears on the read itself, a dump counted in the same cycle leaves 1, and a read that
+       a register-port reset cuts does not clear (interface document, "Clearing the counters").
+     - the revision 2 testbench run ``+test=dump_count`` (a read in the cycle the dump is counted, found by a
+       sweep of five offsets, reads cut by a reset, reads back to back), which fails on revision 1
+   * - 34
+     - Nothing shows that the rebuilt 1.1 layout is the one taped out. A rebuild at another thread count or
+       tool version can place one cell differently, and ``frozen`` would then compare the change with that
+       rebuild and pass. Activ fill lives only in the GDS, where ``frozen`` does not look.
+     - serious
+     - eco/ keeps a digest of each layer of both levels' 1.1 release GDS, from a build of the release
+       commit, and make stops before the change unless a rebuild matches it.
+     - ``make revision2-base``, seen to fail on a top GDS with one Metal2 wire moved by 1 nm, and the
+       script's tests
+   * - 35
+     - The identity constants are in the package that the partition's RTL imports. A patch to it makes the
+       top's partition RTL differ from that of the partition's passing run, and ``levels`` needs the same
+       GDS and RTL, so revision 2 could not pass.
+     - serious
+     - The patch leaves the package alone and puts the revision's values into the top's own files.
+     - sign-off ``levels`` of ``frp_top_rev2``
+   * - 36
+     - Spare and identity tie nets are dont_touch too, so freeing only the cells still refuses every
+       reconnection.
+     - minor
+     - The change frees exactly the cells and tie nets it uses and lists them, with every moved pin, for the
+       spare and identity checks.
+     - ``make spare-check-frp_top_rev2`` and ``identity-check-frp_top_rev2``, which fail on the revision's
+       layout without the record

@@ -308,3 +308,42 @@ and their vias alone, with ``IDCODE`` in ``frp_pkg`` set to match.
 
 MBIST of all 24 macros runs through the MBIST instruction and takes about 2,700 core cycles. The macro
 numbering in the MBIST data register follows the table of partitions above.
+
+Revision 2 change note
+----------------------
+
+Release 1.2 is the 1.1 partition with revision 2 of the top, a metal-only change on 1.1's base layers. Its
+views are made under ``build/frp_top_rev2/handoff/`` by ``make frp_top_rev2-handoff``, with the same files
+and names as the top's, and the partition's views are 1.1's. The change, as the chip receives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Revision 2
+   * - Function
+     - ``DUMP_COUNT`` (0x0009) clears on an answered read. IDCODE 0x2F4A0001 (version 2), ID 0x46520101.
+   * - Masks changed
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, with their fill. Every base layer, Metal5, Via4,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, fill included, so the supply grid is as in
+       1.1.
+   * - Spares used
+     - 35 of the top's 540: cluster 10 (9), 11 (10), 12 (9), 13 (5) and 14 (2), all in the vertical arm
+       south of the arms' junction. The change's record (``build/frp_top_rev2/change.txt``) lists each gate,
+       its function and every pin moved.
+   * - Identity bits changed
+     - IDCODE bits 28 and 29 swap their tie cells. ID bit 0 takes its 1 from the tie-high cell of spare
+       cluster 12. Its own tie cell keeps a net with no load, and no partner cell is used.
+   * - Nets routed again
+     - 72: the 16 count bits' incrementer outputs and the nets of the new gates, the four decode and dump
+       nets that gained a load, the three identity nets and the tie nets of the clusters used. Every other
+       wire is as in 1.1, clock wires included.
+   * - Timing of the changed paths
+     - The count register's D inputs, func mode at the slow corner on the flow's extraction: setup slack
+       +2.435 ns in 1.1 and +0.409 ns in revision 2, hold (fast corner) +0.240 and +0.318 ns. The sign-off
+       figures of the whole block are in the run record of release 1.2.
+
+Nothing at the block's ports changes, so the chip's constraints, floorplan and supply connections stay as
+for 1.1. The scan chains, their order and the MBIST path are unchanged, and the scan definitions of revision
+2 are traced again from its netlist (``scan_definitions_frp_top.txt`` in its hand-off folder).

@@ -453,6 +453,52 @@ Sign-off's extraction does not see fill, so its slack is that of the layout with
 fill-bound-LEVEL`` bounds the fill's effect: it extracts the DEF once as it is and once with every fill
 shape as a grounded wire, which couples more than floating fill, and times every mode at both corners.
 
+Revision 2: a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is taken as taped out. Revision 2 (release 1.2) changes the top level's metal and vias alone:
+``DUMP_COUNT`` clears on an answered read, and the identity moves to version 2 (IDCODE 0x2F4A0001, ID
+0x46520101). The partition and every layer below Metal1 at both levels stay as released.
+
+The released RTL, testbench and flow stay as they are, so make still builds the 1.1 layout. The revision's
+RTL and testbench changes are patches in eco/ that ``make revision2-src`` applies to a copy in the build
+folder. The identity values go into the top's own files (``tap_controller``, ``register_block``), since the
+package is shared with the partition, whose RTL must stay that of its signed-off run.
+
+Before the change starts, ``make revision2-base`` compares each layer of both levels' rebuilt GDS with the
+digests of the 1.1 release in eco/ (written by scripts/layer_digest.py), and stops unless all match. The
+change (``make frp_top_rev2-route``) then runs in four steps on the routed, filled 1.1 top:
+
+#. The netlist edit on the 1.1 database (flow/top/revision2_netlist.tcl). The read clear is mapped onto
+   spare gates by hand from the patched RTL: clear_n is the NAND of the core's answer strobe without a
+   write and the read mux's existing decode of address 0x0009, and each count bit's D takes the AND of the
+   incrementer's bit and clear_n, bit 0 a mux that takes the dump strobe instead. The stage frees exactly
+   the spares and tie nets that it uses and writes them, each moved pin and each changed bit to a record.
+#. Every net whose pins changed loses its wiring (scripts/eco_def.py).
+#. Those nets are routed in a session of their own from the DEF (flow/top/revision2_route.tcl), in which
+   every other routed net is turned into a special net with its own shapes, so the router holds it exactly,
+   clock nets included. New wire goes on Metal1 to Metal4, and fill on those layers is taken out along the
+   new routes' guides. The router must leave no violation.
+#. The routed nets and the fill are spliced into the DEF, and the last step (flow/top/revision2_final.tcl)
+   refills the cleared places by the 1.1 rules, takes out fill within the rules' spacing of a new wire,
+   extracts and times every mode.
+
+No cell is added, removed, moved or resized. The 1.1 router ran other nets' Metal2 over many spare pins, and
+some spare inputs reach their tie only through a neighbour's pins, so only gates whose pins can still be
+reached are used: 35 spares in clusters 10 to 14 of the vertical arm, far from the arms' junction. Where a
+late signal meets a far cluster, the last gate sits in a near cluster and the inverter in the far one. The
+identity does not use the partner cells: IDCODE bits 28 and 29 swap their tie cells, and ID bit 0 takes its
+1 from the tie-high net of spare cluster 12. A partner had no net in 1.1, and sign-off counts a cell that
+gains its first net as added; the partner of ID bit 0 also lies under another net's Metal2 on its only
+track. The change leaves Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 as they were, and sign-off's
+``frozen`` check proves it, with the base layers, clock tree, ports and outline.
+
+Revision 2 is signed off as ``frp_top_rev2`` (signoff/frp_top_rev2.toml) with the top's limits, the patched
+RTL synthesized by the frozen synthesis script as its reference netlist, and goals that hold the cells
+added, removed, resized and moved at 0. ``make signoff`` builds 1.1, checks the digests, applies the change
+and signs off ``frp_partition`` and ``frp_top_rev2``. ``make signoff SIGNOFF_TOP=frp_top`` signs off
+revision 1.
+
 Power
 -----
 
