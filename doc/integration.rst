@@ -341,7 +341,9 @@ and names as the top's, and the partition's views are 1.1's. The change, as the 
        wire is as in 1.1, clock wires included.
    * - Timing of the changed paths
      - The count register's D inputs, func mode at the slow corner on the flow's extraction: setup slack
-       +2.435 ns in 1.1 and +0.409 ns in revision 2, hold (fast corner) +0.240 and +0.318 ns. The sign-off
+       +2.435 ns in 1.1 and +0.409 ns in revision 2, hold (fast corner) +0.240 and +0.318 ns. These were
+       measured on a development build with the new wire on Metal1 to Metal3, before it was allowed Metal4,
+       and are not yet measured again on the released layout. The sign-off
        figures of the whole block are in the run record of release 1.2.
 
 Nothing at the block's ports changes, so the chip's constraints, floorplan and supply connections stay as
