@@ -172,7 +172,8 @@ revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
 # Sign-off of revision 2 with the 1.1 partition (make signoff): its checks, and the files that the netlist
 # simulations, flat timing and metrics read
 SIGNOFF_CHECKS_frp_top_rev2 = revision2-layout-checks
-SIGNOFF_FILES_frp_top_rev2 = FINAL_NETLIST_frp_top=$(REV2_HANDOFF)/frp_top.v METRICS_TOP_DB=$(REV2_TOP)/route.odb \
+SIGNOFF_FILES_frp_top_rev2 = FINAL_NETLIST_frp_top=$(REV2_HANDOFF)/frp_top.v NETSIM_TB_PKG=$(REV2_SRC)/tb/frp_tb_pkg.sv \
+  METRICS_TOP_DB=$(REV2_TOP)/route.odb \
   METRICS_TOP_DEF=$(REV2_TOP)/final.def METRICS_TOP_SPEF=$(REV2_TOP)/final.spef \
   METRICS_TOP_POWER=$(SIGNOFF_OUT)/frp_top_rev2/power/instances.tsv
 
