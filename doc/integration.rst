@@ -340,11 +340,12 @@ and names as the top's, and the partition's views are 1.1's. The change, as the 
        nets that gained a load, the three identity nets and the tie nets of the clusters used. Every other
        wire is as in 1.1, clock wires included.
    * - Timing of the changed paths
-     - The count register's D inputs, func mode at the slow corner on the flow's extraction: setup slack
-       +2.435 ns in 1.1 and +0.409 ns in revision 2, hold (fast corner) +0.240 and +0.318 ns. These were
-       measured on a development build with the new wire on Metal1 to Metal3, before it was allowed Metal4,
-       and are not yet measured again on the released layout. The sign-off
-       figures of the whole block are in the run record of release 1.2.
+     - Func mode on the flow's extraction of each final layout (``make revision2-changed-paths``, run on the
+       build of the whole ``make signoff`` at ``7b5de2a``). The count register's D inputs: setup slack at
+       the slow corner +2.435 ns in 1.1 and +0.409 ns in revision 2, hold at the fast corner +0.240 and
+       +0.318 ns. The worst path through the new logic is the one that sets the setup figure (the read
+       decode through ``rev2_dump_count_clear_n`` to count bit 6); the worst hold through it is +0.330 ns,
+       to count bit 13. The sign-off figures of the whole block are in the run record of release 1.2.
 
 Nothing at the block's ports changes, so the chip's constraints, floorplan and supply connections stay as
 for 1.1. The scan chains, their order and the MBIST path are unchanged, and the scan definitions of revision

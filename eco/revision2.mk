@@ -165,9 +165,31 @@ fill-bound-frp_top_rev2: $(REV2_TOP)/route.odb $(VIEW_FAST_LIBS_frp_top) scripts
 
 REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-check-frp_partition \
   spare-check-frp_top_rev2 identity-check-frp_top_rev2 mode-leftovers fill-clearance-frp_partition \
-  fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2
+  fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2 revision2-changed-paths
 .PHONY: revision2-layout-checks $(REV2_LAYOUT_CHECKS)
 revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
+
+# The changed paths' slack, before and after: the DUMP_COUNT register's inputs on 1.1's top and on revision 2,
+# and revision 2's worst paths through the new logic, on the flow's extraction of each final layout
+CHANGED_PATHS = $(REV2_TOP)/reports/changed_paths.txt
+define changed_paths_run
+	DATABASE=$(B)/$(1)/route.odb SPEF_SLOW=$(B)/$(1)/final_slow.spef SPEF_FAST=$(B)/$(1)/final_fast.spef \
+	  CHANGE_RECORD=$(2) SDC_FILE=$(SDC_frp_top) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" \
+	  FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" $(PNR_CMD) flow/top/changed_paths.tcl > $(REV2_TOP)/logs/changed_paths_$(1).log 2>&1 \
+	  || { tail -5 $(REV2_TOP)/logs/changed_paths_$(1).log; exit 1; }
+	sed -n 's/^changed_paths /$(1) /p' $(REV2_TOP)/logs/changed_paths_$(1).log >> $(CHANGED_PATHS)
+endef
+
+.PHONY: revision2-changed-paths
+revision2-changed-paths: $(B)/frp_top/route.odb $(REV2_TOP)/route.odb flow/top/changed_paths.tcl
+	@mkdir -p $(REV2_TOP)/reports $(REV2_TOP)/logs
+	@rm -f $(CHANGED_PATHS)
+	$(call changed_paths_run,frp_top,)
+	$(call changed_paths_run,frp_top_rev2,$(REV2_TOP)/change.txt)
+	@cat $(CHANGED_PATHS)
+	@test $$(grep -c ' \(setup\|hold\) ' $(CHANGED_PATHS)) -eq 6 || { echo "changed paths: FAIL, 6 slack lines expected"; exit 1; }
+	@if awk '$$3 == "setup" || $$3 == "hold" { if ($$4 < 0) bad = 1 } END { exit !bad }' $(CHANGED_PATHS); then \
+	  echo "changed paths: FAIL, negative slack"; exit 1; else echo "changed paths: PASS"; fi
 
 # Sign-off of revision 2 with the 1.1 partition (make signoff): its checks, and the files that the netlist
 # simulations, flat timing and metrics read
