@@ -170,11 +170,12 @@ REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-
 revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
 
 # The changed paths' slack, before and after: the DUMP_COUNT register's inputs on 1.1's top and on revision 2,
-# and revision 2's worst paths through the new logic, on the flow's extraction of each final layout
+# and revision 2's worst paths through the new logic, on the flow's extraction of each final layout; and the
+# wire of the nets that the change routes again, in each layout
 CHANGED_PATHS = $(REV2_TOP)/reports/changed_paths.txt
 define changed_paths_run
 	DATABASE=$(B)/$(1)/route.odb SPEF_SLOW=$(B)/$(1)/final_slow.spef SPEF_FAST=$(B)/$(1)/final_fast.spef \
-	  CHANGE_RECORD=$(2) SDC_FILE=$(SDC_frp_top) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" \
+	  CHANGE_RECORD=$(2) ROUTE_LIST=$(REV2_TOP)/route_nets.txt SDC_FILE=$(SDC_frp_top) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" \
 	  FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" $(PNR_CMD) flow/top/changed_paths.tcl > $(REV2_TOP)/logs/changed_paths_$(1).log 2>&1 \
 	  || { tail -5 $(REV2_TOP)/logs/changed_paths_$(1).log; exit 1; }
 	sed -n 's/^changed_paths /$(1) /p' $(REV2_TOP)/logs/changed_paths_$(1).log >> $(CHANGED_PATHS)

@@ -2,7 +2,8 @@
 # functional data inputs (D, not the scan input), and in revision 2 every path through a net that the change's
 # record names. Func mode, on the flow's extraction of the final layout (slow copy for setup, fast copy for
 # hold), as the stages time it.
-# Each line: changed_paths GROUP CHECK SLACK ENDPOINT. A group without a path is an error.
+# Each line: changed_paths GROUP CHECK SLACK ENDPOINT. A group without a path is an error. With ROUTE_LIST,
+# the wire length of the nets that the change routes, as this layout has them ('changed_paths wire ...').
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -79,4 +80,27 @@ if {[info exists ::env(CHANGE_RECORD)] && $::env(CHANGE_RECORD) ne ""} {
   puts "changed_paths new_logic setup [join $worst_setup { }]"
   puts "changed_paths new_logic hold [join $worst_hold { }]"
   puts "changed_paths new_logic nets [llength $nets]"
+}
+
+# Wire of the nets that the change routes again, in this layout: a net that it does not hold is a new one
+if {[info exists ::env(ROUTE_LIST)] && $::env(ROUTE_LIST) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(ROUTE_LIST)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set found 0
+  set length 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr found
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  puts [format "changed_paths wire nets %d of %d length_um %.0f" $found [llength $names] [expr {double($length) / $dbu}]]
 }
