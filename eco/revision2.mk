@@ -192,6 +192,16 @@ revision2-changed-paths: $(B)/frp_top/route.odb $(REV2_TOP)/route.odb flow/top/c
 	@if awk '$$3 == "setup" || $$3 == "hold" { if ($$4 < 0) bad = 1 } END { exit !bad }' $(CHANGED_PATHS); then \
 	  echo "changed paths: FAIL, negative slack"; exit 1; else echo "changed paths: PASS"; fi
 
+# Picture of the change: the spare cells' area with the rerouted nets highlighted (runs/17_revision2_change.png)
+$(REV2_TOP)/change.png: $(REV2_TOP)/route.odb flow/top/revision2_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(REV2_TOP)/final.def CHANGE_RECORD=$(REV2_TOP)/change.txt \
+	  ROUTE_LIST=$(REV2_TOP)/route_nets.txt MARGIN=40 IMAGE_WIDTH=300 IMAGE_FILE=$@ \
+	  ADDITIONAL_LEFS="$(ADDITIONAL_LEFS) $(VIEW_LEFS_frp_top)" \
+	  openroad -gui -exit -no_init -no_splash flow/top/revision2_image.tcl > $(REV2_TOP)/logs/change_image.log 2>&1 \
+	  || (tail -5 $(REV2_TOP)/logs/change_image.log; exit 1)
+
+revision2-image: $(REV2_TOP)/change.png ;
+
 # Sign-off of revision 2 with the 1.1 partition (make signoff): its checks, and the files that the netlist
 # simulations, flat timing and metrics read
 SIGNOFF_CHECKS_frp_top_rev2 = revision2-layout-checks
