@@ -310,7 +310,7 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 # Revision 2 in continuous integration: the function group on the patched sources, the change from the digest
 # check on, its spare, identity and fill checks, and its equivalence
 REV2_CI = function-frp_top_rev2 frp_top_rev2-route spare-check-frp_top_rev2 identity-check-frp_top_rev2 \
-  fill-clearance-frp_top_rev2 equivalence-frp_top_rev2
+  fill-clearance-frp_top_rev2 ndr-clearance-frp_top_rev2 equivalence-frp_top_rev2
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \

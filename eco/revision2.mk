@@ -163,9 +163,17 @@ fill-bound-frp_top_rev2: $(REV2_TOP)/route.odb $(VIEW_FAST_LIBS_frp_top) scripts
 	  --out $(REV2_TOP)/fill_bound --slow-libs $(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top) \
 	  --fast-libs $(FAST_LIB_FILES) $(VIEW_FAST_LIBS_frp_top)
 
+# The rerouted nets keep the clock tree's non-default spacing from its wires, as the router keeps it in a whole
+# route (the change's router holds the clock wires as special wires, which carry no such rule)
+ndr-clearance-frp_top_rev2: $(REV2_TOP)/route.odb scripts/ndr_clearance.py
+	$(PYTHON) scripts/ndr_clearance.py $(REV2_TOP)/final.def $(PLATFORM_DIR)/sg13g2.map $(LEFS_frp_top) \
+	  --route $(REV2_TOP)/route_nets.txt | tee $(REV2_TOP)/reports/ndr_clearance.txt
+	@tail -1 $(REV2_TOP)/reports/ndr_clearance.txt | grep -qx PASS
+
 REV2_LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top_rev2 spare-check-frp_partition \
   spare-check-frp_top_rev2 identity-check-frp_top_rev2 mode-leftovers fill-clearance-frp_partition \
-  fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2 revision2-changed-paths
+  fill-clearance-frp_top_rev2 fill-bound-frp_partition fill-bound-frp_top_rev2 revision2-changed-paths \
+  ndr-clearance-frp_top_rev2
 .PHONY: revision2-layout-checks $(REV2_LAYOUT_CHECKS)
 revision2-layout-checks: $(REV2_LAYOUT_CHECKS)
 
