@@ -2,14 +2,15 @@ Mankato-FRP design review
 =========================
 
 The plan was reviewed against the requirements before the RTL was written, and again when the crossing,
-framing, estimator and test-clock rules were settled. Rows 24 to 27 come from the review of the outline
-that was fixed from the frozen contents at 62%, and rows 28 to 32 from the review of the base-layer
-changes of release 1.1 (spare cells, identity tie cells and metal fill), read against the released layout,
-the flow scripts and the kit's fill and density decks. Rows 33 to 36 come from the review of revision 2, the
-metal-only change of release 1.2, read against the released RTL, plan and flow. Each row gives the failing case, its severity, what
-the design does about it, and the testbench run or flow run that covers it. A run named here is a
-``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which
-of them have been run and with what result.
+framing, estimator and test-clock rules were settled. Rows 24 to 27 come from the review of the outline that
+was fixed from the frozen contents at 62%, and rows 28 to 32 from the review of the base-layer changes of
+release 1.1 (spare cells, identity tie cells and metal fill), read against the released layout, the flow
+scripts and the kit's fill and density decks. Rows 33 to 36 come from the review of revision 2, the metal-only
+change of release 1.2, read against the released RTL, plan and flow. Row 37 was found after that, in the
+coupling of the revision's sign-off parasitics against 1.1's. Each row gives the failing case, its severity,
+what the design does about it, and the testbench run or flow run that covers it. A run named here is a
+``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which of
+them have been run and with what result.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,13 @@ of them have been run and with what result.
        spare and identity checks.
      - ``make spare-check-frp_top_rev2`` and ``identity-check-frp_top_rev2``, which fail on the revision's
        layout without the record
+   * - 37
+     - The change's router holds the clock wires as special wires, which carry no non-default rule, so new
+       wire may run at the layer's own spacing beside a clock wire. On the first revision 2 layout 56 places
+       on Metal2 to Metal4 came nearer than the clock rule's spacing (down to 0.22 µm against 0.56), the
+       TAP clock net ``tck_tap5836`` took 21 fF of coupling from a rerouted count net, and the ``tdo``
+       output path lost 11 ps.
+     - minor
+     - Each clock wire above Metal1 is also an obstruction in the change's routing session, grown by the
+       rule's spacing less the layer's.
+     - ``make ndr-clearance-frp_top_rev2``, which fails on that first layout and passes on the revision's

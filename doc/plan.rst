@@ -477,8 +477,11 @@ change (``make frp_top_rev2-route``) then runs in four steps on the routed, fill
 #. Every net whose pins changed loses its wiring (scripts/eco_def.py).
 #. Those nets are routed in a session of their own from the DEF (flow/top/revision2_route.tcl), in which
    every other routed net is turned into a special net with its own shapes, so the router holds it exactly,
-   clock nets included. New wire goes on Metal1 to Metal4, and fill on those layers is taken out along the
-   new routes' guides. The router must leave no violation.
+   clock nets included. A special wire carries no non-default rule, so each clock wire above Metal1 is also
+   drawn as an obstruction grown by the clock rule's extra spacing, and new wire keeps that rule's spacing as
+   in a whole route (``make ndr-clearance-frp_top_rev2`` checks it). New wire goes on Metal1 to Metal4, and
+   fill on those layers is taken out along the new routes' guides. The router must leave no violation
+   other than those between held wires and the obstructions, which no changed net takes part in.
 #. The routed nets and the fill are spliced into the DEF, and the last step (flow/top/revision2_final.tcl)
    refills the cleared places by the 1.1 rules, takes out fill within the rules' spacing of a new wire,
    extracts and times every mode.
