@@ -13,10 +13,12 @@ NETLIST_frp_partition ?= $(B)/frp_partition/route.odb
 NETLIST_frp_top ?= $(B)/frp_top/route.odb
 EQUIVALENCE_CMD = $(PYTHON) tools/equivalence.py --threads $(THREADS) --remove-port scan_out --open-box-pin scan_in
 EQUIVALENCE_CHECKS = equivalence-frp_partition equivalence-frp_top
+# The job of each level's check, by level name; revision 2 of the top takes the top's
+EQUIVALENCE_JOB = tools/eqcheck_$(1).yaml
 
 define equivalence_check
 equivalence-$(1): $$(NETLIST_$(1))
-	$$(EQUIVALENCE_CMD) --job tools/eqcheck_$(1).yaml --netlist $$< --work $$(B)/$(1)/equivalence \
+	$$(EQUIVALENCE_CMD) --job $$(call EQUIVALENCE_JOB,$(1)) --netlist $$< --work $$(B)/$(1)/equivalence \
 	  $$(foreach lib,$$(SLOW_LIB_FILES),--lib $$(lib)) $$(foreach box,$$(BLACKBOXES_$(1)),--blackbox $$(box)) -- $$(RTL_$(1))
 endef
 
