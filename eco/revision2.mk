@@ -232,7 +232,7 @@ revision2-scan-handoff: $(REV2_HANDOFF)/scan_definitions_frp_top.txt $(HANDOFF)/
 # Equivalence of revision 2's routed netlist with the patched RTL, by the top's job
 .PHONY: equivalence-frp_top_rev2
 equivalence-frp_top_rev2: $(REV2_TOP)/route.odb $(REV2_SRC)/applied
-	$(EQUIVALENCE_CMD) --job tools/eqcheck_frp_top.yaml --netlist $< --work $(REV2_TOP)/equivalence \
+	$(EQUIVALENCE_CMD) --job $(call EQUIVALENCE_JOB,frp_top) --netlist $< --work $(REV2_TOP)/equivalence \
 	  $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach box,$(BLACKBOXES_frp_top),--blackbox $(box)) -- $(RTL_frp_top_rev2)
 
 function-frp_top_rev2: $(REV2_SRC)/applied
