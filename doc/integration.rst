@@ -336,16 +336,17 @@ and names as the top's, and the partition's views are 1.1's. The change, as the 
      - IDCODE bits 28 and 29 swap their tie cells. ID bit 0 takes its 1 from the tie-high cell of spare
        cluster 12. Its own tie cell keeps a net with no load, and no partner cell is used.
    * - Nets routed again
-     - 72: the 16 count bits' incrementer outputs and the nets of the new gates, the four decode and dump
-       nets that gained a load, the three identity nets and the tie nets of the clusters used. Every other
-       wire is as in 1.1, clock wires included.
+     - 72, with 9,243 µm of wire: the 16 count bits' incrementer outputs and the nets of the new gates, the
+       four decode and dump nets that gained a load, the three identity nets and the tie nets of the
+       clusters used. Every other wire is as in 1.1, clock wires included, and the new wire keeps the clock
+       tree's non-default spacing from them.
    * - Timing of the changed paths
-     - Func mode on the flow's extraction of each final layout (``make revision2-changed-paths``, run on the
-       build of the whole ``make signoff`` at ``7b5de2a``). The count register's D inputs: setup slack at
-       the slow corner +2.435 ns in 1.1 and +0.409 ns in revision 2, hold at the fast corner +0.240 and
-       +0.318 ns. The worst path through the new logic is the one that sets the setup figure (the read
-       decode through ``rev2_dump_count_clear_n`` to count bit 6); the worst hold through it is +0.330 ns,
-       to count bit 13. The sign-off figures of the whole block are in the run record of release 1.2.
+     - The count register's D inputs, func mode, on the flow's extraction of each final layout (``make
+       revision2-changed-paths``, runs 60 and 61 at ``67149fc``): setup slack at the slow corner +2.435 ns
+       in 1.1 and +0.269 ns in revision 2, hold at the fast corner +0.240 and +0.319 ns. In sign-off's
+       timing the worst of them, ``u_registers.command_addr[0]`` through ``rev2_dump_count_clear_n`` to count
+       bit 5, is +0.335 ns and the block's worst setup path (1.1's worst was +0.351 ns). With the metal fill
+       taken as grounded it keeps +0.190 ns. The block's hold figures are 1.1's.
 
 Nothing at the block's ports changes, so the chip's constraints, floorplan and supply connections stay as
 for 1.1. The scan chains, their order and the MBIST path are unchanged, and the scan definitions of revision

@@ -30,3 +30,13 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        flow's listed weaknesses fixed at their cause (mode rounds, global-route overflow, port nets, the top's
        IR drop, one bench script). ``0722b89`` differs from ``ec1ad4c`` only in records, documents,
        signoff/pending and the routed picture.
+   * - 1.2
+     - the commit that adds this row
+     - 60 (partition) and 61 (revision 2 top), at ``67149fc``
+     - 62 and 63
+     - Revision 2 of the top by a metal-only change on the 1.1 base layers: ``DUMP_COUNT`` clears on an
+       answered read, and the identity moves to version 2 (IDCODE 0x2F4A0001, ID 0x46520101). Metal1 to
+       Metal4 and Via1 to Via3 change; the partition and every other layer are 1.1's. Signed off as
+       ``frp_top_rev2`` with a ``[frozen]`` table and no cell added, removed, resized or moved
+       (runs/17_revision2.rst). It differs from ``67149fc`` only in records, documents, the
+       change's picture and the name by which the equivalence target finds its job.

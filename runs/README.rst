@@ -650,10 +650,88 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 31 checks (record compared); strict antenna deck 0 violations
      - 16_base_layers
+   * - 57
+     - ``d75f5a7``
+     - both
+     - whole ``make signoff`` of revision 2
+     - none yet
+     - none yet
+     - none yet
+     - none yet
+     - none yet
+     - stopped before sign-off: the revision's hand-off targets were not built (fixed at ``3fdea8e``)
+     - 17_revision2
+   * - 58
+     - ``3fdea8e``
+     - both
+     - whole ``make signoff`` of revision 2
+     - none yet
+     - none yet
+     - none yet
+     - none yet
+     - none yet
+     - stopped at the revision's hand-off check, ahead of the partition's scan definitions (fixed at ``e6a0de1``)
+     - 17_revision2
+   * - 59
+     - ``7b5de2a``
+     - both (partition, revision 2 top)
+     - whole sign-off (``make signoff`` from an empty build folder)
+     - +0.447 partition, +0.340 top (sign-off), +0.301 (flat)
+     - 0
+     - +0.047 partition, +0.062 top (capture fast)
+     - 0 in the change's global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 29 and 31 checks (record not compared); ``mbist-netlist`` and ``mbist-fault`` FAIL (bench read revision 1's IDCODE); new wire nearer than the clock rule's spacing in 56 places
+     - 17_revision2
+   * - 60
+     - ``67149fc``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks; layout unchanged from 1.1 (layer digests match)
+     - 17_revision2
+   * - 61
+     - ``67149fc``
+     - revision 2 top
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.335 (sign-off, new path), +0.312 (flat)
+     - 0
+     - +0.061 (sign-off, capture fast), +0.064 (flat)
+     - 0 in the change's global route
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 32 checks; cells added, removed, resized, moved 0; every project script passes; strict antenna deck 0 violations
+     - 17_revision2
+   * - 62
+     - ``67149fc``
+     - partition
+     - release run (``signoff run --release``) on the build of run 60
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 17_revision2
+   * - 63
+     - ``67149fc``
+     - revision 2 top
+     - release run (``signoff run --release``) on the build of run 61
+     - +0.335
+     - 0
+     - +0.061 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 32 checks (record compared, frozen 12 of 12, goals 8 of 8)
+     - 17_revision2
 
 Pictures: ``top_route.png`` is the routed top level of run 54 (commit ``ec1ad4c``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
 30's clocked database) and at the 62% outline (runs 41 and 43), drawn by ``make frp_partition-congestion``
-(record 14_outline_closure).
+(record 14_outline_closure). ``17_revision2_change.png`` is revision 2's change on the build of run 61: the
+spare cells' area with the 72 rerouted nets highlighted (``make revision2-image``).
