@@ -31,7 +31,7 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        IR drop, one bench script). ``0722b89`` differs from ``ec1ad4c`` only in records, documents,
        signoff/pending and the routed picture.
    * - 1.2
-     - the commit that adds this row
+     - ``96039a8``
      - 60 (partition) and 61 (revision 2 top), at ``67149fc``
      - 62 and 63
      - Revision 2 of the top by a metal-only change on the 1.1 base layers: ``DUMP_COUNT`` clears on an
