@@ -30,6 +30,25 @@ def clock_nets(def_text):
     return nets
 
 
+def read_routed_def(def_file, map_file, lef_paths):
+    """The DEF as a klayout layout on the map's layers, each wire shape with its net as the property 'net'"""
+    # The DEF reader takes a relative LEF path from the DEF's folder and skips a LEF that it can't find
+    lefs = [os.path.abspath(name) for name in lef_paths]
+    missing = [name for name in lefs if not os.path.isfile(name)]
+    if missing:
+        raise ValueError(f"missing {', '.join(missing)}")
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.map_file = map_file
+    config.net_property_name = "net"
+    config.produce_cell_outlines = False
+    layout = db.Layout()
+    layout.read(def_file, options)
+    return layout
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -38,22 +57,9 @@ def main():
     parser.add_argument("--clock-space", type=float, default=2.0)
     args = parser.parse_args()
 
-    # The DEF reader takes a relative LEF path from the DEF's folder and skips a LEF that it can't find
-    lefs = [os.path.abspath(name) for name in args.lefs]
-    missing = [name for name in lefs if not os.path.isfile(name)]
-    if missing:
-        raise ValueError(f"missing {', '.join(missing)}")
     with open(args.def_file) as stream:
         clocks = clock_nets(stream.read())
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = lefs
-    config.read_lef_with_def = False
-    config.map_file = args.map_file
-    config.net_property_name = "net"
-    config.produce_cell_outlines = False
-    layout = db.Layout()
-    layout.read(args.def_file, options)
+    layout = read_routed_def(args.def_file, args.map_file, args.lefs)
     top = layout.top_cell()
     dbu = layout.dbu
 

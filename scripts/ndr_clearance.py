@@ -7,11 +7,12 @@ Ends in PASS or FAIL.
 Usage: ndr_clearance.py DEF MAP LEF.. --route NETS_FILE [--layers Metal1,Metal2,Metal3,Metal4]
 """
 import argparse
-import os
 import re
 import sys
 
 import klayout.db as db
+
+from fill_clearance import read_routed_def
 
 LAYER_NUMBERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 
@@ -52,10 +53,6 @@ def main():
     parser.add_argument("--layers", default="Metal1,Metal2,Metal3,Metal4")
     args = parser.parse_args()
 
-    lefs = [os.path.abspath(name) for name in args.lefs]
-    missing = [name for name in lefs if not os.path.isfile(name)]
-    if missing:
-        raise ValueError(f"missing {', '.join(missing)}")
     with open(args.def_file) as stream:
         rules, ndr_nets = rules_and_nets(stream.read())
     with open(args.route) as stream:
@@ -72,15 +69,7 @@ def main():
     if both:
         raise ValueError(f"rerouted nets with a non-default rule: {', '.join(sorted(both))}")
 
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = lefs
-    config.read_lef_with_def = False
-    config.map_file = args.map_file
-    config.net_property_name = "net"
-    config.produce_cell_outlines = False
-    layout = db.Layout()
-    layout.read(args.def_file, options)
+    layout = read_routed_def(args.def_file, args.map_file, args.lefs)
     top = layout.top_cell()
     dbu = layout.dbu
 
