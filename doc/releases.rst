@@ -39,5 +39,5 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        Metal4 and Via1 to Via3 change; the partition and every other layer are 1.1's. Signed off as
        ``frp_top_rev2`` with a ``[frozen]`` table and no cell added, removed, resized or moved
        (runs/17_revision2.rst). It differs from ``67149fc`` only in records, documents, the
-       change's picture, the name by which the equivalence target finds its job and a DEF loader shared
-       by two clearance checks.
+       change's picture and the name by which the equivalence target finds its job. Later commits change
+       records, documents and the DEF loading of the clock-rule spacing check.
