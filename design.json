@@ -93,7 +93,8 @@
    "+test=resets",
    "+test=reset_all +seed=3 +verilator+rand+reset+2",
    "+test=tap",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=dump_count"
   ],
   "timescale": "1ns/1ps"
  },

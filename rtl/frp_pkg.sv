@@ -85,14 +85,11 @@ package frp_pkg;
   localparam logic [15:0] REG_DUMP_COUNT = 16'h0009;
   localparam logic [15:0] REG_ANGLE_BASE = 16'h0040;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4652_0100;
-
   // TAP
   localparam int IR_WIDTH = 4;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1F4A_0001;
   localparam int MBIST_DR_WIDTH = 26;
 
 endpackage

@@ -58,11 +58,15 @@ module register_block
   logic [15:0] frame_errors;
   logic [15:0] dump_count;
   logic [15:0] block_id_low;
+  logic        dump_count_read;
+
+  // Revision 3 identity
+  localparam logic [31:0] ID_VALUE = 32'h4652_0200;
 
   // ID: the low half from tie cells
   for (genvar index = 0; index < 16; index++) begin : block_id
     identity_bit #(
-      .VALUE(BLOCK_ID[index])
+      .VALUE(ID_VALUE[index])
     ) u_bit (
       .value(block_id_low[index])
     );
@@ -74,6 +78,10 @@ module register_block
   // An ANGLE access also waits one cycle after the hold so that angle_value has seen the last update
   assign execute = command_ready && !(command_angle && (angle_hold || angle_hold_last));
   assign write = execute && command_write;
+
+  // DUMP_COUNT clears on a read that is answered. A read that a register-port reset has cut executes
+  // without an acknowledge, so it leaves the count for the host's next read.
+  assign dump_count_read = execute && command_respond && !command_write && (command_addr == REG_DUMP_COUNT);
 
   // Command
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,7 +135,7 @@ module register_block
       read_value = {16'b0, angle_value};
     end else begin
       case (command_addr)
-        REG_ID: read_value = {BLOCK_ID[31:16], block_id_low};
+        REG_ID: read_value = {ID_VALUE[31:16], block_id_low};
         REG_CONTROL: read_value = {30'b0, estimate, enable};
         REG_STATUS: read_value = {16'b0, pulses, 5'b0, mbist_busy, dumping, idle};
         REG_INTEGRATION: read_value = {24'b0, integration_length};
@@ -188,7 +196,9 @@ module register_block
         irq_status <= irq_status | {dump_done, framing_error};
       end
 
-      if (dump_done) begin
+      if (dump_count_read) begin
+        dump_count <= {15'b0, dump_done};
+      end else if (dump_done) begin
         dump_count <= dump_count + 16'd1;
       end
 

@@ -59,10 +59,13 @@ module tap_controller
   logic start;
   logic [31:0] idcode;
 
+  // Revision 3 identity
+  localparam logic [31:0] IDCODE_VALUE = 32'h3F4A_0001;
+
   // IDCODE: version and manufacturer bits from tie cells, part number and bit 0 fixed
   for (genvar index = 0; index < 4; index++) begin : idcode_version
     identity_bit #(
-      .VALUE(IDCODE[28 + index])
+      .VALUE(IDCODE_VALUE[28 + index])
     ) u_bit (
       .value(idcode[28 + index])
     );
@@ -70,14 +73,14 @@ module tap_controller
 
   for (genvar index = 0; index < 11; index++) begin : idcode_manufacturer
     identity_bit #(
-      .VALUE(IDCODE[1 + index])
+      .VALUE(IDCODE_VALUE[1 + index])
     ) u_bit (
       .value(idcode[1 + index])
     );
   end
 
-  assign idcode[27:12] = IDCODE[27:12];
-  assign idcode[0] = IDCODE[0];
+  assign idcode[27:12] = IDCODE_VALUE[27:12];
+  assign idcode[0] = IDCODE_VALUE[0];
 
   // TAP state machine
   always_comb begin

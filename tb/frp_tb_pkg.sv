@@ -83,8 +83,8 @@ package frp_tb_pkg;
   localparam logic [15:0] A_DUMP_COUNT = 16'h0009;
   localparam logic [15:0] A_ANGLE = 16'h0040;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4652_0100;
-  localparam logic [31:0] IDCODE = 32'h1F4A_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4652_0200;
+  localparam logic [31:0] IDCODE = 32'h3F4A_0001;
 
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'b0001;
