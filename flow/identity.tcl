@@ -1,9 +1,9 @@
 # Identity bits beside their partners
 # The IDCODE's version and manufacturer bits and the ID register's low half each come from a tie cell of their
 # own. Each goes onto the legal sites nearest its global placement, with a tie cell of the other value on the
-# sites next to it and its output left open, so that a new value moves the bit's wire from one cell to the
-# other in Metal1, Metal2 and their vias alone. Both are FIRM, so that no later legalization moves them, and
-# dont_touch, so that no repair sizes or removes them or buffers the bit's net.
+# sites next to it, so that a new value moves the bit's wire from one cell to the other in Metal1, Metal2 and
+# their vias alone. Both are FIRM, so that no later legalization moves them, and dont_touch, so that no repair
+# sizes or removes them or buffers the bit's net.
 set identity_pattern {^u_(?:tap|registers)\.(idcode_version|idcode_manufacturer|block_id)\\?\[(\d+)\\?\]\.u_bit\.tie_(high|low)\.u_cell$}
 set identity_ties {}
 foreach inst [$block getInsts] {
@@ -103,6 +103,16 @@ foreach tie $identity_ties {
     $inst setDoNotTouch 1
   }
   identity_take $row_index $x [expr {$x + 2 * $width}]
+
+  # The partner drives a net of its own with no load, so that a metal change which flips the bit reconnects
+  # nets alone and adds no net or cell
+  set partner_net [odb::dbNet_create $block "[$partner getName]_open"]
+  foreach iterm [$partner getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $partner_net
+    }
+  }
+  $partner_net setDoNotTouch 1
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       [$iterm getNet] setDoNotTouch 1

@@ -76,6 +76,28 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Identity partners kept clear
+# A metal change that flips an identity bit joins the bit's net to its partner's output pin with Metal1,
+# Metal2 and Via1. Obstructions over each partner's output pin on both layers keep every other net's wires
+# off it, and are taken away once the routing is done.
+set partner_obstructions {}
+foreach inst [$block getInsts] {
+  if {![string match identity_partner_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach layer {Metal1 Metal2} {
+      lappend partner_obstructions [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+        [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    }
+  }
+}
+puts "[llength $partner_obstructions] obstructions over the identity partners' output pins"
+
 # Global routing
 # The top may route signals on every layer. On Metal2 to Metal5 alone the cross is short of horizontal tracks
 # where the horizontal arm meets the vertical one, since some 600 wires pass there to the partitions' pins,
@@ -146,6 +168,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 
 # Decap cells to fill
 decaps_to_fill $block
+foreach obstruction $partner_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Metal fill
 source flow/fill.tcl
