@@ -96,13 +96,6 @@ foreach tie $identity_ties {
   set y [[$row getBBox] yMin]
 
   set partner [odb::dbInst_create $block $partner_master "identity_partner_${field}_$bit"]
-  foreach inst [list $tie $partner] place_x [list $x [expr {$x + $width}]] {
-    $inst setOrient [$row getOrient]
-    $inst setLocation $place_x $y
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-  }
-  identity_take $row_index $x [expr {$x + 2 * $width}]
 
   # The partner drives a net of its own with no load, so that a metal change which flips the bit reconnects
   # nets alone and adds no net or cell
@@ -113,6 +106,14 @@ foreach tie $identity_ties {
     }
   }
   $partner_net setDoNotTouch 1
+
+  foreach inst [list $tie $partner] place_x [list $x [expr {$x + $width}]] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place_x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  identity_take $row_index $x [expr {$x + 2 * $width}]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       [$iterm getNet] setDoNotTouch 1

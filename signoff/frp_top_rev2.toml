@@ -1,155 +1,0 @@
-# frp_top_rev2: revision 2 of the top, a metal-only change on the routed, filled layout of release 1.1
-include = "signoff/frp_top.limits.toml"
-design = "designs/frp_top_rev2.json"
-
-# The top holds about 22,000 cells beside four partition views, and its checks take several times as long as
-# the partition's.
-patience = 3
-
-# files.synth is the patched RTL through the frozen synthesis script. The layout is the 1.1 layout with the
-# change stage's spare gates, identity ties and wires.
-[files]
-synth = "build/frp_top_rev2/synth.v"
-def = "build/frp_top_rev2/final.def"
-gds = "build/frp_top_rev2/final.gds"
-
-# Base layers, clock tree, ports and outline as released in 1.1, and every layer from Metal5 up
-[frozen]
-start = "build/frp_top/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 2 changes the function of DUMP_COUNT and the identity with spare gates and partner ties, in the lower metal and vias alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/frp_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/frp_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/frp_top/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/frp_top/mbist.sdc"]
-
-# Our own SRAM model, so that the MBIST test can place a stuck cell. Its fault package is listed first
-# because the model imports it.
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_fault_pkg.sv", "tb/sram_model.sv"]
-
-[[macro]]
-name = "frp_partition"
-lef = "build/frp_partition/views/frp_partition.lef"
-gds = "build/frp_partition/final.gds"
-lib = { slow = "build/frp_partition/views/frp_partition_slow.lib", typical = "build/frp_partition/views/frp_partition_typ.lib", fast = "build/frp_partition/views/frp_partition_fast.lib" }
-
-# In shift the functional ports carry nothing, and the roots run on TCK. They keep their functional budgets.
-[[timing.port]]
-name = ["sample_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["result_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = ["reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-
-# Register port and MBIST handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["*request_toggle", "*ack_toggle", "*start_toggle", "*done_toggle"]
-stages = 3
-reason = "request and acknowledge toggles, each through three flops without reset in the receiving clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*access_write", "*access_addr", "*access_wdata", "*ack_rdata", "*start_mask", "*start_tag", "*done_refused", "*done_fail", "*done_tag"]
-reason = "held until the receiving side has seen the toggle that was sent after them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset*", "u_reg_reset*", "u_tap_reset*", "*irq"]
-reason = "each domain's released reset and the interrupt level reach the other clocks through two flops"
-
-# Resets and test controls
-# Two groups of flops take their raw reset on purpose. The clock controllers' flops (u_core_clock, u_reg_clock)
-# reset to 0, and while scan_en is low their next state is 0 as well, so a release near a clock edge leaves
-# them where the reset put them. The TAP controller (u_tap) follows IEEE 1149.1, whose trst_n resets it
-# asynchronously. The only move at the first tck edge after the release is between Test-Logic-Reset and
-# Run-Test/Idle, which differ in one bit, and the shift registers are not read in either state.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-to = ["u_core_clock.*", "u_reg_clock.*"]
-modes = ["func", "mbist"]
-reason = "the clock controllers' flops hold their reset value after a release while scan_en is low, so the release needs no synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tap.*"]
-modes = ["func", "mbist"]
-reason = "IEEE 1149.1 TAP reset by trst_n asynchronously; a release next to a tck edge ends in Test-Logic-Reset or Run-Test/Idle, and no shift register is read in either"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "trst_n"]
-modes = ["func", "mbist"]
-reason = "asserted at once and released through a two-flop synchronizer in each reset's own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n", "trst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the resets reach the flops straight from their ports, and the tester moves them only with the clocks stopped"
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "changed only while TCK is stopped, and held by case analysis in every mode"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_part_*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and the chains, with their lockup latches, are stitched after placement. Each partition's scan_in then comes from its chain's lockup latch instead of the top's scan_in port, and is read only while scan_en is high, so it is held at 0 on both sides"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock root or enters a partition"
-
-# Registers that synthesis joins
-[[retimed]]
-registers = ["u_datapath.u_derotator.*", "u_datapath.u_broadcast.*"]
-reason = "synthesis joins registers of the derotator's last stages and of the broadcast that hold equal values from reset on, which the register-by-register comparison cannot pair. The equivalence checker proves the top's routed netlist equal to the RTL as a whole"
