@@ -120,6 +120,16 @@ $(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py
 
 frp_partition-gds: $(B)/frp_partition/final.gds ;
 
+# The partition is release 1.1's. Its stages run again from its own sources and scripts, so its GDS is held to
+# 1.1's layer digests before the top's floorplan reads its views. A difference stops the top.
+RELEASE_1_1_LAYERS = doc/releases/release_1_1_layers.txt
+$(B)/frp_partition/release_layers.txt: $(B)/frp_partition/final.gds $(RELEASE_1_1_LAYERS) scripts/layer_digest.py
+	@rm -f $@
+	$(PYTHON) scripts/layer_digest.py compare $(RELEASE_1_1_LAYERS) $< -o $@
+
+frp_partition-release-layers: $(B)/frp_partition/release_layers.txt ;
+$(B)/frp_top/floorplan.sha: | $(B)/frp_partition/release_layers.txt
+
 $(eval $(call layout_stage,frp_top,floorplan,synth.v))
 $(eval $(call layout_stage,frp_top,partitions,floorplan.odb))
 $(eval $(call layout_stage,frp_top,pins,partitions.odb))
@@ -307,16 +317,11 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 	  sed -n '/ clusters, \|cannot check/,$$p' $(B)/$*/reports/spare_check_$$layout.txt; [ $$status = 0 ] || exit 1; \
 	done
 
-# Revision 2 in continuous integration: the function group on the patched sources, the change from the digest
-# check on, its spare, identity and fill checks, and its equivalence
-REV2_CI = function-frp_top_rev2 frp_top_rev2-route spare-check-frp_top_rev2 identity-check-frp_top_rev2 \
-  fill-clearance-frp_top_rev2 ndr-clearance-frp_top_rev2 equivalence-frp_top_rev2
-
-ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract frp_top-place \
+ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract \
+    frp_partition-release-layers frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
     mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
-    spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks \
-    $(REV2_CI)
+    spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Sign-off of every level from its GDS, then the project's own scripts on the final netlists and layouts.
@@ -325,34 +330,27 @@ ci: test-python check-clocks function-frp_partition function-frp_top frp_partiti
 SIGNOFF_OUT = $(B)/signoff
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/frp_partition/parasitics
 SIGNOFF_FLAGS ?=
-# The top that is signed off: revision 2 (release 1.2) by default, or SIGNOFF_TOP=frp_top for revision 1. Each
-# top names its hand-off, its layout checks and the files that the netlist simulations and metrics read.
-SIGNOFF_TOP ?= frp_top_rev2
-SIGNOFF_HANDOFF_frp_top = handoff
-SIGNOFF_HANDOFF_frp_top_rev2 = frp_partition-handoff frp_top_rev2-synth frp_top_rev2-handoff revision2-scan-handoff
-SIGNOFF_CHECKS_frp_top = layout-checks
-SIGNOFF_FILES_frp_top =
 .PHONY: signoff
-signoff: $(SIGNOFF_HANDOFF_$(SIGNOFF_TOP))
+signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	for level in frp_partition $(SIGNOFF_TOP); do \
+	for level in frp_partition frp_top; do \
 	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_$(SIGNOFF_TOP)) || status=1; \
-	$(MAKE) --no-print-directory netlist-checks $(SIGNOFF_FILES_$(SIGNOFF_TOP)) || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing metrics $(SIGNOFF_FILES_$(SIGNOFF_TOP)) \
+	$(MAKE) --no-print-directory -k layout-checks || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing metrics \
 	  METRICS_PARTITION_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  METRICS_PARTITION_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
-	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
-	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  METRICS_TOP_SPEF_slow=$(SIGNOFF_OUT)/frp_top/parasitics/slow_1p08V_125C.spef \
+	  METRICS_TOP_SPEF_fast=$(SIGNOFF_OUT)/frp_top/parasitics/fast_1p32V_m40C.spef || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every part passed || echo some parts failed, see above)"; exit $$status
 
 # The project's checks of both routed layouts: route checks with the router's overflow, spare cells,
 # identity bits, the mode rounds' case analysis, and the metal fill's clearance and its bound on timing
 LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top spare-check-frp_partition spare-check-frp_top \
   identity-check mode-leftovers fill-clearance-frp_partition fill-clearance-frp_top fill-bound-frp_partition \
-  fill-bound-frp_top
+  fill-bound-frp_top read-clear-paths
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_CHECKS)
 
@@ -537,6 +535,20 @@ route-checks-%: $(B)/%/route.odb
 	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
+# The read-clear path: setup and hold at the DUMP_COUNT register's data inputs on the flow's extraction of the
+# routed top. A metal change's record (CHANGE_RECORD, ROUTE_LIST) adds the paths through its new nets.
+.PHONY: read-clear-paths
+read-clear-paths: $(B)/frp_top/route.odb flow/top/changed_paths.tcl
+	@mkdir -p $(B)/frp_top/reports
+	DATABASE=$< SPEF_SLOW=$(B)/frp_top/final_slow.spef SPEF_FAST=$(B)/frp_top/final_fast.spef \
+	  CHANGE_RECORD=$(CHANGE_RECORD) ROUTE_LIST=$(ROUTE_LIST) SDC_FILE=$(SDC_frp_top) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEW_LIBS_frp_top)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" \
+	  $(PNR_CMD) flow/top/changed_paths.tcl > $(B)/frp_top/logs/read_clear_paths.log 2>&1 \
+	  || { tail -5 $(B)/frp_top/logs/read_clear_paths.log; exit 1; }
+	@sed -n 's/^changed_paths //p' $(B)/frp_top/logs/read_clear_paths.log | tee $(B)/frp_top/reports/read_clear_paths.txt
+	@if awk '$$2 == "setup" || $$2 == "hold" { if ($$3 < 0) bad = 1 } END { exit !bad }' $(B)/frp_top/reports/read_clear_paths.txt; \
+	  then echo "read-clear paths: FAIL, negative slack"; exit 1; else echo "read-clear paths: PASS"; fi
+
 # Bound on what the metal fill, which sign-off's extraction does not read, costs the worst paths: every mode
 # at both corners, with the fill left out and with it grounded. The partition's bound also takes the top's
 # TopMetal1 and TopMetal2 fill over all its copies.
@@ -663,6 +675,3 @@ metrics-ir: $(foreach level,frp_partition frp_top,$(foreach case,shift correlati
 	$(PYTHON) scripts/ir_summary.py $^
 
 metrics: metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilization metrics-clocks metrics-ir
-
-# Revision 2 (release 1.2): the change on the 1.1 layout and its checks
-include eco/revision2.mk

@@ -1,4 +1,4 @@
-# Revision 2: the spliced layout, its fill put back, extraction and timing in every mode
+# Metal change: the spliced layout, its fill put back, extraction and timing in every mode
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -110,7 +110,7 @@ foreach fill [$block getFills] {
     [expr {[$rect xMax] + $fill_grow}] [expr {[$rect yMax] + $fill_grow}] NONE
   incr kept_shapes
 }
-puts "revision 2: $kept_shapes fill shapes near the regions kept out"
+puts "metal change: $kept_shapes fill shapes near the regions kept out"
 set calls 0
 dict for {layer boxes} $areas {
   foreach box $boxes {
@@ -173,8 +173,8 @@ close $file
 clock_keepouts $block $::fill_clock_space $::fill_clock_neighbour_space bins
 pin_keepouts $block $::fill_pin_space bins
 clear_fill $block $bins
-puts "revision 2: fill put back in $calls regions, $added shapes kept and $dropped on other layers or outside dropped"
-summary_report revision2_fill.txt [fill_report $block]
+puts "metal change: fill put back in $calls regions, $added shapes kept and $dropped on other layers or outside dropped"
+summary_report change_fill.txt [fill_report $block]
 
 # Extraction and timing in every mode at both corners, scaled as for 1.1
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,6 +1,6 @@
-# The paths that revision 2 changes, timed alike on 1.1's top and on revision 2's: the DUMP_COUNT register's
-# functional data inputs (D, not the scan input), and in revision 2 every path through a net that the change's
-# record names. Func mode, on the flow's extraction of the final layout (slow copy for setup, fast copy for
+# The paths of a change, timed alike before and after it: the DUMP_COUNT register's functional data inputs (D,
+# not the scan input), which hold the read-clear path, and with a change record every path through a net that
+# the record names. Func mode, on the flow's extraction of the final layout (slow copy for setup, fast copy for
 # hold), as the stages time it.
 # Each line: changed_paths GROUP CHECK SLACK ENDPOINT. A group without a path is an error. With ROUTE_LIST,
 # the wire length of the nets that the change routes, as this layout has them ('changed_paths wire ...').

@@ -1,9 +1,9 @@
-# Revision 2: routing of the changed nets alone, with every other wire held where it is
+# Metal change: routing of the changed nets alone, with every other wire held where it is
 
 # The router moves neighbouring wires and clock trunks of a routed database even when they are fixed or
 # dont_touch. This session therefore reads the patched layout from DEF, turns every other routed net into a
 # special net with its own shapes as special wires, which the router keeps as they are, and routes the changed
-# nets. Only their wires and the fill are taken from here into the revision's layout (scripts/def_splice.py).
+# nets. Only their wires and the fill are taken from here into the changed layout (scripts/eco_def.py splice).
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -20,7 +20,7 @@ close $file
 # rule's spacing less the layer's, on the layers above Metal1 that the change may use: the router keeps the
 # layer's spacing from the obstruction and so the rule's from the wire. On Metal1 the clock wires are short pin
 # stubs, and a grown stub would cover the pins of neighbouring cells that the changed nets reach. The
-# obstructions stay in this session. make ndr-clearance-frp_top_rev2 checks the result on every layer.
+# obstructions stay in this session. scripts/ndr_clearance.py checks the result on every layer.
 set top_layer $::env(TOP_LAYER)
 set route_layers {}
 foreach layer [$tech getLayers] {
@@ -72,19 +72,19 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "revision 2: $held nets held as $shapes special shapes, [llength $keepouts] obstructions for the clock rule's spacing,\
+puts "metal change: $held nets held as $shapes special shapes, [llength $keepouts] obstructions for the clock rule's spacing,\
   [llength $changed] nets to route"
 
-# Global route of the changed nets, on the layers that the revision may change
+# Global route of the changed nets, on the layers that the change may use
 set_routing_layers -signal Metal1-$top_layer
-global_route -guide_file $::env(RESULTS_DIR)/revision2.guide -congestion_report_file $::env(REPORTS_DIR)/revision2_congestion.rpt \
+global_route -guide_file $::env(RESULTS_DIR)/change.guide -congestion_report_file $::env(REPORTS_DIR)/change_congestion.rpt \
   -allow_congestion -verbose
 
 # Fill out of the new routes' way
 # Fill on the routing layers is removed wherever a guide of a changed net lies within the fill rules' 0.6 um
 # spacing, and the router then sees only the held wires. The last step fills those places again.
 set guide_boxes {}
-set file [open $::env(RESULTS_DIR)/revision2.guide]
+set file [open $::env(RESULTS_DIR)/change.guide]
 foreach line [split [read $file] \n] {
   if {[llength $line] == 5} {
     lassign $line x0 y0 x1 y1 layer
@@ -111,7 +111,7 @@ foreach fill [$block getFills] {
     }
   }
 }
-puts "revision 2: [llength $removed] fill shapes removed along the guides"
+puts "metal change: [llength $removed] fill shapes removed along the guides"
 set file [open $::env(RESULTS_DIR)/fill_removed.txt w]
 puts $file [join $removed \n]
 close $file
@@ -137,7 +137,7 @@ lappend starts [string length $text]
 for {set index 0} {$index < [llength $entries]} {incr index} {
   set entry [string range $text [lindex $starts $index] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]
   if {![regexp {srcs:([^\n]*)} $entry -> sources]} {
-    error "revision 2: a violation without its sources in route_drc_all.rpt: [string trim $entry]"
+    error "metal change: a violation without its sources in route_drc_all.rpt: [string trim $entry]"
   }
   set obstruction [string match *obstruction:* $sources]
   set touches 0
@@ -155,10 +155,10 @@ for {set index 0} {$index < [llength $entries]} {incr index} {
 set drc [open $::env(REPORTS_DIR)/route_drc.rpt w]
 puts -nonewline $drc [join $kept ""]
 close $drc
-puts "revision 2: the router reports [llength $entries] violations, $aside of them between held wires and the\
+puts "metal change: the router reports [llength $entries] violations, $aside of them between held wires and the\
   clock rule's obstructions alone (set aside), [llength $kept] others"
 if {[llength $kept] > 0} {
-  error "revision 2: the router left [llength $kept] violations, see $::env(REPORTS_DIR)/route_drc.rpt"
+  error "metal change: the router left [llength $kept] violations, see $::env(REPORTS_DIR)/route_drc.rpt"
 }
 
 # The held nets go back to plain nets without wires, and the obstructions go: the DEF is read only for the
