@@ -13,7 +13,7 @@ NETLIST_frp_partition ?= $(B)/frp_partition/route.odb
 NETLIST_frp_top ?= $(B)/frp_top/route.odb
 EQUIVALENCE_CMD = $(PYTHON) tools/equivalence.py --threads $(THREADS) --remove-port scan_out --open-box-pin scan_in
 EQUIVALENCE_CHECKS = equivalence-frp_partition equivalence-frp_top
-# The job of each level's check, by level name; revision 2 of the top takes the top's
+# The job of each level's check, by level name
 EQUIVALENCE_JOB = tools/eqcheck_$(1).yaml
 
 define equivalence_check
