@@ -106,7 +106,8 @@ source flow/scan.tcl
 
 # Synchronizer stages in a chain
 # A synchronizer's first stage may feed its second stage and nothing else, or the crossing check fails, so
-# wherever a first stage falls in a chain its later stages follow it at once. Both lie on one clock root.
+# wherever a first stage falls in a chain its later stages follow it at once. Both lie on one clock root. A
+# later stage joins them only if every stage before it is in the same segment; otherwise it keeps its own place.
 proc synchronizer_stages_together {ordered} {
   set pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
   set stages {}
@@ -123,7 +124,13 @@ proc synchronizer_stages_together {ordered} {
     }
     set stage -1
     regexp $pattern [$inst getName] -> prefix stage
-    if {$stage > 0 && [dict exists $stages $prefix 0]} {
+    set pulled [expr {$stage > 0}]
+    for {set earlier 0} {$earlier < $stage} {incr earlier} {
+      if {![dict exists $stages $prefix $earlier]} {
+        set pulled 0
+      }
+    }
+    if {$pulled} {
       continue
     }
     lappend result $inst
@@ -286,6 +293,19 @@ foreach name $partitions {
   }
 }
 close $report
+
+# Every scan flop on exactly one chain
+set stitched 0
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  set scan_data [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$scan_data eq "NULL" || $scan_data eq $output} {
+    error "scan flop [$inst getName] is on no chain"
+  }
+  incr stitched
+}
+puts "scan chains: $stitched flops stitched"
 
 # Port buffers, electrical repair and setup
 estimate_parasitics -placement
