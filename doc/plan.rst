@@ -453,55 +453,6 @@ Sign-off's extraction does not see fill, so its slack is that of the layout with
 fill-bound-LEVEL`` bounds the fill's effect: it extracts the DEF once as it is and once with every fill
 shape as a grounded wire, which couples more than floating fill, and times every mode at both corners.
 
-Revision 2: a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is taken as taped out. Revision 2 (release 1.2) changes the top level's metal and vias alone:
-``DUMP_COUNT`` clears on an answered read, and the identity moves to version 2 (IDCODE 0x2F4A0001, ID
-0x46520101). The partition and every layer below Metal1 at both levels stay as released.
-
-The released RTL, testbench and flow stay as they are, so make still builds the 1.1 layout. The revision's
-RTL and testbench changes are patches in eco/ that ``make revision2-src`` applies to a copy in the build
-folder. The identity values go into the top's own files (``tap_controller``, ``register_block``), since the
-package is shared with the partition, whose RTL must stay that of its signed-off run.
-
-Before the change starts, ``make revision2-base`` compares each layer of both levels' rebuilt GDS with the
-digests of the 1.1 release in eco/ (written by scripts/layer_digest.py), and stops unless all match. The
-change (``make frp_top_rev2-route``) then runs in four steps on the routed, filled 1.1 top:
-
-#. The netlist edit on the 1.1 database (flow/top/revision2_netlist.tcl). The read clear is mapped onto
-   spare gates by hand from the patched RTL: clear_n is the NAND of the core's answer strobe without a
-   write and the read mux's existing decode of address 0x0009, and each count bit's D takes the AND of the
-   incrementer's bit and clear_n, bit 0 a mux that takes the dump strobe instead. The stage frees exactly
-   the spares and tie nets that it uses and writes them, each moved pin and each changed bit to a record.
-#. Every net whose pins changed loses its wiring (scripts/eco_def.py).
-#. Those nets are routed in a session of their own from the DEF (flow/top/revision2_route.tcl), in which
-   every other routed net is turned into a special net with its own shapes, so the router holds it exactly,
-   clock nets included. A special wire carries no non-default rule, so each clock wire above Metal1 is also
-   drawn as an obstruction grown by the clock rule's extra spacing, and new wire keeps that rule's spacing as
-   in a whole route (``make ndr-clearance-frp_top_rev2`` checks it). New wire goes on Metal1 to Metal4, and
-   fill on those layers is taken out along the new routes' guides. The router must leave no violation
-   other than those between held wires and the obstructions, which no changed net takes part in.
-#. The routed nets and the fill are spliced into the DEF, and the last step (flow/top/revision2_final.tcl)
-   refills the cleared places by the 1.1 rules, takes out fill within the rules' spacing of a new wire,
-   extracts and times every mode.
-
-No cell is added, removed, moved or resized. The 1.1 router ran other nets' Metal2 over many spare pins, and
-some spare inputs reach their tie only through a neighbour's pins, so only gates whose pins can still be
-reached are used: 35 spares in clusters 10 to 14 of the vertical arm, far from the arms' junction. Where a
-late signal meets a far cluster, the last gate sits in a near cluster and the inverter in the far one. The
-identity does not use the partner cells: IDCODE bits 28 and 29 swap their tie cells, and ID bit 0 takes its
-1 from the tie-high net of spare cluster 12. A partner had no net in 1.1, and sign-off counts a cell that
-gains its first net as added; the partner of ID bit 0 also lies under another net's Metal2 on its only
-track. The change leaves Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 as they were, and sign-off's
-``frozen`` check proves it, with the base layers, clock tree, ports and outline.
-
-Revision 2 is signed off as ``frp_top_rev2`` (signoff/frp_top_rev2.toml) with the top's limits, the patched
-RTL synthesized by the frozen synthesis script as its reference netlist, and goals that hold the cells
-added, removed, resized and moved at 0. ``make signoff`` builds 1.1, checks the digests, applies the change
-and signs off ``frp_partition`` and ``frp_top_rev2``. ``make signoff SIGNOFF_TOP=frp_top`` signs off
-revision 1.
-
 Power
 -----
 
@@ -548,17 +499,34 @@ correlator is disabled and idle, and while it runs it holds the input, the seque
 Identity bits
 ~~~~~~~~~~~~~
 
-The IDCODE is 0x1F4A0001 and the ID register reads 0x46520100. The IDCODE's version (bits 31:28) and
-manufacturer field (bits 11:1), and the ID register's low 16 bits, each come from a kit tie cell of their own
-(``identity_bit``), which synthesis and every repair keep. The part number, bit 0 and the ID register's high
-half are plain constants. The top's placement puts a tie cell of the other value beside each of the 31, in
-the next free sites of its row (1.92 µm centre to centre), with its output open, and fixes both. A new
-revision, or the manufacturer code that the chip assigns, is then a change of Metal1, Metal2 and their vias
-at the tie end of the bit's net: the wire is cut at the old tie cell's pin and joined to its partner's. Of
-the 31 nets, 14 reach their load over Metal3 as well, and that part of the wire stays as it is.
-``make identity-check`` lists every bit with its tie cell, its partner and their distance, reads each bit's
-value from the cell that drives the net, and fails on a missing partner, one of the same value, one more
-than 5 µm away, or a drawn value that differs from the RTL package's.
+Revision 3's IDCODE is 0x3F4A0001 and its ID register reads 0x46520200. The IDCODE's version sits in bits
+31:28. The ID register's second byte counts all-layer revisions and its low byte metal revisions, so a metal
+change of revision 3 would read 0x46520201. The two values are constants in the top's own files,
+``IDCODE_VALUE`` in ``tap_controller`` and ``ID_VALUE`` in ``register_block``, and the package that the
+partition shares holds none. The testbench keeps the fixed fields as constants (the part number, the
+manufacturer field, bit 0 and the ID register's high half) and takes the two revision fields from the plusargs
+``+idcode_version`` and ``+id_revision``, which design.json gives every bench run. A run without them fails.
+The netlist simulations take the same fields from make (``IDCODE_VERSION``, ``ID_REVISION``), so a later
+all-layer revision changes the run list and leaves the bench alone.
+
+The IDCODE's version and manufacturer field (bits 11:1) and the ID register's low 16 bits each come from a kit
+tie cell of their own (``identity_bit``), which synthesis and every repair keep. The part number, bit 0 and
+the ID register's high half are plain logic. The top's placement puts a partner tie cell of the other value
+beside each of the 31, in the next free sites of its row (1.92 µm centre to centre), and fixes both. Each
+partner drives a net of its own with no load, ``identity_partner_<field>_<bit>_open``. A new revision, or the
+manufacturer code that the chip assigns, then moves the bit's load onto the partner's net with Metal1, Metal2
+and Via1 at the tie end of the wire. A net that also reaches its load over Metal3 keeps that part of its wire.
+
+The partner's output pin must stay reachable on those layers. The top's route stage puts routing obstructions
+on Metal1 and Metal2 over every partner's output pin before global routing and takes them away after detailed
+routing, before the fill, which keeps its own distance from cell pins.
+
+``make identity-check`` lists every bit with its tie cell, its partner and their distance, and reads each
+bit's value from the cell that drives its load. It fails on a missing partner, a partner of the same value or
+more than 5 µm away, a partner without a net of its own, a partner whose net has a load, a partner's output
+pin under another net's Metal1 or Metal2, and a drawn value that differs from the constants in the top's RTL.
+After a metal change it reads the change's record, and a bit that the record names may take its value from the
+partner. The check fails on release 1.2's layout, where the partners had no nets.
 
 Capture on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,3 +561,95 @@ chain order:
      - the loaded toggle in stages 0 and 1, and stage 2 takes the loaded stage 0
 
 A run with ``CAPTURE_FAULT=extra_pulse`` forces a third pulse onto the core root, and it must fail.
+
+Revisions
+---------
+
+Revision 1 is releases 1.0 and 1.1. Release 1.1 changed the base layers once, to carry spare clusters, the
+identity bits as tie cells with partners, and metal fill, and kept the function and identity of 1.0 (IDCODE
+0x1F4A0001, ID 0x46520100).
+
+Revision 2 is release 1.2 (commit ``96039a8``), a metal-only change of the 1.1 top. ``DUMP_COUNT`` clears on
+an answered read, and the identity moved to IDCODE 0x2F4A0001 and ID 0x46520101. The released sources stayed
+as they were, and the revision's RTL and bench changes were patches that make applied to a copy of them. The
+build first held the rebuilt GDS of both levels to the layer digests of the 1.1 release. The change then
+edited the netlist of the routed, filled 1.1 top onto 35 spare gates, routed only the nets whose pins had
+changed with every other wire held, and put the fill back. Metal1 to Metal4 and Via1 to Via3 changed. Revision
+2 was signed off as ``frp_top_rev2``, with no cell added, removed, resized or moved (record 17 in the run
+table). Its patches, change stage and sign-off configuration now live only in its release commit.
+
+Revision 3 (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2's new path is strung over five spare clusters, with 9 mm of new wire. It became the block's worst
+setup path and lost 0.144 ns to grounded fill, and its sources existed only as a patch on revision 1's. A
+later job that changes more than metal (power or area recovery, a speed grade, a derivative) has to start from
+sources that are the product as it now is. Revision 3 is that base.
+
+The sources carry revision 2's function. ``DUMP_COUNT`` returns the count and clears it in the same core
+cycle, a dump whose last word leaves in that cycle leaves it at 1, and a read that a register-port reset cuts
+does not clear it (interface document, "Clearing the counters"). Every bench case of revision 2 stays. The
+identity moves to revision 3, as given under "Identity bits".
+
+The top is laid out afresh by the normal flow, from synthesis on, on 1.1's floorplan. Its outline, the
+partitions' places, the port positions and the pin order stay as in 1.1, so the chip sees the same abstract. A
+script compares the new top's LEF with a record of 1.1's top abstract that the release list keeps. Every
+target of the specification holds at both levels and flat. Where a margin comes out below 1.2's, the run
+record gives the path and its cause. ``make read-clear-paths`` times the ``DUMP_COUNT`` register's data
+inputs, which hold the read-clear path, and the record states that slack and its fill bound beside 1.2's. The
+top keeps its spare clusters, and its identity partners are ready for a metal change.
+
+The partition stays 1.1's. Its synthesized netlist is byte-identical with 1.1's, but the build still makes it
+again from an empty folder, and its synthesis reads every RTL file except the top's. Before the top's
+floorplan reads the partition's views, ``make frp_partition-release-layers`` compares the rebuilt partition
+GDS with the partition rows of 1.1's layer digests, written by scripts/layer_digest.py, and stops on any
+difference. The check runs in continuous integration and in ``make signoff``, and a copy with one cell moved
+by 0.48 µm fails it on 10 of its 41 lines. No script that the partition's stages read changes for the top's
+sake, and a fix that the top needs goes into the top's own scripts. If the digests ever differ, the partition
+is a new layout, is signed off as one, and the release says so.
+
+Sign-off keeps the configurations ``frp_partition`` and ``frp_top`` with the locked limits, and ``make
+signoff`` builds and signs off both from an empty build folder. Release 1.3 is the 1.1 partition with the
+revision 3 top. Once the testbench is locked, sign-off's lock check fails on the bench of every older commit,
+so an old release cannot be signed off again from its own commit. The release list therefore keeps the layer
+digests of every release's GDS, each written from a build of its release commit. A rebuild of an old release
+is judged against them, and its verdict stays that of its recorded release runs.
+
+A metal change of revision 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix or identity change that touches the top's metal alone would start from release 1.3 as taped out
+and use the tools that revision 2 left behind. We would take these steps.
+
+#. Build the 1.3 release commit and compare both levels' GDS with 1.3's layer digests in the release list
+   (``scripts/layer_digest.py compare``). Any difference stops the change, because the rebuilt layout would
+   not be the one whose masks exist.
+#. Edit the netlist of the routed, filled top database in a script written for the change. New logic goes
+   onto spare gates, any repair onto spare buffers, and an identity bit moves its load onto its partner's
+   net. Other nets' Metal2 may cover spare pins, as it did on 1.1's top, so only gates whose pins can still
+   be reached are used. Spares, partners and their nets are dont_touch, which also refuses new connections,
+   so the script frees exactly the cells and tie nets that it uses. It writes them, every moved pin, every
+   changed bit and every net whose pins changed to a change record.
+#. Strip the wiring of those nets from the DEF (``scripts/eco_def.py unroute``).
+#. Route them in a session of their own (flow/top/held_route.tcl), in which every other routed net is held as
+   special wires. Special wires lose the clock tree's non-default rule, so each clock wire above Metal1 is
+   also an obstruction grown by the rule's extra spacing. New wire stays on Metal1 to Metal4, and fill on
+   those layers is cleared along the new routes.
+#. Splice the new wiring and fill into the layout (``scripts/eco_def.py splice``). flow/top/change_final.tcl
+   then puts the fill back by the same rules, takes out fill within their spacing of a new wire, extracts the
+   layout and times every mode at both corners.
+#. Check the result. scripts/spare_check.py and scripts/identity_check.py read the change record and still
+   fail on any other difference. The fill clearance check and the clock-rule clearance check
+   (scripts/ndr_clearance.py) run on the final DEF. flow/top/changed_paths.tcl, which ``make
+   read-clear-paths`` runs, times the ``DUMP_COUNT`` inputs and, with the record, every path through the
+   change's nets, on the layout before and after the change.
+#. Sign off with a configuration of the change's own, which takes the top's limits. Its ``[frozen]`` table
+   starts from the 1.3 routed top database, keeps the base layers, clock tree, ports, pins, pin order and
+   outline, and lists every layer that stays (Via4, Metal5 and all above), so that sign-off proves the mask
+   list. Its goals hold cells added, removed, resized and moved at 0. Its bench runs give the new revision
+   fields, and the ID register must read 0x46520201.
+
+Revision 3's partners each drive a net of their own. Flipping a bit therefore only reconnects nets. The bit's
+load moves onto the partner's net, and the old tie cell keeps its own net without a load, as revision 2 left
+its released ties. Sign-off then counts no cell as added. A change of ID bit 0 alone, from 0x46520200 to
+0x46520201, touches Metal1, Metal2 and Via1.
