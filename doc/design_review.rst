@@ -7,10 +7,13 @@ was fixed from the frozen contents at 62%, and rows 28 to 32 from the review of 
 release 1.1 (spare cells, identity tie cells and metal fill), read against the released layout, the flow
 scripts and the kit's fill and density decks. Rows 33 to 36 come from the review of revision 2, the metal-only
 change of release 1.2, read against the released RTL, plan and flow. Row 37 was found after that, in the
-coupling of the revision's sign-off parasitics against 1.1's. Each row gives the failing case, its severity,
-what the design does about it, and the testbench run or flow run that covers it. A run named here is a
-``+test=`` run of the top-level testbench or a stage of the flow, and the run table in runs/ says which of
-them have been run and with what result.
+coupling of the revision's sign-off parasitics against 1.1's. The targets that rows 34 to 37 name belong to
+revision 2 and are kept only in its release commit. Rows 38 to 42 come from the review of revision 3, the
+all-layer base of release 1.3, read against the project as released in 1.2 and sign-off's rules on levels,
+function and the locked testbench. Each row gives the failing case, its severity, what the design does about
+it, and the testbench run or flow run that covers it. A run named here is a ``+test=`` run of the top-level
+testbench or a stage of the flow, and the run table in runs/ says which of them have been run and with what
+result.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +279,55 @@ them have been run and with what result.
      - Each clock wire above Metal1 is also an obstruction in the change's routing session, grown by the
        rule's spacing less the layer's.
      - ``make ndr-clearance-frp_top_rev2``, which fails on that first layout and passes on the revision's
+   * - 38
+     - The partition's synthesis reads every RTL file except the top's, the register block and the TAP
+       controller included, and its layout stages read flow scripts that the top shares, so revision 3 builds
+       it again. With 1.1's digests gone from main, a partition that came out different would be signed off
+       as a fresh layout while the release still called it 1.1's.
+     - serious
+     - The partition rows of 1.1's layer digests stay in main. make compares the rebuilt partition GDS with
+       them before the top's floorplan reads the partition's views, and stops on any difference. No script
+       that the partition's stages read changes for the top.
+     - ``make frp_partition-release-layers`` (in continuous integration and ``make signoff``), seen to fail
+       on a copy of the GDS with one cell moved by 0.48 µm, and the digest script's tests
+   * - 39
+     - The identity values were constants in the bench package, and the next job locks the bench. Power
+       recovery changes all layers and moves the identity again, and five of the twelve bench runs read it,
+       so the bench, the netlist simulations, coverage and mutants would fail, and the locked bench could not
+       be mended.
+     - serious
+     - The bench keeps the fixed identity fields as constants and takes the two revision fields from
+       plusargs that design.json gives every run. The netlist simulations take them from make.
+     - ``+test=tap`` without the plusargs, which fails, and with revision 2's values, which fails on
+       revision 3
+   * - 40
+     - The partner tie cells could not serve a metal change. A partner without a net counts as an added cell
+       once it gains one, and on 1.2's layout the partner of ID bit 0 lay under another net's Metal2 on its
+       only track, so revision 2 used no partner. The first metal change of revision 3 flips exactly that bit.
+     - serious
+     - Each partner drives a net of its own with no load, and the top's route holds obstructions on Metal1
+       and Metal2 over every partner's output pin until detailed routing ends.
+     - ``make identity-check``, which fails on a partner without its own net, with a load or under another
+       net's Metal1 or Metal2, and fails on 1.2's layout
+   * - 41
+     - Power at the receiver's 5 MS/s has no source of activity. Sign-off takes power from the full-rate
+       workload alone, its bench already holds twelve runs, and the power script read either sign-off's
+       instance table or a flat toggle rate. The low-rate figure would be a guess, and a low-rate bench mode
+       might never run before the lock.
+     - serious
+     - The workload run takes a pair rate, paced by absolute time. ``make signoff`` runs it at 5 MS/s on the
+       RTL and on the final netlists and fails unless both pass. The power script takes that netlist run's
+       activity at sign-off's corner, mode and parasitics.
+     - ``make signoff``, and the power script on the full-rate workload, which must come within 2% of
+       sign-off's power
+   * - 42
+     - Once the bench is locked, sign-off's lock check fails on the bench of any older commit, so releases
+       1.1 and 1.2 cannot be signed off again from their own commits.
+     - minor
+     - The release list keeps the layer digests of every release's GDS, each written from a build of its
+       release commit. A rebuild of an old release is judged by them, and its verdict stays that of its
+       recorded release runs.
+     - the release list's digests and ``scripts/layer_digest.py compare``
+
+The review of revision 3 also noted that the macros' clocks are already gated by their enables, so an idle
+macro costs only its leakage, and gating the macros further would save nothing.
