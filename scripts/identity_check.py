@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Identity bits of the top's layout: each bit's tie cell, its partner of the other value and the distance between them.
 
-Usage: identity_check.py [--reach UM] [--package FILE..] [--change CHANGE.txt] TOP.def.. -- LEF..
+Usage: identity_check.py [--reach UM] [--rtl FILE..] [--change CHANGE.txt] TOP.def.. -- LEF..
 
 A bit passes when its tie cell and a tie cell of the other value, named identity_partner_<field>_<bit>, are
 placed with their centres within the reach of each other, and one of the two drives the bit's load: the tie
 cell as built, the partner after a metal change. The reach of 5 um takes in the sites next to the tie cell in
 its row (1.92 um centre to centre) and the cell above or below it (3.78 um), so that a new value is a short
-jumper in Metal1 or Metal2 among the wires already there. Given the package, or the RTL files that hold the
-revision's own constants (IDCODE_VALUE, ID_VALUE), the values that the driving cells give must also be the
-RTL's IDCODE and ID. After a metal change, the change's record of bits ('bit FIELD BIT OLD NEW NET', FIELD
+jumper in Metal1 or Metal2 among the wires already there. Given the RTL files that hold the revision's
+constants (IDCODE_VALUE in the TAP controller, ID_VALUE in the register block), the values that the driving
+cells give must also be the RTL's IDCODE and ID. After a metal change, the change's record of bits ('bit FIELD BIT OLD NEW NET', FIELD
 idcode or id) names each bit whose load another tie cell drives now: that cell must drive NET and the bit's
 load, and its value counts for the bit. Every other bit is checked as built.
 """
@@ -19,7 +19,7 @@ import sys
 
 from layout_reader import LayoutError, read_def, read_lef, section
 
-# Field, tie cells' instance prefix, first bit in its register, width, and the package constant it belongs to
+# Field, tie cells' instance prefix, first bit in its register, width, and the register it belongs to
 FIELDS = (
     ("idcode_version", "u_tap.idcode_version", 28, 4, "IDCODE"),
     ("idcode_manufacturer", "u_tap.idcode_manufacturer", 1, 11, "IDCODE"),
@@ -29,21 +29,21 @@ TIES = {"sg13g2_tiehi": (1, "L_HI"), "sg13g2_tielo": (0, "L_LO")}
 PLACED = ("FIXED", "FIRM", "PLACED", "COVER")
 
 
-# Each value's constant, the revision's own name first
-CONSTANTS = {"IDCODE": ("IDCODE_VALUE", "IDCODE"), "BLOCK_ID": ("ID_VALUE", "BLOCK_ID")}
+# Each register's RTL constant
+CONSTANTS = {"IDCODE": "IDCODE_VALUE", "BLOCK_ID": "ID_VALUE"}
 
 
-def package_values(paths):
-    texts = [open(path).read() for path in paths]
+def rtl_values(paths):
     values = {}
-    for constant, names in CONSTANTS.items():
-        for name in names:
-            for text in texts:
-                match = re.search(rf"\b{name}\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
-                if match and constant not in values:
-                    values[constant] = int(match.group(1).replace("_", ""), 16)
-        if constant not in values:
-            raise LayoutError(f"{' '.join(paths)}: no 32-bit constant {' or '.join(names)}")
+    for register, name in CONSTANTS.items():
+        found = []
+        for path in paths:
+            with open(path) as stream:
+                found += re.findall(rf"\b{name}\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", stream.read())
+        if len(found) != 1:
+            count = "no" if not found else f"{len(found)} definitions of the"
+            raise LayoutError(f"{' '.join(paths)}: {count} 32-bit constant {name}")
+        values[register] = int(found[0].replace("_", ""), 16)
     return values
 
 
@@ -196,7 +196,8 @@ def check(path, lef, reach, expected, changes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reach", type=float, default=5.0, help="largest centre-to-centre distance in um")
-    parser.add_argument("--package", action="append", help="RTL file with IDCODE and BLOCK_ID, or IDCODE_VALUE and ID_VALUE; may repeat")
+    parser.add_argument("--rtl", "--package", dest="rtl", action="append",
+                        help="RTL file that holds IDCODE_VALUE or ID_VALUE; may repeat")
     parser.add_argument("--change", help="the metal change's record, with its 'bit' lines")
     parser.add_argument("defs", nargs="+")
     words = sys.argv[1:]
@@ -211,7 +212,7 @@ def main():
     faults = []
     try:
         lef = read_lef(lefs)
-        expected = package_values(arguments.package) if arguments.package else None
+        expected = rtl_values(arguments.rtl) if arguments.rtl else None
         changes = read_change(arguments.change) if arguments.change else {}
         if arguments.change and not changes:
             raise LayoutError(f"{arguments.change} changes no bit")

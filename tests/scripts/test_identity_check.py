@@ -30,10 +30,15 @@ MACRO sg13g2_inv_1
 END sg13g2_inv_1
 """
 
-PACKAGE = """package frp_pkg;
-  localparam logic [31:0] BLOCK_ID = 32'h4652_0100;
-  localparam logic [31:0] IDCODE = 32'h1F4A_0001;
-endpackage
+REGISTER_BLOCK = """module register_block;
+  localparam logic [31:0] ID_VALUE = 32'h4652_0100;
+endmodule
+"""
+
+TAP_CONTROLLER = """module tap_controller;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1F4A_0001;
+  assign idcode[0] = IDCODE_VALUE[0];
+endmodule
 """
 
 FIELDS = (("u_tap.idcode_version", "idcode_version", 28, 4, 0x1F4A0001),
@@ -51,7 +56,8 @@ def bits():
 
 
 def write_layout(folder, drop_partner=None, far_partner=None, same_partner=None, unloaded=None, drop_tie=None,
-                 swap_value=None, flipped=None, both_drive=None, package=PACKAGE):
+                 swap_value=None, flipped=None, both_drive=None, tap_controller=TAP_CONTROLLER,
+                 register_block=REGISTER_BLOCK):
     components, nets = [], []
     for index, (tie, partner, value) in enumerate(bits()):
         x, y = 10000, 3780 * (index + 1)
@@ -78,12 +84,14 @@ def write_layout(folder, drop_partner=None, far_partner=None, same_partner=None,
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "top.def").write_text("\n".join(text))
     (folder / "cells.lef").write_text(LEF)
-    (folder / "frp_pkg.sv").write_text(package)
+    (folder / "tap_controller.sv").write_text(tap_controller)
+    (folder / "register_block.sv").write_text(register_block)
     return folder
 
 
 def run(folder):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--package", str(folder / "frp_pkg.sv"), str(folder / "top.def"),
+    result = subprocess.run([sys.executable, str(SCRIPT), "--rtl", str(folder / "tap_controller.sv"),
+                             "--rtl", str(folder / "register_block.sv"), str(folder / "top.def"),
                              "--", str(folder / "cells.lef")], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -131,13 +139,13 @@ def test_value_other_than_rtl_fails(tmp_path):
     assert "BLOCK_ID: the tie cells give 00000180, the RTL 00000100" in output
 
 
-def test_flipped_bit_passes_with_the_package_changed_to_match(tmp_path):
-    code, output = run(write_layout(tmp_path, flipped=1, package=PACKAGE.replace("1F4A_0001", "3F4A_0001")))
+def test_flipped_bit_passes_with_the_rtl_changed_to_match(tmp_path):
+    code, output = run(write_layout(tmp_path, flipped=1, tap_controller=TAP_CONTROLLER.replace("1F4A_0001", "3F4A_0001")))
     assert code == 0, output
     assert "IDCODE bits F0000FFE: drawn 30000000, RTL 30000000" in output
 
 
-def test_flipped_bit_against_the_old_package_fails(tmp_path):
+def test_flipped_bit_against_the_old_rtl_fails(tmp_path):
     code, output = run(write_layout(tmp_path, flipped=1))
     assert code == 1
     assert "IDCODE: the tie cells give 30000000, the RTL 10000000" in output
@@ -147,6 +155,28 @@ def test_tie_cell_and_partner_both_driving_fails(tmp_path):
     code, output = run(write_layout(tmp_path, both_drive=7))
     assert code == 1
     assert "idcode_manufacturer bit 3: tie cell and partner both drive a load" in output
+
+
+def test_missing_rtl_constant_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, register_block=REGISTER_BLOCK.replace("ID_VALUE", "ID_WORD")))
+    assert code == 1
+    assert "no 32-bit constant ID_VALUE" in output
+    code, output = run(write_layout(tmp_path, tap_controller=TAP_CONTROLLER.replace(" = 32'h1F4A_0001", "")))
+    assert code == 1
+    assert "no 32-bit constant IDCODE_VALUE" in output
+
+
+def test_old_package_constants_fail(tmp_path):
+    package = "package frp_pkg;\n  localparam logic [31:0] BLOCK_ID = 32'h4652_0100;\n  localparam logic [31:0] IDCODE = 32'h1F4A_0001;\nendpackage\n"
+    code, output = run(write_layout(tmp_path, tap_controller=package, register_block=package))
+    assert code == 1
+    assert "no 32-bit constant IDCODE_VALUE" in output
+
+
+def test_constant_defined_twice_fails(tmp_path):
+    code, output = run(write_layout(tmp_path, tap_controller=TAP_CONTROLLER + REGISTER_BLOCK.replace("0100", "0200")))
+    assert code == 1
+    assert "2 definitions of the 32-bit constant ID_VALUE" in output
 
 
 def test_missing_lef_fails(tmp_path):
@@ -175,7 +205,7 @@ def swapped_layout(folder):
 
 
 def run_change(folder, change):
-    arguments = [sys.executable, str(SCRIPT), "--package", str(folder / "revision2.sv")]
+    arguments = [sys.executable, str(SCRIPT), "--rtl", str(folder / "revision2.sv")]
     if change is not None:
         (folder / "change.txt").write_text(change)
         arguments += ["--change", str(folder / "change.txt")]
