@@ -293,8 +293,9 @@ function-%:
 # Identity bits of the top, on its placed and routed layouts: each bit's tie cell and its partner of the other value
 identity-check: $(B)/frp_top/place.odb $(B)/frp_top/route.odb
 	@mkdir -p $(B)/frp_top/reports
-	@$(PYTHON) scripts/identity_check.py --package $(RTL_PACKAGE) $(B)/frp_top/place.def $(B)/frp_top/final.def \
-	  -- $(SC_LEF) > $(B)/frp_top/reports/identity_check.txt; status=$$?; cat $(B)/frp_top/reports/identity_check.txt; exit $$status
+	@$(PYTHON) scripts/identity_check.py --rtl rtl/tap_controller.sv --rtl rtl/register_block.sv \
+	  $(B)/frp_top/place.def $(B)/frp_top/final.def \
+	  -- $(TECH_LEF) $(SC_LEF) > $(B)/frp_top/reports/identity_check.txt; status=$$?; cat $(B)/frp_top/reports/identity_check.txt; exit $$status
 
 early-%: $(B)/%/place.odb
 	$(SIGNOFF) signoff/$*.toml --early $(B)/$*/place.def --out $(B)/signoff/early_$*
