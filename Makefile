@@ -351,7 +351,7 @@ signoff: handoff
 # identity bits, the mode rounds' case analysis, and the metal fill's clearance and its bound on timing
 LAYOUT_CHECKS = route-checks-frp_partition route-checks-frp_top spare-check-frp_partition spare-check-frp_top \
   identity-check mode-leftovers fill-clearance-frp_partition fill-clearance-frp_top fill-bound-frp_partition \
-  fill-bound-frp_top read-clear-paths
+  fill-bound-frp_top read-clear-paths abstract-check
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_CHECKS)
 
@@ -535,6 +535,14 @@ route-checks-%: $(B)/%/route.odb
 	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) || status=1; \
 	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
+
+# The top's abstract against release 1.1's: outline, pins, pin shapes and pin order, so that the chip sees the
+# same block
+.PHONY: abstract-check
+abstract-check: $(TOP_HANDOFF)/frp_top.lef scripts/abstract_compare.py
+	@mkdir -p $(B)/frp_top/reports
+	@$(PYTHON) scripts/abstract_compare.py compare doc/releases/release_1_1_top_abstract.txt $< \
+	  > $(B)/frp_top/reports/abstract_check.txt; status=$$?; cat $(B)/frp_top/reports/abstract_check.txt; exit $$status
 
 # The read-clear path: setup and hold at the DUMP_COUNT register's data inputs on the flow's extraction of the
 # routed top. A metal change's record (CHANGE_RECORD, ROUTE_LIST) adds the paths through its new nets.
