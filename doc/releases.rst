@@ -41,3 +41,33 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        (runs/17_revision2.rst). It differs from ``67149fc`` only in records, documents, the
        change's picture and the name by which the equivalence target finds its job. Later commits change
        records, documents and the DEF loading of the clock-rule spacing check.
+
+Layer digests
+-------------
+
+A release is identified by its GDS as well as by its commit. For each release the folder doc/releases/ keeps
+one digest per layer and level of its GDS, and one of its cell tree, written by ``scripts/layer_digest.py``
+from a build of the release commit. Each file's first line names the build and the command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Digests
+     - Written from
+   * - 1.1
+     - release_1_1_layers.txt
+     - a build of ``0722b89``
+   * - 1.2
+     - release_1_2_layers.txt
+     - a build of ``96039a8`` from an empty build folder, which also matches the GDS of the release runs
+       (build of ``67149fc``)
+
+Once the testbench is locked, sign-off's lock check fails on the testbench of any older commit, so an old
+release can no longer be signed off again from its own commit. A rebuild of an old release is then judged by
+its digests alone (``python3 scripts/layer_digest.py compare doc/releases/release_1_2_layers.txt
+build/frp_partition/final.gds build/frp_top_rev2/final.gds`` in a build of ``96039a8``, for example), and its
+verdict stays that of its recorded release runs.
+
+The partition of every release so far is release 1.1's, and ``make`` holds the rebuilt partition to the
+partition rows of release_1_1_layers.txt before the top's floorplan reads its views.
