@@ -547,7 +547,7 @@ module frp_tb;
   task automatic first_cycle_idcode(string what);
     logic [63:0] idcode;
     tap.scan_dr(32, 64'h0, idcode);
-    check(idcode[31:0] === IDCODE, $sformatf("IDCODE read from the first tck cycle after %s reads %h", what, idcode[31:0]));
+    check(idcode[31:0] === expected_idcode, $sformatf("IDCODE read from the first tck cycle after %s reads %h", what, idcode[31:0]));
     tap.reset_tap_by_tms();
   endtask
 
@@ -955,7 +955,7 @@ module frp_tb;
   } register_t;
 
   register_t registers [10] = '{
-    '{A_ID, BLOCK_ID, 32'h0, "ID"},
+    '{A_ID, 32'hx, 32'h0, "ID"},
     '{A_CONTROL, 32'h0, 32'h3, "CONTROL"},
     '{A_STATUS, 32'h1, 32'h0, "STATUS"},
     '{A_INTEGRATION, 32'h0, 32'hFF, "INTEGRATION"},
@@ -1540,7 +1540,7 @@ module frp_tb;
       host.claim();
       host.request_now(1'b0, A_ID, '0);
       host.wait_ack(data, ok);
-      check(ok && data === BLOCK_ID, $sformatf("ID read in the first cycle after a core reset: ack %b data %h", ok, data));
+      check(ok && data === expected_id, $sformatf("ID read in the first cycle after a core reset: ack %b data %h", ok, data));
       host.finish();
       host.give_back();
     end
@@ -1721,7 +1721,7 @@ module frp_tb;
         host.claim();
         host.request_now(1'b0, A_ID, '0);
         host.wait_ack(data, ok);
-        check(ok && data === BLOCK_ID, $sformatf("ID read from the first cycle after the resets: ack %b data %h", ok, data));
+        check(ok && data === expected_id, $sformatf("ID read from the first cycle after the resets: ack %b data %h", ok, data));
         host.finish();
         host.give_back();
       end
@@ -1772,15 +1772,15 @@ module frp_tb;
     // IDCODE is selected after reset; the tdi bits follow it out
     pattern = 64'h0123_4567_89AB_CDEF;
     tap.scan_dr(64, pattern, data_out);
-    check(data_out[31:0] === IDCODE, $sformatf("IDCODE after trst_n reads %h", data_out[31:0]));
+    check(data_out[31:0] === expected_idcode, $sformatf("IDCODE after trst_n reads %h, expected %h", data_out[31:0], expected_idcode));
     check(data_out[63:32] === pattern[31:0], $sformatf("bits after IDCODE read %h, expected %h", data_out[63:32], pattern[31:0]));
 
     // a scan split by Pause-DR
     tap.scan_dr(12, 64'h0, data_out, 1'b1);
-    check(data_out[11:0] === IDCODE[11:0], "IDCODE bits before Pause-DR");
+    check(data_out[11:0] === expected_idcode[11:0], "IDCODE bits before Pause-DR");
     tap.steps(1'b0, 3);
     tap.scan_dr(20, 64'h0, data_out);
-    check(data_out[19:0] === IDCODE[31:12], "IDCODE bits after Pause-DR");
+    check(data_out[19:0] === expected_idcode[31:12], "IDCODE bits after Pause-DR");
 
     // BYPASS delays tdi by one cycle and captures 0
     tap.scan_ir(IR_BYPASS, captured);
@@ -1804,7 +1804,8 @@ module frp_tb;
     tap.scan_ir(IR_BYPASS, captured);
     tap.reset_tap_by_tms();
     tap.scan_dr(32, 64'h0, data_out);
-    check(data_out[31:0] === IDCODE, $sformatf("IDCODE after Test-Logic-Reset reads %h", data_out[31:0]));
+    check(data_out[31:0] === expected_idcode,
+          $sformatf("IDCODE after Test-Logic-Reset reads %h, expected %h", data_out[31:0], expected_idcode));
 
     // the MBIST register reads clear after reset, and an update without start changes nothing
     mbist_select();
@@ -1830,7 +1831,7 @@ module frp_tb;
       tap.steps(1'b0, ignored);
       tap.scan_dr(32, 64'h0, data_out);
       tap.reset_tap_by_tms();
-      if (data_out[31:0] === IDCODE) begin
+      if (data_out[31:0] === expected_idcode) begin
         note($sformatf("after trst_n an IDCODE scan reads right when it starts %0d tck cycles later", ignored));
         break;
       end
@@ -1838,7 +1839,7 @@ module frp_tb;
     tap.monitor_on = 1'b1;
     tap.scan_ir(IR_IDCODE, captured);
     tap.scan_dr(32, 64'h0, data_out);
-    check(data_out[31:0] === IDCODE, $sformatf("IDCODE instruction reads %h", data_out[31:0]));
+    check(data_out[31:0] === expected_idcode, $sformatf("IDCODE instruction reads %h, expected %h", data_out[31:0], expected_idcode));
   endtask
 
   // mbist: all 24 macros through the TAP, with samples and an enable write during the run
@@ -2111,13 +2112,13 @@ module frp_tb;
     int count_before;
     power_on();
 
-    // identity of revision 2
+    // identity
     tap.scan_dr(32, 64'h0, idcode);
-    check(idcode[31:0] === IDCODE, $sformatf("IDCODE after trst_n reads %h", idcode[31:0]));
+    check(idcode[31:0] === expected_idcode, $sformatf("IDCODE after trst_n reads %h, expected %h", idcode[31:0], expected_idcode));
     tap.scan_ir(IR_IDCODE, captured);
     tap.scan_dr(32, 64'h0, idcode);
-    check(idcode[31:0] === IDCODE, $sformatf("IDCODE instruction reads %h", idcode[31:0]));
-    host.read_check(A_ID, BLOCK_ID, "ID");
+    check(idcode[31:0] === expected_idcode, $sformatf("IDCODE instruction reads %h, expected %h", idcode[31:0], expected_idcode));
+    host.read_check(A_ID, expected_id, "ID");
 
     // writes are ignored
     read_dump_count("DUMP_COUNT after reset");
@@ -2245,6 +2246,13 @@ module frp_tb;
     scan_en = 1'b0;
     scan_in = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Identity of the revision under test
+    if (!read_identity()) begin
+      $display("BENCH FAIL %s: the identity plusargs are missing or unreadable", test_name);
+      $finish;
+    end
+    foreach (registers[index]) if (registers[index].address == A_ID) registers[index].reset = expected_id;
 
     // Power-up reset edge
     // A two-state random start can leave the reset ports low already, and then no falling edge reaches the

@@ -83,8 +83,50 @@ package frp_tb_pkg;
   localparam logic [15:0] A_DUMP_COUNT = 16'h0009;
   localparam logic [15:0] A_ANGLE = 16'h0040;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4652_0200;
-  localparam logic [31:0] IDCODE = 32'h3F4A_0001;
+  // Identity
+  // Only the fixed fields are constants here. Every all-layer revision moves the IDCODE version and the ID
+  // register's low half, so each run gives them as +idcode_version=H (one hex digit, IDCODE bits 31:28) and
+  // +id_revision=HHHH (four hex digits, ID bits 15:0), and a run without them fails.
+  localparam logic [15:0] IDCODE_PART = 16'hF4A0;
+  localparam logic [10:0] IDCODE_MANUFACTURER = 11'h000;
+  localparam logic [15:0] ID_BLOCK = 16'h4652;
+  logic [31:0] expected_idcode = 'x;
+  logic [31:0] expected_id = 'x;
+
+  function automatic bit hex_plusarg(string name, int digits, output logic [31:0] value);
+    string text;
+    bit readable;
+    value = 'x;
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      check(1'b0, $sformatf("no +%s given: every run needs +idcode_version and +id_revision", name));
+      return 1'b0;
+    end
+    readable = text.len() == digits;
+    for (int index = 0; index < text.len(); index++) begin
+      byte character = text[index];
+      if (!(character inside {["0":"9"], ["a":"f"], ["A":"F"]})) readable = 1'b0;
+    end
+    if (!readable || $sscanf(text, "%h", value) != 1) begin
+      check(1'b0, $sformatf("+%s=%s is not %s", name, text, digits == 1 ? "one hex digit" : $sformatf("%0d hex digits", digits)));
+      value = 'x;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sets expected_idcode and expected_id from the run's plusargs
+  function automatic bit read_identity();
+    logic [31:0] version;
+    logic [31:0] revision;
+    bit found;
+    found = hex_plusarg("idcode_version", 1, version);
+    found &= hex_plusarg("id_revision", 4, revision);
+    if (!found) return 1'b0;
+    expected_idcode = {version[3:0], IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
+    expected_id = {ID_BLOCK, revision[15:0]};
+    note($sformatf("identity from plusargs: IDCODE %h, ID %h", expected_idcode, expected_id));
+    return 1'b1;
+  endfunction
 
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'b0001;

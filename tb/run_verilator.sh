@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds a testbench with Verilator and runs it once for each plusargs entry (default: its sign-off runs)
 # Usage: tb/run_verilator.sh [-l LEVEL] [-t TOP] [-f FILE ...] [PLUSARGS ...], for example
-# tb/run_verilator.sh "+test=stalls +seed=5" or tb/run_verilator.sh -l frp_partition -t partition_tb
+# tb/run_verilator.sh "+test=stalls +seed=5 +idcode_version=3 +id_revision=0200" or
+# tb/run_verilator.sh -l frp_partition -t partition_tb. A run of frp_tb fails without the identity plusargs.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
