@@ -374,8 +374,11 @@ SCAN_DEFINITIONS = $(PYTHON) scripts/scan_definitions.py --top $(FINAL_NETLIST_f
   --partition $(FINAL_NETLIST_frp_partition) --cells $(CELL_MODELS) $(PLATFORM_DIR)/verilog/$(MACRO).v
 MBIST_FAULT ?=
 CAPTURE_FAULT ?=
-# The bench package whose identity values the MBIST run reads over the TAP: each revision's own
-NETSIM_TB_PKG ?= tb/frp_tb_pkg.sv
+# Revision fields of the identity that the MBIST runs read over the TAP, by default those that the bench runs
+# of design.json give. A netlist of another revision needs its own, e.g. IDCODE_VERSION=2 ID_REVISION=0101.
+IDCODE_VERSION ?= $(firstword $(shell grep -o '+idcode_version=[0-9A-Fa-f]*' design.json | cut -d= -f2))
+ID_REVISION ?= $(firstword $(shell grep -o '+id_revision=[0-9A-Fa-f]*' design.json | cut -d= -f2))
+IDENTITY_PLUSARGS = +idcode_version=$(IDCODE_VERSION) +id_revision=$(ID_REVISION)
 
 .PHONY: scan-shift mbist-netlist mbist-fault xcheck scan-capture netlist-checks
 scan-shift:
@@ -389,7 +392,7 @@ mbist-netlist:
 	@mkdir -p $(B)/reports
 	@echo "MBIST through the TAP on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" > $(B)/reports/mbist_netlist.txt
 	@$(NETSIM_CMD) mbist-netlist $(NETSIM)/mbist $(B)/reports/mbist_netlist.txt mbist_tb $(NETSIM_FILES) \
-	  $(NETSIM_TB_PKG) tb/tap_host.sv tests/netlist/mbist_tb.sv $(if $(MBIST_FAULT),+fault=$(MBIST_FAULT))
+	  tb/frp_tb_pkg.sv tb/tap_host.sv tests/netlist/mbist_tb.sv $(IDENTITY_PLUSARGS) $(if $(MBIST_FAULT),+fault=$(MBIST_FAULT))
 
 MBIST_FAULT_CASE = 13:255:37:1
 MBIST_EXPECT ?= $(firstword $(subst :, ,$(MBIST_FAULT_CASE)))
@@ -398,7 +401,7 @@ mbist-fault:
 	@echo "MBIST with a stuck cell at $(MBIST_FAULT_CASE), macro $(MBIST_EXPECT) alone expected to fail, on" \
 	  "$(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" > $(B)/reports/mbist_fault.txt
 	@$(NETSIM_CMD) mbist-fault $(NETSIM)/mbist_fault $(B)/reports/mbist_fault.txt mbist_tb $(NETSIM_FILES) \
-	  $(NETSIM_TB_PKG) tb/tap_host.sv tests/netlist/mbist_tb.sv +fault=$(MBIST_FAULT_CASE) \
+	  tb/frp_tb_pkg.sv tb/tap_host.sv tests/netlist/mbist_tb.sv $(IDENTITY_PLUSARGS) +fault=$(MBIST_FAULT_CASE) \
 	  +expect_fail=$$(printf '%06x' $$((1 << $(MBIST_EXPECT))))
 
 # The X check shifts zeros through the longest traced chain before it reads scan_out

@@ -78,6 +78,12 @@ module mbist_tb;
     int matching;
     sram_fault_pkg::march_checked = 1'b1;
 
+    // Identity of the netlist's revision, from +idcode_version and +id_revision
+    if (!read_identity()) begin
+      $display("BENCH FAIL: the identity plusargs are missing or unreadable");
+      $finish;
+    end
+
     // Every domain in reset from the start, then released
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -110,8 +116,8 @@ module mbist_tb;
 
     // IDCODE is selected after trst_n
     tap.scan_dr(32, 64'h0, data_out);
-    check(data_out[31:0] === IDCODE, $sformatf("IDCODE reads %h, expected %h", data_out[31:0], IDCODE));
-    $display("REPORT IDCODE %h (expected %h)", data_out[31:0], IDCODE);
+    check(data_out[31:0] === expected_idcode, $sformatf("IDCODE reads %h, expected %h", data_out[31:0], expected_idcode));
+    $display("REPORT IDCODE %h (expected %h)", data_out[31:0], expected_idcode);
 
     // MBIST on every macro, then poll until done
     tap.scan_ir(IR_MBIST, captured);
