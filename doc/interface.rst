@@ -3,7 +3,8 @@ Mankato-FRP interface
 
 This is what an integrator and a testbench see at the ports of ``frp_top`` and ``frp_partition``. Timing
 budgets and the reasons behind the numbers are in the plan (Mankato-FRP plan, sections "Clocking" and
-"Timing budgets").
+"Timing budgets"). It describes revision 3, the current one. How the earlier revisions differ is listed
+under "Revisions" at the end.
 
 Top-level ports
 ---------------
@@ -206,9 +207,9 @@ access is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - see below
-     - Block identity. The low byte counts metal revisions: 0x46520100 in revision 1, 0x46520101 in
-       revision 2.
+     - 0x46520200
+     - Block identity. The second byte counts all-layer revisions and the low byte metal revisions, so a
+       metal change of revision 3 would read 0x46520201.
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -252,10 +253,10 @@ access is acknowledged.
      - [1:0] Enables for ``IRQ_STATUS``.
    * - 0x0009
      - ``DUMP_COUNT``
-     - RO, read clears (revision 2)
+     - RO, read clears
      - 0
-     - [15:0] Dumps completed, wrapping at 16 bits. Revision 1 counts from the core reset and never
-       clears. Revision 2 counts since the last answered read of this register (see below).
+     - [15:0] Dumps completed since the last answered read of this register, wrapping at 16 bits (see
+       below).
    * - 0x0040 + g
      - ``ANGLE[g]``
      - RW
@@ -266,12 +267,12 @@ access is acknowledged.
 Clearing the counters
 ~~~~~~~~~~~~~~~~~~~~~
 
-In revision 2 a read of ``DUMP_COUNT`` returns the count and clears it in the core cycle in which it
-executes, so the interrupt routine gets the number of dumps since its last visit, and a value above one
-shows a missed interrupt. A dump is counted at the core clock edge after the one on which its last word
-leaves (``result_valid``, ``result_ready`` and ``result_last`` high together). A read that executes in the
-cycle between those two edges returns the count without that dump and leaves the count at 1. Writes to ``DUMP_COUNT`` are ignored in both revisions. In revision 1 the
-count is never cleared.
+A read of ``DUMP_COUNT`` returns the count and clears it in the core cycle in which it executes, so the
+interrupt routine gets the number of dumps since its last visit, and a value above one shows a missed
+interrupt. A dump is counted at the core clock edge after the one on which its last word leaves
+(``result_valid``, ``result_ready`` and ``result_last`` high together). A read that executes in the cycle
+between those two edges returns the count without that dump and leaves the count at 1. Writes to
+``DUMP_COUNT`` are ignored.
 
 A read that a register-port reset cuts leaves the count unchanged, so the next answered read still returns
 it. The core sees ``reg_rst_n`` through a synchronizer, a few core cycles after it falls. A read that the
@@ -279,7 +280,7 @@ core executes from then on is executed without an answer (see "Resets") and does
 core had already answered clears the count, even if the reset then drops ``reg_ack`` before the host has
 seen it.
 
-``FRAME_ERRORS`` is the same in both revisions: a read returns the count and leaves it, and any write
+``FRAME_ERRORS`` is cleared by a write instead. A read returns the count and leaves it, and any write
 clears it. An error in the cycle of the clearing write leaves the count at 1. A clearing write executes
 about 30 core cycles after the routine's read, so an error counted in between is lost with the clear.
 Software that must not lose errors reads without clearing and keeps the difference between reads, which
@@ -342,8 +343,8 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 0b0001
      - 32 bits
-     - Reads 0x1F4A0001 in revision 1 and 0x2F4A0001 in revision 2 (version in bits 31:28, part
-       0xF4A0, manufacturer field 0 until the chip assigns one).
+     - Reads 0x3F4A0001 (version 3 in bits 31:28, part 0xF4A0, manufacturer field 0 until the chip
+       assigns one).
    * - MBIST
      - 0b1000
      - 26 bits
@@ -359,8 +360,7 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
 
 The IDCODE version (bits 31:28) and manufacturer field (bits 11:1) and the low 16 bits of the ``ID``
 register are each drawn as a tie cell with a tie cell of the other value beside it, so a new revision or
-manufacturer code is a change of the lower metal alone. Revision 2 moved IDCODE bits 28 and 29 and ``ID``
-bit 0 to their partner cells.
+manufacturer code is a change of the lower metal alone.
 
 MBIST data register
 ~~~~~~~~~~~~~~~~~~~
@@ -505,3 +505,34 @@ The partition's ports are internal to ``frp_top``. Every one is registered at th
 
 Outside scan shift, a macro's gated clock rises only in a cycle in which the macro is read or written, through
 its functional pins or its BIST port, and neither port's memory enable is high without a read or a write.
+
+Revisions
+---------
+
+The IDCODE version counts every revision, and the ``ID`` register counts them as its row in the register
+table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 44
+
+   * - Revision
+     - Layers changed
+     - IDCODE
+     - ``ID``
+     - ``DUMP_COUNT``
+   * - 1
+     - all
+     - 0x1F4A0001
+     - 0x46520100
+     - Counts dumps from the core reset, wrapping at 16 bits. Reads and writes leave it.
+   * - 2
+     - metal, from revision 1
+     - 0x2F4A0001
+     - 0x46520101
+     - Read clears, as described under "Clearing the counters".
+   * - 3
+     - all
+     - 0x3F4A0001
+     - 0x46520200
+     - Read clears, as in revision 2.
