@@ -1850,8 +1850,13 @@ module frp_tb;
     realtime capture;
     realtime first_update;
     realtime run_time;
+    logic [63:0] idcode;
     power_on();
     load_case("short");
+
+    // IDCODE first, as on the final netlist
+    tap.scan_dr(32, 64'h0, idcode);
+    check(idcode[31:0] === expected_idcode, $sformatf("IDCODE after trst_n reads %h, expected %h", idcode[31:0], expected_idcode));
 
     // a full run with pairs on offer and an enable write
     mbist_select();
