@@ -214,6 +214,13 @@ module frp_tb;
   realtime taken_time [MAX_PAIRS];
   realtime last_taken_time = 0;
 
+  // Pair pacing by absolute time: with a pace interval, pair k of a feed is offered no earlier than k
+  // intervals after the feed started, and the data ports hold their last pair in between, as a source
+  // at that rate would. An interval of 0 offers at once and randomizes idle data.
+  real pace_interval = 0.0;
+  realtime pace_start = 0;
+  int pace_offers = 0;
+
   function automatic int next_gap();
     int pick;
     pick = random_below(100);
@@ -240,9 +247,11 @@ module frp_tb;
     end
     if (sample_valid && !feed_on && feed_withdraw) sample_valid = 1'b0;
     if (!sample_valid) begin
-      sample_sop = random_next() % 2;
-      sample_left = random_next();
-      sample_right = random_next();
+      if (pace_interval == 0.0) begin
+        sample_sop = random_next() % 2;
+        sample_left = random_next();
+        sample_right = random_next();
+      end
       if (feed_on) begin
         if (gap_left > 0) begin
           gap_left--;
@@ -250,7 +259,8 @@ module frp_tb;
           sample_valid = 1'b1;
           sample_sop = 1'b0;
           offer_prefix = 1'b1;
-        end else if (feed_next < feed_end) begin
+        end else if (feed_next < feed_end && $realtime >= pace_start + pace_offers * pace_interval) begin
+          pace_offers++;
           sample_valid = 1'b1;
           sample_sop = case_memory[PAIR_BASE + feed_next][64];
           sample_left = case_memory[PAIR_BASE + feed_next][63:32];
@@ -270,6 +280,8 @@ module frp_tb;
     feed_prefix = prefix;
     gap_left = 0;
     feed_withdraw = 1'b0;
+    pace_start = $realtime;
+    pace_offers = 0;
     feed_on = 1'b1;
   endfunction
 
@@ -742,6 +754,13 @@ module frp_tb;
     int pairs;
     int longest;
     real pair_cycles;
+    real pair_rate_msps;
+    int window_pairs;
+    if ($value$plusargs("pair_rate_msps=%f", pair_rate_msps)) begin
+      check(pair_rate_msps > 0.0, $sformatf("pair rate %0.3f MS/s", pair_rate_msps));
+      pace_interval = 1000.0 / pair_rate_msps;
+      note($sformatf("pairs offered every %0.1f ns (%0.3f MS/s)", pace_interval, pair_rate_msps));
+    end
     power_on();
     load_case("workload");
     program_case(1'b0);
@@ -769,12 +788,24 @@ module frp_tb;
     $display("FIGURE steady_start_ns %0.1f", taken_time[LAGS]);
     $display("FIGURE steady_end_ns %0.1f", taken_time[pairs - 1]);
 
-    // sample_valid stays high, so no pair of the integration waits longer than one frame
+    // Macro accesses in the steady window, counted at the sample port: each pair taken makes one read and
+    // one write per partition and lag, so the window holds one pair's accesses per pair taken before its end
+    window_pairs = 0;
+    for (int pair = 0; pair < pairs; pair++) begin
+      if (taken_time[pair] >= taken_time[LAGS] && taken_time[pair] < taken_time[pairs - 1]) window_pairs++;
+    end
+    $display("FIGURE steady_pairs %0d", window_pairs);
+    $display("FIGURE steady_macro_reads %0d", window_pairs * all_partitions * LAGS);
+    $display("FIGURE steady_macro_writes %0d", window_pairs * all_partitions * LAGS);
+    $display("FIGURE dump_macro_reads %0d", WORDS);
+
+    // sample_valid stays high, or rises on the pace, so no pair of the integration waits longer than one
+    // frame beyond the pace interval
     longest = 1;
     for (int pair = 2; pair < pairs; pair++) begin
       if (taken_time[pair] - taken_time[pair - 1] > taken_time[longest] - taken_time[longest - 1]) longest = pair;
     end
-    check(taken_time[longest] - taken_time[longest - 1] < (real'(FRAME_CYCLES) + 0.5) * core_period,
+    check(taken_time[longest] - taken_time[longest - 1] < (real'(FRAME_CYCLES) + 0.5) * core_period + pace_interval,
           $sformatf("pair %0d taken %0.0f cycles after the one before, with sample_valid held high", longest,
                     (taken_time[longest] - taken_time[longest - 1]) / core_period));
 
