@@ -30,3 +30,6 @@ NETSIM_CMD = tools/netsim.sh
 
 # Global-route overflow, read from a level's route log
 ROUTE_OVERFLOW_CMD = $(PYTHON) tools/route_overflow.py
+
+# Activity of a netlist run's steady window, as SAIF, from a second run of the same bench
+ACTIVITY_CMD = tools/activity.sh
