@@ -40,11 +40,17 @@ start=$(date +%s.%N)
 code=0
 timeout 900 poppy sim -f "$build/activity.f" --top "$top" --timescale 1ns/1ps -nospecify --seed 1 \
   --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" "${plusargs[@]}" \
-  --activity "$saif" --activity-scope "$scope" --activity-from "$from_ps" -timeout "$to_ps" > "$log" 2>&1 || code=$?
+  --activity "$saif" --activity-scope "$scope" --activity-from "$from_ps" -timeout "$to_ps" \
+  --status "$build/activity.status" --status-ended > "$log" 2>&1 || code=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-if [[ $code -ne 0 || ! -s $saif ]] || grep -q 'BENCH FAIL\|\] ERROR ' "$log"; then
-  echo "activity: Poppy run failed or wrote no activity (exit $code), log $log" >&2
+# Poppy exits 1 when the time limit ends the run, and its status file then gives the time of the last event,
+# which the window's printed end (to 0.1 ns) may pass by a fraction of a nanosecond
+ended=$(sed -n 2p "$build/activity.status" 2>/dev/null)
+reached=$(awk -v line="$ended" -v end="$to_ps" 'BEGIN { split(line, word, " ");
+  print (word[1] == "timeout" && word[2] <= end && end - word[2] < 1000) ? "yes" : "no" }')
+if [[ $code -ne 1 || $reached != yes || ! -s $saif ]] || grep -q 'BENCH FAIL\|\] ERROR ' "$log"; then
+  echo "activity: Poppy run did not reach the window's end cleanly (exit $code, ended: $ended), log $log" >&2
   grep -m3 'BENCH FAIL\|\] ERROR \|rror' "$log" >&2
   exit 1
 fi
