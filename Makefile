@@ -664,5 +664,97 @@ metrics-ir: $(foreach level,frp_partition frp_top,$(foreach case,shift correlati
 
 metrics: metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilization metrics-clocks metrics-ir
 
+# Power baseline
+# The sustained-correlation workload at PAIR_RATE_MSPS MS/s (empty for the full rate), paced by absolute time, on the RTL
+# and on the final netlists, each failing unless the bench passes. The netlist run is repeated up to the end of
+# the steady window that it printed, for the activity of that window, and each level's power is taken from it
+# at sign-off's power corner, in the functional mode, on sign-off's own layout and parasitics. The top counts
+# each partition with the partition's power from the same run. `make power-baseline` runs both rates, and
+# `make power-correlation` holds the full rate to sign-off's power.
+PAIR_RATE_MSPS ?= 5
+POWER_RATE = $(if $(PAIR_RATE_MSPS),$(PAIR_RATE_MSPS)msps,full)
+POWER = $(B)/power/$(POWER_RATE)
+POWER_CORNER ?= typ_1p20V_25C
+POWER_SIGNOFF_frp_partition ?= $(SIGNOFF_OUT)/frp_partition
+POWER_SIGNOFF_frp_top ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
+POWER_VIEWS ?= $(VIEWS)
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib $(PLATFORM_DIR)/lib/$(MACRO)_$(POWER_CORNER).lib
+POWER_LIBS_frp_partition = $(POWER_LIBS)
+POWER_LIBS_frp_top = $(POWER_LIBS) $(POWER_VIEWS)/frp_partition_$(firstword $(subst _, ,$(POWER_CORNER))).lib
+POWER_LEFS_frp_partition = $(LEFS_frp_partition)
+POWER_LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(POWER_VIEWS)/frp_partition.lef
+
+# The workload run as design.json gives it, and the partition instance whose activity sign-off takes
+WORKLOAD_RUN := $(shell $(PYTHON) -c 'import json; print(next((run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=workload"), ""))')
+WORKLOAD_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PARTITION := $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/frp_partition.json"))["bench"]["instance"].split(".")[-1])')
+WORKLOAD_PLUSARGS = $(strip $(WORKLOAD_RUN) $(if $(PAIR_RATE_MSPS),+pair_rate_msps=$(PAIR_RATE_MSPS)))
+POWER_SCOPE_frp_partition = frp_tb/dut/$(POWER_PARTITION)
+POWER_SCOPE_frp_top = frp_tb/dut
+WORKLOAD_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) \
+  $(FINAL_NETLIST_frp_top) $(NETSIM_TB_PKG) tb/reg_host.sv tb/tap_host.sv tb/frp_tb.sv
+WORKLOAD_LOG = $(POWER)/netsim/workload-netlist.log
+WINDOW = $$(sed -n 's/^FIGURE steady_start_ns //p' $(WORKLOAD_LOG)) $$(sed -n 's/^FIGURE steady_end_ns //p' $(WORKLOAD_LOG))
+
+.PHONY: workload-rtl workload-netlist macro-power power power-baseline power-correlation
+workload-rtl:
+	@mkdir -p $(POWER)
+	@test -n "$(WORKLOAD_RUN)" || { echo "design.json has no workload run"; exit 1; }
+	@BUILD_DIR=$(CURDIR)/$(B)/workload_rtl tb/run_verilator.sh "$(WORKLOAD_PLUSARGS)" > $(POWER)/workload_rtl.txt; \
+	  status=$$?; cat $(POWER)/workload_rtl.txt; exit $$status
+
+$(POWER)/workload.saif: $(FINAL_NETLIST_frp_top) $(FINAL_NETLIST_frp_partition) FORCE
+	@mkdir -p $(POWER)/netsim
+	@test -n "$(WORKLOAD_RUN)" || { echo "design.json has no workload run"; exit 1; }
+	@echo "Workload $(WORKLOAD_PLUSARGS) on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
+	  > $(POWER)/workload_netlist.txt
+	@$(NETSIM_CMD) workload-netlist $(POWER)/netsim $(POWER)/workload_netlist.txt frp_tb $(WORKLOAD_FILES) \
+	  $(WORKLOAD_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD)
+	@grep '^FIGURE' $(WORKLOAD_LOG) | tee -a $(POWER)/workload_netlist.txt
+	@$(ACTIVITY_CMD) $(WORKLOAD_LOG) $@ $(subst /,.,$(POWER_SCOPE_frp_top)) $(POWER)/netsim frp_tb $(WORKLOAD_FILES) \
+	  $(WORKLOAD_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD) >> $(POWER)/workload_netlist.txt; \
+	  status=$$?; tail -1 $(POWER)/workload_netlist.txt; exit $$status
+
+workload-netlist: $(POWER)/workload.saif ;
+
+$(POWER)/activity_%.tsv: $(POWER)/workload.saif scripts/saif_activity.py
+	@$(PYTHON) scripts/saif_activity.py $< $(POWER_SCOPE_$*) $@ --window-ns $(WINDOW)
+
+# Each level in two sessions: the mode's port settings and clock network with its clocks, then the power
+# without them, so that every pin keeps the run's own activity
+POWER_ENV = LEF_FILES="$(POWER_LEFS_$*)" CORNER_LIB_FILES="$(POWER_LIBS_$*)" CORNER=$(POWER_CORNER) \
+  DEF_FILE=$(POWER_SIGNOFF_$*)/layout/final.def SPEF_FILE=$(POWER_SIGNOFF_$*)/parasitics/$(POWER_CORNER).spef \
+  DESIGN_NAME=$* POWER_DIR=$(@D)
+$(POWER)/frp_top/report.json: $(POWER)/frp_partition/report.json
+$(POWER)/frp_top/report.json: private BLOCK_RUNS = frp_partition $(POWER)/frp_partition/report.json
+$(POWER)/%/report.json: $(POWER)/activity_%.tsv flow/power_groups.tcl flow/workload_power.tcl
+	@mkdir -p $(@D)
+	@echo "power of $* at $(POWER_CORNER) from $< into $(@D)"
+	@$(POWER_ENV) SDC_FILE=$(SDC_$*) $(OPENROAD) flow/power_groups.tcl > $(@D)/groups.log 2>&1 \
+	  || { tail -5 $(@D)/groups.log; exit 1; }
+	@$(POWER_ENV) ACTIVITY_FILE=$< RUN_LOG=$(WORKLOAD_LOG) BLOCK_RUNS="$(BLOCK_RUNS)" \
+	  $(OPENROAD) flow/workload_power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
+	@grep '^activity on\|^power \|^groups:' $(@D)/power.log
+
+power-%: $(POWER)/%/report.json scripts/power_split.py
+	@$(PYTHON) scripts/power_split.py $(POWER)/$* --netlist $(POWER)/$*/netlist.v --out $(POWER)/$*/units.tsv \
+	  > $(POWER)/$*/split.txt; status=$$?; cat $(POWER)/$*/split.txt; exit $$status
+
+# Macro power from the Liberty's energy per read and write and the accesses that the netlist run counted
+macro-power: $(POWER)/frp_partition/report.json
+	@$(PYTHON) scripts/macro_power.py $(PLATFORM_DIR)/lib/$(MACRO)_$(POWER_CORNER).lib $(WORKLOAD_LOG) \
+	  --power-run $(POWER)/frp_partition > $(POWER)/macro_power.txt; status=$$?; cat $(POWER)/macro_power.txt; exit $$status
+
+power: workload-rtl power-frp_partition power-frp_top macro-power
+
+power-baseline:
+	@status=0; for rate in 5 ""; do $(MAKE) --no-print-directory power PAIR_RATE_MSPS=$$rate || status=1; done; exit $$status
+
+power-correlation:
+	@$(MAKE) --no-print-directory power-frp_partition power-frp_top PAIR_RATE_MSPS=
+	@$(PYTHON) scripts/power_compare.py $(B)/power/full/frp_partition $(POWER_SIGNOFF_frp_partition) \
+	  $(B)/power/full/frp_top $(POWER_SIGNOFF_frp_top) > $(B)/power/full/correlation.txt; \
+	  status=$$?; cat $(B)/power/full/correlation.txt; exit $$status
+
 # Revision 2 (release 1.2): the change on the 1.1 layout and its checks
 include eco/revision2.mk
