@@ -19,6 +19,7 @@ from pathlib import Path
 # Sum of the units against power_mw, and of the table's columns against the kinds
 TOLERANCE = 1e-4
 
+MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 KINDS = ["internal", "switching", "leakage"]
 GROUPS = ["clock", "sequential", "combinational", "macro", "pad"]
 
@@ -459,9 +460,6 @@ def split(run, netlist=None, given_blocks=None):
         raise SplitError(f"the units add up to {total:.4f} mW, power_mw is {figures['power_mw']:.4f} mW "
                          f"(tolerance {100 * TOLERANCE:.2f}%)")
     return report, totals, order, block_mw, total
-
-
-MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 
 def print_split(run, report, totals, order, block_mw, total, out=sys.stdout):
