@@ -99,6 +99,37 @@ foreach axis {1 2 1 2 1} {
   set parts $halves
 }
 
+# Synchronizers whole in one part
+# Every stage of a synchronizer but its last may feed the next stage alone, so all its stages go into the part
+# that holds its first stage, where the chain takes them one after another. Split over two parts, a middle
+# stage ended a segment and fed its lockup latch.
+set stage_pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
+set first_stages [dict create]
+set index 0
+foreach part $parts {
+  foreach flop $part {
+    if {[regexp $stage_pattern [[lindex $flop 0] getName] -> prefix stage] && $stage == 0} {
+      dict set first_stages $prefix $index
+    }
+  }
+  incr index
+}
+set grouped [lrepeat [llength $parts] {}]
+set index 0
+foreach part $parts {
+  foreach flop $part {
+    set target $index
+    if {[regexp $stage_pattern [[lindex $flop 0] getName] -> prefix stage] && [dict exists $first_stages $prefix]} {
+      set target [dict get $first_stages $prefix]
+    }
+    set members [lindex $grouped $target]
+    lappend members $flop
+    lset grouped $target $members
+  }
+  incr index
+}
+set parts $grouped
+
 # The quarters come west-south, west-north, east-south, east-north, with eight parts each
 set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
 
@@ -306,6 +337,26 @@ foreach flop $flops {
   incr stitched
 }
 puts "scan chains: $stitched flops stitched"
+
+# Each synchronizer stage but the last followed at once by the next
+set followed 0
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {![regexp $stage_pattern [$inst getName] -> prefix stage]} {
+    continue
+  }
+  foreach next $flops {
+    set next_inst [lindex $next 0]
+    if {[regexp $stage_pattern [$next_inst getName] -> next_prefix next_stage] && $next_prefix eq $prefix
+        && $next_stage == $stage + 1} {
+      if {[[$next_inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
+        error "scan chain: [$inst getName] is not followed by [$next_inst getName]"
+      }
+      incr followed
+    }
+  }
+}
+puts "scan chains: $followed synchronizer stages followed by their next stage"
 
 # Port buffers, electrical repair and setup
 estimate_parasitics -placement
