@@ -28,9 +28,7 @@ mkdir -p "$build"
 
 runs=("$@")
 if [[ ${#runs[@]} -eq 0 ]]; then
-  runs=("+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=fullscale" "+test=framing"
-        "+test=rotation" "+test=registers" "+test=resets" "+test=reset_all +seed=3"
-        "+test=tap" "+test=mbist")
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
 status=0
