@@ -1,8 +1,12 @@
 name,figure,value
 frp_partition,bench_dump_cycles,6144
+frp_partition,bench_dump_macro_reads,6144
 frp_partition,bench_mbist_cycles,2767
 frp_partition,bench_pair_cycles,7.953
 frp_partition,bench_steady_end_ns,27512.5
+frp_partition,bench_steady_macro_reads,22176
+frp_partition,bench_steady_macro_writes,22176
+frp_partition,bench_steady_pairs,231
 frp_partition,bench_steady_start_ns,15592.9
 frp_partition,cell_area_um2,421540
 frp_partition,core_area_um2,1.55249e+06
@@ -18,38 +22,24 @@ frp_partition,synth_cells,23519
 frp_partition,timed_endpoints,34522
 frp_partition,wire_length_um,1.7033e+06
 frp_top,bench_dump_cycles,6144
+frp_top,bench_dump_macro_reads,6144
 frp_top,bench_mbist_cycles,2767
 frp_top,bench_pair_cycles,7.953
 frp_top,bench_steady_end_ns,27512.5
+frp_top,bench_steady_macro_reads,22176
+frp_top,bench_steady_macro_writes,22176
+frp_top,bench_steady_pairs,231
 frp_top,bench_steady_start_ns,15592.9
-frp_top,cell_area_um2,496783
+frp_top,cell_area_um2,501881
 frp_top,core_area_um2,7.25533e+06
 frp_top,die_area_um2,7.25533e+06
-frp_top,excepted_endpoints,10608
+frp_top,excepted_endpoints,10584
 frp_top,exceptions,24
-frp_top,hold_slack_ns,0.060986
+frp_top,hold_slack_ns,0.065584
 frp_top,max_delays_ns,8.5
 frp_top,period_ns,6.45
-frp_top,power_mw,394.854
-frp_top,setup_slack_ns,0.351404
-frp_top,synth_cells,24403
-frp_top,timed_endpoints,43684
-frp_top,wire_length_um,2.17685e+06
-frp_top_rev2,bench_dump_cycles,6144
-frp_top_rev2,bench_mbist_cycles,2767
-frp_top_rev2,bench_pair_cycles,7.953
-frp_top_rev2,bench_steady_end_ns,27512.5
-frp_top_rev2,bench_steady_start_ns,15592.9
-frp_top_rev2,cell_area_um2,496783
-frp_top_rev2,core_area_um2,7.25533e+06
-frp_top_rev2,die_area_um2,7.25533e+06
-frp_top_rev2,excepted_endpoints,10608
-frp_top_rev2,exceptions,24
-frp_top_rev2,hold_slack_ns,0.061743
-frp_top_rev2,max_delays_ns,8.5
-frp_top_rev2,period_ns,6.45
-frp_top_rev2,power_mw,394.866
-frp_top_rev2,setup_slack_ns,0.340497
-frp_top_rev2,synth_cells,24490
-frp_top_rev2,timed_endpoints,43684
-frp_top_rev2,wire_length_um,2.18507e+06
+frp_top,power_mw,394.686
+frp_top,setup_slack_ns,0.42364
+frp_top,synth_cells,24500
+frp_top,timed_endpoints,43674
+frp_top,wire_length_um,2.23552e+06
