@@ -149,10 +149,11 @@ remove_fillers
 set_dont_touch $port_nets
 global_route -start_incremental
 
-# Setup is mended here by sizing alone. The routed junction of the two arms has no tracks to spare, and the
-# 1,000 to 1,500 buffers that a setup repair with buffering put there left its incremental global route over
-# capacity.
-repair_timing -setup -setup_margin 0.4 -skip_buffering
+# Setup is mended here by sizing alone, and only below 0.1 ns. The routed junction of the two arms has no
+# tracks to spare: the 1,000 to 1,500 buffers that a setup repair with buffering put there left its
+# incremental global route over capacity, and so did sizing up to a 0.4 ns margin (1,757 cells upsized,
+# 12 gcell edges over) or a 0.2 ns one (816 cells, 1 edge).
+repair_timing -setup -setup_margin 0.1 -skip_buffering
 set before [cell_names $block]
 repair_timing -hold -hold_margin 0.03
 set hold_area [new_cell_area $block $before]
