@@ -313,8 +313,8 @@ Revision 2 change note
 ----------------------
 
 Release 1.2 is the 1.1 partition with revision 2 of the top, a metal-only change on 1.1's base layers. Its
-views are made under ``build/frp_top_rev2/handoff/`` by ``make frp_top_rev2-handoff``, with the same files
-and names as the top's, and the partition's views are 1.1's. The change, as the chip receives it:
+views were made under ``build/frp_top_rev2/handoff/`` by ``make frp_top_rev2-handoff`` at its release commit
+(``96039a8``), with the same files and names as the top's, and the partition's views are 1.1's. The change, as the chip receives it:
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +351,32 @@ and names as the top's, and the partition's views are 1.1's. The change, as the 
 Nothing at the block's ports changes, so the chip's constraints, floorplan and supply connections stay as
 for 1.1. The scan chains, their order and the MBIST path are unchanged, and the scan definitions of revision
 2 are traced again from its netlist (``scan_definitions_frp_top.txt`` in its hand-off folder).
+
+Revision 3 note
+---------------
+
+Release 1.3 is the 1.1 partition with revision 3 of the top, laid out afresh on every layer. The chip sees the
+same block: the outline, the partitions' places, every port's position, layer and shape, and the pin order
+along each edge are 1.1's, which ``make abstract-check`` shows against the record of 1.1's top abstract
+(doc/releases/release_1_1_top_abstract.txt), and the supply taps and their grid are drawn by the same
+scripts. The top's GDS, netlist, parasitics, timing views and scan definitions are new and replace 1.2's as
+a whole, and the partition's views are 1.1's (its GDS matches 1.1's layer digests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Revision 3
+   * - Function
+     - As revision 2: ``DUMP_COUNT`` (0x0009) clears on an answered read. IDCODE 0x3F4A0001 (version 3), ID
+       0x46520200.
+   * - Masks
+     - Every layer of the top is new. The partition's layers are 1.1's.
+   * - Spares and identity partners
+     - The top has its 36 spare clusters (540 cells) again, placed anew. Each identity partner drives a net
+       of its own with no load, and no other net's Metal1 or Metal2 covers its output pin, so a metal change
+       that flips an identity bit reconnects nets alone. Such a change of revision 3 reads ID 0x46520201.
+   * - Scan
+     - 32 chains through the same ports and partition chains, traced again from the new netlist
+       (``scan_definitions_frp_top.txt``). Their order inside the top is new.
