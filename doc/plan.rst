@@ -481,6 +481,145 @@ arm and 9.76 µm from each partition. Counted from the die's edge instead, as at
 that fall inside the arm depends on where its edges land on the pitch, and the 62% outline lost one of each
 net there, which raised the top's drop by about half of its rise from 0.84% to 0.95%.
 
+Power baseline
+~~~~~~~~~~~~~~
+
+The receiver needs 5 MS/s, a quarter of the block's rate, so in use the block is idle most of the time. We
+measure the power at both rates so that a later job can set its targets. Sign-off's power is taken at the
+typical corner (1.20 V, 25 °C) in the functional mode, on its own extraction, with the activity of the
+full-rate workload over its steady window. ``scripts/power_split.py`` splits it by kind, by group and by unit,
+placing every instance by its RTL or flow name, or a numbered cell by the named cells that its output reaches.
+It fails on an instance that it cannot place and on units that do not add up to sign-off's ``power_mw``.
+
+For 5 MS/s the workload run takes ``+pair_rate_msps=5``, which offers pair k no earlier than k/5 µs after the
+feed starts and holds the data ports between pairs. ``make power-baseline`` runs it on the RTL and on the
+final netlists, and from the netlist run it takes that run's activity over the steady window it prints (as
+SAIF), and computes the power with OpenROAD at sign-off's corner, mode, layout and parasitics, with the same
+split. The same script on the full-rate run comes within 0.43% of sign-off's power at each level (``make
+power-correlation``). Each partition at the top counts with the partition's own figure from the same run.
+
+.. list-table:: Workload power in mW (typical corner; run 70)
+   :header-rows: 1
+
+   * - Split
+     - Partition, full rate
+     - Partition, 5 MS/s
+     - Top, full rate
+     - Top, 5 MS/s
+   * - Internal
+     - 74.14
+     - 30.50
+     - 26.90
+     - 26.35
+   * - Switching
+     - 15.44
+     - 13.80
+     - 7.82
+     - 7.27
+   * - Leakage
+     - 0.007
+     - 0.007
+     - 0.006
+     - 0.006
+   * - Partitions (four, each at its own figure)
+     - 
+     - 
+     - 358.33
+     - 177.24
+   * - Clock
+     - 7.00
+     - 6.98
+     - 8.70
+     - 8.70
+   * - Sequential
+     - 21.52
+     - 20.30
+     - 24.99
+     - 24.48
+   * - Combinational
+     - 13.61
+     - 11.96
+     - 1.03
+     - 0.44
+   * - Macros (the SRAMs; at the top, the partitions)
+     - 47.46
+     - 5.08
+     - 358.33
+     - 177.24
+   * - Total
+     - 89.58 (sign-off 89.97)
+     - 44.31
+     - 393.05 (sign-off 394.59)
+     - 210.86
+
+The partition's units at full rate and at 5 MS/s are the multipliers (18.17 and 17.81 mW), the SRAM macros
+and the registers at their pins (47.80 and 5.38), the accumulators (7.50 and 5.92), the window (7.28 and
+6.49), the clock tree (6.95 and 6.95), the pin registers (0.69 and 0.63), the dump read (0.52 and 0.51), the
+sequencer (0.33 and 0.31), the MBIST compare (0.23 and 0.20) and the hold buffers (0.10 and 0.09). At the top
+they are the clock tree (8.69 and 8.69 mW), the angle table (6.87 and 6.87), the derotator (5.71 and 4.97), the
+result sequencer (5.09 and 5.09), the estimator (2.65 and 2.65), the input stage (1.26 and 1.15), the register
+block (1.19 and 1.19), the MBIST engine (1.11 and 1.11), the integration control (0.71 and 0.68), the
+broadcast (0.64 and 0.45), the clock crossings, lockup latches, register port, TAP, clock controllers and
+resets (0.77 together at either rate) and the hold buffers (0.02 and 0.01).
+
+The macros' own figure is low. From the Liberty each read takes 49.63 pJ and each write 63.44 pJ, and the
+workload makes one read and one write per partition and lag for each accepted pair, so a partition's macros
+draw 52.59 mW at full rate and 13.57 mW at 5 MS/s, against the timer's 47.46 and 5.08 mW. The timer weighs the
+gated clock's toggles by the enable's probability a second time, which costs most where the enable is rarely
+high. The macros' clocks are gated by their enables, so an idle macro draws only its leakage, 0.2 µW.
+Corrected for this, the block draws about 413 mW at full rate and 245 mW at 5 MS/s.
+
+Most of the power at 5 MS/s is spent while no pair is in flight. The candidates for recovery, with their
+measured base and a first-order estimate of the saving for the whole block, are below. None is built in
+this release.
+
+.. list-table:: Recovery candidates (estimates, whole block)
+   :header-rows: 1
+
+   * - Candidate
+     - Measured base
+     - Saving, full rate / 5 MS/s
+   * - Clock gating of registers loaded with an enable: 858 a partition (850 in the window, loaded once a
+       pair) and 2,904 at the top (angle table 1,024, result sequencer 697, estimator 374, MBIST 162, TAP 93,
+       none loaded in the steady window)
+     - partition 5.04 / 4.57 mW, top 18.25 / 18.13 mW
+     - 32 / 33 mW
+   * - Operand isolation of the multipliers: the lane phase keeps cycling while no pair is valid, so the y
+       operand changes every cycle
+     - multipliers, accumulators and operand registers 27.0 / 25.1 mW a partition
+     - 0.4 / 45 mW
+   * - Clock gating of the lane pipeline's 1,072 flops a partition, which have no enable, while no frame is
+       active
+     - 7.2 mW a partition (clock part)
+     - 0 / 20 mW
+   * - Read-data registers (384 a partition) loaded every cycle, though DOUT holds between reads
+     - 2.89 / 2.46 mW a partition
+     - 5 / 9 mW
+   * - Broadcast bus and the partitions' pin registers while no pair is sent (the bus already holds its
+       value between pairs)
+     - top 0.64 / 0.45 mW, 0.45 / 0.41 mW a partition
+     - 1.8 / 1.9 mW
+   * - Sizing down cells with slack (1,317 combinational cells of 2× drive or more with over 1 ns of setup
+       slack)
+     - 1.13 / 0.90 mW a partition, 0.07 / 0.03 mW at the top
+     - 1.6 / 1.3 mW
+   * - The clock tree's buffers above gated leaves
+     - 6.95 mW a partition and 8.69 mW at the top
+     - 12 / 26 mW
+   * - Derotator pipeline (850 flops) gated by a valid flag
+     - 5.71 / 4.97 mW
+     - 4 / 4 mW
+   * - Dump read, MBIST compare and their pin registers while idle
+     - 0.92 mW a partition
+     - 3.4 / 3.4 mW
+   * - Reads in an integration's first pulse, which are read and then discarded (a quarter of the reads in
+       the workload's four-pulse integration, fewer in longer ones)
+     - part of the macros' access power
+     - 23 / 6 mW
+
+The savings overlap, so they do not add up. The estimates take 6.7 µW of clock power for each idle flop and a
+clock gate for every 16 flops, with load rates from the RTL.
+
 Test
 ----
 
