@@ -41,6 +41,15 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        (runs/17_revision2.rst). It differs from ``67149fc`` only in records, documents, the
        change's picture and the name by which the equivalence target finds its job. Later commits change
        records, documents and the DEF loading of the clock-rule spacing check.
+   * - 1.3
+     - the commit that adds this row
+     - 69 (partition) and 70 (revision 3 top), at ``ccbcdbe``
+     - 71 and 72
+     - Revision 3, the all-layer base: revision 2's function in the sources, the identity at version 3
+       (IDCODE 0x3F4A0001, ID 0x46520200), the top laid out afresh on 1.1's floorplan with 1.1's abstract,
+       identity partners ready for a metal change, and the power measured at full rate and at 5 MS/s. The
+       partition is 1.1's, held to its layer digests (runs/18_revision3.rst). The release commit differs from
+       ``ccbcdbe`` only in records, documents and the pending row's reason.
 
 Layer digests
 -------------
@@ -62,6 +71,10 @@ from a build of the release commit. Each file's first line names the build and t
      - release_1_2_layers.txt
      - a build of ``96039a8`` from an empty build folder, which also matches the GDS of the release runs
        (build of ``67149fc``)
+   * - 1.3
+     - release_1_3_layers.txt
+     - the build of ``ccbcdbe`` from an empty build folder (runs 69 to 72); the release commit changes no
+       stage's input
 
 Once the testbench is locked, sign-off's lock check fails on the testbench of any older commit, so an old
 release can no longer be signed off again from its own commit. A rebuild of an old release is then judged by

@@ -727,11 +727,110 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 32 checks (record compared, frozen 12 of 12, goals 8 of 8)
      - 17_revision2
+   * - 64
+     - ``480b091``
+     - revision 3 top
+     - route, hand-off
+     - flow +0.226
+     - 0
+     - +0.056 (flow, capture fast)
+     - 0
+     - 0 router
+     - hand-off's chain trace: a scan flop on no chain (``u_reg_ack_crossing`` settle stage 3)
+     - 18_revision3
+   * - 65
+     - ``add3f6d``
+     - both
+     - trial ``make signoff`` on the dev build
+     - +0.376 (top)
+     - 0
+     - +0.063
+     - 0
+     - 0 router
+     - partition SIGNOFF PASS (30); top FAIL: crossings (a synchronizer's middle stage fed a lockup latch), and gatesim, power, ir after the bench changed during the run
+     - 18_revision3
+   * - 66
+     - ``7f112d6``
+     - revision 3 top
+     - whole sign-off with ``--record``; netlist simulations, 5 MS/s runs, power baseline, layout checks
+     - +0.424
+     - 0
+     - +0.066
+     - 12 gcell edges after the routed repair
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS (30); route checks FAIL on the incremental global route's overflow
+     - 18_revision3
+   * - 67
+     - ``7f112d6``
+     - revision 3 top
+     - route stage variants from one clocked database: 100 passes, margin 0.2 ns, 0.1 ns, 0
+     - flow +0.165, +0.189, +0.089, +0.089
+     - 0
+     - +0.056 (flow)
+     - 12, 1, 0, 0 gcell edges
+     - 0 router
+     - the repair's margin decided at the incremental global route
+     - 18_revision3
+   * - 68
+     - ``d0bfed6``
+     - revision 3 top
+     - route at the 0.1 ns margin; sign-off's timing, size, placement, routing, power and constraint checks with ``--record``
+     - +0.233
+     - 0
+     - +0.067
+     - 0
+     - 0 router
+     - SIGNOFF PARTIAL (8 checks, all passed); record written (``ccbcdbe``)
+     - 18_revision3
+   * - 69
+     - ``ccbcdbe``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks; GDS matches 1.1's layer digests
+     - 18_revision3
+   * - 70
+     - ``ccbcdbe``
+     - revision 3 top
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.233 (sign-off and flat)
+     - 0
+     - +0.067 (sign-off, capture fast), +0.070 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks; every project script passes, 5 MS/s runs on RTL and netlists pass; strict antenna deck 0 violations
+     - 18_revision3
+   * - 71
+     - ``ccbcdbe``
+     - partition
+     - release run (``signoff run --release``) on the build of run 69
+     - +0.447
+     - 0
+     - +0.047 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 18_revision3
+   * - 72
+     - ``ccbcdbe``
+     - revision 3 top
+     - release run (``signoff run --release``) on the build of run 70
+     - +0.233
+     - 0
+     - +0.067 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks (record compared)
+     - 18_revision3
 
-Pictures: ``top_route.png`` is the routed top level of run 54 (commit ``ec1ad4c``), drawn without metal fill, and
+Pictures: ``top_route.png`` is the routed top level of run 70 (commit ``ccbcdbe``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
 30's clocked database) and at the 62% outline (runs 41 and 43), drawn by ``make frp_partition-congestion``
 (record 14_outline_closure). ``17_revision2_change.png`` is revision 2's change on the build of run 61: the
-spare cells' area with the 72 rerouted nets highlighted (``make revision2-image``).
+spare cells' area with the 72 rerouted nets highlighted (``make revision2-image`` at release 1.2's commit ``96039a8``).
