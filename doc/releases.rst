@@ -42,13 +42,13 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        change's picture and the name by which the equivalence target finds its job. Later commits change
        records, documents and the DEF loading of the clock-rule spacing check.
    * - 1.3
-     - the commit that adds this row
+     - ``39e1a2e``
      - 69 (partition) and 70 (revision 3 top), at ``ccbcdbe``
      - 71 and 72
      - Revision 3, the all-layer base: revision 2's function in the sources, the identity at version 3
        (IDCODE 0x3F4A0001, ID 0x46520200), the top laid out afresh on 1.1's floorplan with 1.1's abstract,
        identity partners ready for a metal change, and the power measured at full rate and at 5 MS/s. The
-       partition is 1.1's, held to its layer digests (runs/18_revision3.rst). The release commit differs from
+       partition is 1.1's, held to its layer digests (runs/18_revision3.rst). ``39e1a2e`` differs from
        ``ccbcdbe`` only in records, documents and the pending row's reason.
 
 Layer digests
