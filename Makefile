@@ -729,7 +729,9 @@ workload-rtl:
 	@BUILD_DIR=$(CURDIR)/$(B)/workload_rtl tb/run_verilator.sh "$(WORKLOAD_PLUSARGS)" > $(POWER)/workload_rtl.txt; \
 	  status=$$?; cat $(POWER)/workload_rtl.txt; exit $$status
 
-$(POWER)/workload.saif: $(FINAL_NETLIST_frp_top) $(FINAL_NETLIST_frp_partition) FORCE
+# The run is redone when the netlists, the bench or its runs change, so that power-correlation after
+# power-baseline reuses the full-rate run instead of simulating it again
+$(POWER)/workload.saif: $(WORKLOAD_FILES) design.json tools/activity.sh tools/netsim.sh
 	@mkdir -p $(POWER)/netsim
 	@test -n "$(WORKLOAD_RUN)" || { echo "design.json has no workload run"; exit 1; }
 	@echo "Workload $(WORKLOAD_PLUSARGS) on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
@@ -753,6 +755,7 @@ POWER_ENV = LEF_FILES="$(POWER_LEFS_$*)" CORNER_LIB_FILES="$(POWER_LIBS_$*)" COR
   DESIGN_NAME=$* POWER_DIR=$(@D)
 $(POWER)/frp_top/report.json: $(POWER)/frp_partition/report.json
 $(POWER)/frp_top/report.json: private BLOCK_RUNS = frp_partition $(POWER)/frp_partition/report.json
+$(foreach level,frp_partition frp_top,$(eval $(POWER)/$(level)/report.json: $(POWER_SIGNOFF_$(level))/report.json))
 $(POWER)/%/report.json: $(POWER)/activity_%.tsv flow/power_groups.tcl flow/workload_power.tcl
 	@mkdir -p $(@D)
 	@echo "power of $* at $(POWER_CORNER) from $< into $(@D)"
