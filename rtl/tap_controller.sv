@@ -59,8 +59,8 @@ module tap_controller
   logic start;
   logic [31:0] idcode;
 
-  // Revision 3 identity
-  localparam logic [31:0] IDCODE_VALUE = 32'h3F4A_0001;
+  // Revision 4 identity
+  localparam logic [31:0] IDCODE_VALUE = 32'h4F4A_0001;
 
   // IDCODE: version and manufacturer bits from tie cells, part number and bit 0 fixed
   for (genvar index = 0; index < 4; index++) begin : idcode_version
