@@ -7,6 +7,7 @@
   "rtl/broadcast.sv",
   "rtl/clock_controller.sv",
   "rtl/clock_gate.sv",
+  "rtl/gated_register.sv",
   "rtl/clock_mux.sv",
   "rtl/complex_multiplier.sv",
   "rtl/cordic_vector.sv",

@@ -7,6 +7,7 @@
   "rtl/partition_reset.sv",
   "rtl/sram_256x64.sv",
   "rtl/clock_gate.sv",
+  "rtl/gated_register.sv",
   "rtl/complex_multiplier.sv",
   "rtl/lag_sequencer.sv",
   "rtl/sample_window.sv",
