@@ -1,7 +1,8 @@
 // Complex multiplier x * conj(y) in two register stages.
 // Each real product is split on the y operand into a high and a low half, and the eight partial
 // products are registered first, so no 17 x 17 array sits in one stage. The second stage adds the
-// halves and the cross terms, rounds half up to PRODUCT_WIDTH bits and registers the result.
+// halves and the cross terms, rounds half up to PRODUCT_WIDTH bits and registers the result. Each
+// stage is clock-gated by the valid flag of the operands that it takes.
 module complex_multiplier
   import frp_pkg::*;
 #(
@@ -9,6 +10,9 @@ module complex_multiplier
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_en,
+  input  logic                            operand_valid,
+  input  logic                            partial_valid,
   input  logic        [PAIR_WIDTH-1:0]    x,
   input  logic        [PAIR_WIDTH-1:0]    y,
   output logic signed [PRODUCT_WIDTH-1:0] product_real,
@@ -20,6 +24,7 @@ module complex_multiplier
   localparam int HIGH_PRODUCT_WIDTH = OPERAND_WIDTH + HIGH_WIDTH;
   localparam int LOW_PRODUCT_WIDTH = OPERAND_WIDTH + LOW_WIDTH;
   localparam int FULL_WIDTH = 2 * OPERAND_WIDTH;
+  localparam int PARTIAL_WIDTH = 4 * (HIGH_PRODUCT_WIDTH + LOW_PRODUCT_WIDTH);
   localparam logic signed [FULL_WIDTH-1:0] ROUND_HALF = FULL_WIDTH'(1) <<< (PRODUCT_DROP - 1);
 
   logic signed [OPERAND_WIDTH-1:0] x_real;
@@ -37,6 +42,14 @@ module complex_multiplier
   logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_imag_low;
   logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_real_low;
   logic signed [LOW_PRODUCT_WIDTH-1:0]  real_by_imag_low;
+  logic signed [HIGH_PRODUCT_WIDTH-1:0] real_by_real_high_next;
+  logic signed [HIGH_PRODUCT_WIDTH-1:0] imag_by_imag_high_next;
+  logic signed [HIGH_PRODUCT_WIDTH-1:0] imag_by_real_high_next;
+  logic signed [HIGH_PRODUCT_WIDTH-1:0] real_by_imag_high_next;
+  logic signed [LOW_PRODUCT_WIDTH-1:0]  real_by_real_low_next;
+  logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_imag_low_next;
+  logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_real_low_next;
+  logic signed [LOW_PRODUCT_WIDTH-1:0]  real_by_imag_low_next;
 
   logic signed [FULL_WIDTH-1:0]    sum_real;
   logic signed [FULL_WIDTH-1:0]    sum_imag;
@@ -53,27 +66,27 @@ module complex_multiplier
   assign y_imag_low = {1'b0, y[LOW_WIDTH-1:0]};
 
   // Partial products
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      real_by_real_high <= '0;
-      imag_by_imag_high <= '0;
-      imag_by_real_high <= '0;
-      real_by_imag_high <= '0;
-      real_by_real_low <= '0;
-      imag_by_imag_low <= '0;
-      imag_by_real_low <= '0;
-      real_by_imag_low <= '0;
-    end else begin
-      real_by_real_high <= x_real * y_real_high;
-      imag_by_imag_high <= x_imag * y_imag_high;
-      imag_by_real_high <= x_imag * y_real_high;
-      real_by_imag_high <= x_real * y_imag_high;
-      real_by_real_low <= x_real * y_real_low;
-      imag_by_imag_low <= x_imag * y_imag_low;
-      imag_by_real_low <= x_imag * y_real_low;
-      real_by_imag_low <= x_real * y_imag_low;
-    end
-  end
+  assign real_by_real_high_next = x_real * y_real_high;
+  assign imag_by_imag_high_next = x_imag * y_imag_high;
+  assign imag_by_real_high_next = x_imag * y_real_high;
+  assign real_by_imag_high_next = x_real * y_imag_high;
+  assign real_by_real_low_next = x_real * y_real_low;
+  assign imag_by_imag_low_next = x_imag * y_imag_low;
+  assign imag_by_real_low_next = x_imag * y_real_low;
+  assign real_by_imag_low_next = x_real * y_imag_low;
+
+  gated_register #(
+    .WIDTH(PARTIAL_WIDTH)
+  ) u_partials (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(operand_valid),
+    .test_enable(scan_en),
+    .d({real_by_real_high_next, imag_by_imag_high_next, imag_by_real_high_next, real_by_imag_high_next,
+        real_by_real_low_next, imag_by_imag_low_next, imag_by_real_low_next, real_by_imag_low_next}),
+    .q({real_by_real_high, imag_by_imag_high, imag_by_real_high, real_by_imag_high,
+        real_by_real_low, imag_by_imag_low, imag_by_real_low, real_by_imag_low})
+  );
 
   // Sums and rounding
   // The sums stay within 2^31 because |x| * |y| does, so they need no guard bit and no
@@ -85,14 +98,15 @@ module complex_multiplier
   assign rounded_real = PRODUCT_WIDTH'(sum_real >>> PRODUCT_DROP);
   assign rounded_imag = PRODUCT_WIDTH'(sum_imag >>> PRODUCT_DROP);
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      product_real <= '0;
-      product_imag <= '0;
-    end else begin
-      product_real <= rounded_real;
-      product_imag <= rounded_imag;
-    end
-  end
+  gated_register #(
+    .WIDTH(2 * PRODUCT_WIDTH)
+  ) u_product (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(partial_valid),
+    .test_enable(scan_en),
+    .d({rounded_imag, rounded_real}),
+    .q({product_imag, product_real})
+  );
 
 endmodule

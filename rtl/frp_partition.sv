@@ -57,6 +57,8 @@ module frp_partition
   logic                  issue_valid;
   logic [LAG_BITS-1:0]   issue_lag;
   logic [5:0]            issue_gate;
+  logic                  operand_valid;
+  logic                  partial_valid;
   logic                  retire_valid;
   logic [LAG_BITS-1:0]   retire_lag;
   logic [5:0]            retire_gate;
@@ -127,6 +129,8 @@ module frp_partition
     .issue_valid(issue_valid),
     .issue_lag(issue_lag),
     .issue_gate(issue_gate),
+    .operand_valid(operand_valid),
+    .partial_valid(partial_valid),
     .retire_valid(retire_valid),
     .retire_lag(retire_lag),
     .retire_gate(retire_gate),
@@ -136,10 +140,12 @@ module frp_partition
   sample_window u_window (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .pair_valid(valid_pin),
     .pair_gate(gate_pin),
     .pair_x(x_pin),
     .pair_y(y_pin),
+    .issue_valid(issue_valid),
     .issue_lag(issue_lag),
     .x_operand(x_operand),
     .y_operand(y_operand)
@@ -156,6 +162,9 @@ module frp_partition
     complex_multiplier u_multiplier (
       .clk(clk),
       .reset_n(reset_n),
+      .scan_en(scan_en),
+      .operand_valid(operand_valid),
+      .partial_valid(partial_valid),
       .x(x_operand),
       .y(y_operand[lane]),
       .product_real(product_real),

@@ -42,6 +42,8 @@ module lag_lane
   logic [7:0]                 request_address [MACROS_PER_LANE];
   logic signed [ACC_WIDTH-1:0] sum_real;
   logic signed [ACC_WIDTH-1:0] sum_imag;
+  logic signed [ACC_WIDTH-1:0] sum_real_next;
+  logic signed [ACC_WIDTH-1:0] sum_imag_next;
   logic signed [ACC_WIDTH-1:0] base_real;
   logic signed [ACC_WIDTH-1:0] base_imag;
 
@@ -93,15 +95,20 @@ module lag_lane
   assign base_real = retire_first ? '0 : retire_data[ACC_WIDTH-1:0];
   assign base_imag = retire_first ? '0 : retire_data[WORD_WIDTH-1:ACC_WIDTH];
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      sum_real <= '0;
-      sum_imag <= '0;
-    end else begin
-      sum_real <= base_real + ACC_WIDTH'(product_real);
-      sum_imag <= base_imag + ACC_WIDTH'(product_imag);
-    end
-  end
+  assign sum_real_next = base_real + ACC_WIDTH'(product_real);
+  assign sum_imag_next = base_imag + ACC_WIDTH'(product_imag);
+
+  // The sum registers drive the macros' DIN and load only for a retiring lag
+  gated_register #(
+    .WIDTH(WORD_WIDTH)
+  ) u_sum (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(retire_valid),
+    .test_enable(scan_en),
+    .d({sum_imag_next, sum_real_next}),
+    .q({sum_imag, sum_real})
+  );
 
   // Macros
   for (genvar macro = 0; macro < MACROS_PER_LANE; macro++) begin : g_macro

@@ -1,8 +1,9 @@
 // Lag sequencer of the partition.
 // A pair accepted at the pins starts a frame in which the lanes issue one lag per cycle, lag 0
 // first. The frame's lag, gate and first flag then travel three stages to retire, where the lanes
-// form the sum and schedule its write-back. The frame phase runs freely after the first pair, so
-// a pair off a frame boundary shows as a pair arriving in any phase but the last.
+// form the sum and schedule its write-back. Between frames the phase holds at the last lag, so the
+// window taps and the lanes' operands hold too, and a pair off a frame boundary shows as a pair
+// arriving in any phase but the last.
 module lag_sequencer
   import frp_pkg::*;
 #(
@@ -16,6 +17,8 @@ module lag_sequencer
   output logic                issue_valid,
   output logic [LAG_BITS-1:0] issue_lag,
   output logic [5:0]          issue_gate,
+  output logic                operand_valid,
+  output logic                partial_valid,
   output logic                retire_valid,
   output logic [LAG_BITS-1:0] retire_lag,
   output logic [5:0]          retire_gate,
@@ -25,7 +28,6 @@ module lag_sequencer
   localparam logic [LAG_BITS-1:0] LAST_LAG = LAG_BITS'(LAGS_PER_LANE - 1);
   localparam int RETIRE_STAGES = 3;
 
-  logic                started;
   logic                frame_active;
   logic [LAG_BITS-1:0] phase;
   logic [5:0]          frame_gate;
@@ -42,23 +44,21 @@ module lag_sequencer
   // Frame phase and issue
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      started <= 1'b0;
       frame_active <= 1'b0;
-      phase <= '0;
+      phase <= LAST_LAG;
       frame_gate <= '0;
       frame_first <= 1'b0;
     end else begin
       if (pair_valid) begin
-        started <= 1'b1;
         frame_active <= 1'b1;
         frame_gate <= pair_gate;
         frame_first <= pair_first;
       end else if (last_lag) begin
         frame_active <= 1'b0;
       end
-      if (pair_valid || last_lag) begin
+      if (pair_valid) begin
         phase <= '0;
-      end else begin
+      end else if (!last_lag) begin
         phase <= phase + 1'b1;
       end
     end
@@ -91,6 +91,8 @@ module lag_sequencer
     end
   end
 
+  assign operand_valid = stage_valid[0];
+  assign partial_valid = stage_valid[1];
   assign retire_valid = stage_valid[RETIRE_STAGES-1];
   assign retire_lag = stage_lag[RETIRE_STAGES-1];
   assign retire_gate = stage_gate[RETIRE_STAGES-1];
@@ -99,7 +101,7 @@ module lag_sequencer
   // Pairs only on frame boundaries
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      frame_boundary: assert (!pair_valid || !started || last_lag);
+      frame_boundary: assert (!pair_valid || last_lag);
     end
   end
 

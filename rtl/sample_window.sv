@@ -1,7 +1,8 @@
 // Operand window of the partition.
 // The window holds the last LAGS y samples, newest first, and is cleared when a pair for gate 0
 // arrives, so lags that reach back before the pulse read zero. Each lane picks y[g-k] for the
-// lag being issued, and x of the frame is held beside it for the multipliers.
+// lag being issued, and x of the frame is held beside it for the multipliers. The operand registers
+// load only while a frame issues, so the multipliers see no change between frames.
 module sample_window
   import frp_pkg::*;
 #(
@@ -10,10 +11,12 @@ module sample_window
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
   input  logic                  pair_valid,
   input  logic [5:0]            pair_gate,
   input  logic [PAIR_WIDTH-1:0] pair_x,
   input  logic [PAIR_WIDTH-1:0] pair_y,
+  input  logic                  issue_valid,
   input  logic [LAG_BITS-1:0]   issue_lag,
   output logic [PAIR_WIDTH-1:0] x_operand,
   output logic [PAIR_WIDTH-1:0] y_operand [LANES]
@@ -55,18 +58,28 @@ module sample_window
   end
 
   // Operand registers
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      x_operand <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        y_operand[lane] <= '0;
-      end
-    end else begin
-      x_operand <= frame_x;
-      for (int lane = 0; lane < LANES; lane++) begin
-        y_operand[lane] <= lane_sample[lane];
-      end
-    end
+  gated_register #(
+    .WIDTH(PAIR_WIDTH)
+  ) u_x_operand (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(issue_valid),
+    .test_enable(scan_en),
+    .d(frame_x),
+    .q(x_operand)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    gated_register #(
+      .WIDTH(PAIR_WIDTH)
+    ) u_y_operand (
+      .clk(clk),
+      .reset_n(reset_n),
+      .enable(issue_valid),
+      .test_enable(scan_en),
+      .d(lane_sample[lane]),
+      .q(y_operand[lane])
+    );
   end
 
 endmodule
