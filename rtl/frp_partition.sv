@@ -86,10 +86,6 @@ module frp_partition
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_pin <= 1'b0;
-      gate_pin <= '0;
-      first_pin <= 1'b0;
-      x_pin <= '0;
-      y_pin <= '0;
       rd_en_pin <= 1'b0;
       rd_addr_pin <= '0;
       bist_enable_pin <= '0;
@@ -102,10 +98,6 @@ module frp_partition
       bist_clear_pin <= 1'b0;
     end else begin
       valid_pin <= in_valid;
-      gate_pin <= in_gate;
-      first_pin <= in_first;
-      x_pin <= in_x;
-      y_pin <= in_y;
       rd_en_pin <= rd_en;
       rd_addr_pin <= rd_addr;
       bist_enable_pin <= bist_select & {MACROS{bist_en}};
@@ -118,6 +110,18 @@ module frp_partition
       bist_clear_pin <= bist_clear;
     end
   end
+
+  // The pair's pin registers load only with a pair, and the top holds the bus between pairs
+  gated_register #(
+    .WIDTH(2 * PAIR_WIDTH + 7)
+  ) u_pair_pins (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .d({in_first, in_gate, in_x, in_y}),
+    .q({first_pin, gate_pin, x_pin, y_pin})
+  );
 
   // Frame sequence and operands
   lag_sequencer u_sequencer (

@@ -117,6 +117,7 @@ module lag_lane
     logic                  wen;
     logic [7:0]            address;
     logic                  bist_access;
+    logic                  read_done;
     logic                  gated_clk;
     logic [WORD_WIDTH-1:0] dout;
     logic [3:0]            requests;
@@ -150,14 +151,27 @@ module lag_lane
       .bist_din({WORD_WIDTH{bist_data}})
     );
 
-    // The rdata register loads every cycle because DOUT holds between reads
+    // Read data
+    // The rdata register loads only in the cycle after a functional, dump or BIST read, from a flag
+    // registered with the read, so the lane, the dump and the BIST compare see the same words.
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        read_data[macro] <= '0;
+        read_done <= 1'b0;
       end else begin
-        read_data[macro] <= dout;
+        read_done <= ren | (bist_access & bist_ren);
       end
     end
+
+    gated_register #(
+      .WIDTH(WORD_WIDTH)
+    ) u_read_data (
+      .clk(clk),
+      .reset_n(reset_n),
+      .enable(read_done),
+      .test_enable(scan_en),
+      .d(dout),
+      .q(read_data[macro])
+    );
 
     // One access per macro and cycle
     assign requests = {read_request[macro], write_request[macro], dump_read[macro], bist_access};

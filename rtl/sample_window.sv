@@ -23,6 +23,9 @@ module sample_window
 );
 
   logic [PAIR_WIDTH-1:0] sample [LAGS];
+  logic [PAIR_WIDTH-1:0] shifted [LAGS];
+  logic [LAGS*PAIR_WIDTH-1:0] window_next;
+  logic [LAGS*PAIR_WIDTH-1:0] window;
   logic [PAIR_WIDTH-1:0] frame_x;
   logic [PAIR_WIDTH-1:0] lane_sample [LANES];
   logic                  clear;
@@ -30,19 +33,29 @@ module sample_window
   assign clear = pair_gate == 6'd0;
 
   // Shift in the new y
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int lag = 0; lag < LAGS; lag++) begin
-        sample[lag] <= '0;
-      end
-      frame_x <= '0;
-    end else if (pair_valid) begin
-      sample[0] <= pair_y;
-      for (int lag = 1; lag < LAGS; lag++) begin
-        sample[lag] <= clear ? '0 : sample[lag-1];
-      end
-      frame_x <= pair_x;
+  // The window and x load only with a pair, so their clock is gated by the pair's valid flag.
+  always_comb begin
+    shifted[0] = pair_y;
+    for (int lag = 1; lag < LAGS; lag++) begin
+      shifted[lag] = clear ? '0 : sample[lag-1];
     end
+  end
+
+  // One register of the whole window and x, so that its gates open eight flops each
+  gated_register #(
+    .WIDTH((LAGS + 1) * PAIR_WIDTH)
+  ) u_samples (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(pair_valid),
+    .test_enable(scan_en),
+    .d({pair_x, window_next}),
+    .q({frame_x, window})
+  );
+
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_sample
+    assign window_next[lag * PAIR_WIDTH +: PAIR_WIDTH] = shifted[lag];
+    assign sample[lag] = window[lag * PAIR_WIDTH +: PAIR_WIDTH];
   end
 
   // Lane pick
