@@ -57,6 +57,7 @@ module frp_partition
   logic                  issue_valid;
   logic [LAG_BITS-1:0]   issue_lag;
   logic [5:0]            issue_gate;
+  logic                  issue_first;
   logic                  operand_valid;
   logic                  partial_valid;
   logic                  retire_valid;
@@ -133,6 +134,7 @@ module frp_partition
     .issue_valid(issue_valid),
     .issue_lag(issue_lag),
     .issue_gate(issue_gate),
+    .issue_first(issue_first),
     .operand_valid(operand_valid),
     .partial_valid(partial_valid),
     .retire_valid(retire_valid),
@@ -182,6 +184,7 @@ module frp_partition
       .issue_valid(issue_valid),
       .issue_lag(issue_lag),
       .issue_gate(issue_gate),
+      .issue_first(issue_first),
       .retire_valid(retire_valid),
       .retire_lag(retire_lag),
       .retire_gate(retire_gate),

@@ -1,7 +1,8 @@
 // Accumulate loop of one lag lane and its macros.
 // Every cycle one macro of the lane reads the accumulator of the lag being issued, and another
 // writes back the sum of the lag issued three cycles before (read, rdata, sum, write). The
-// lag-to-macro table keeps the two apart. Dump reads and the BIST port reach the same macros,
+// lag-to-macro table keeps the two apart. A pair of an integration's first pulse reads nothing,
+// since its write-back takes the product alone. Dump reads and the BIST port reach the same macros,
 // and each macro's own rdata register serves all three.
 module lag_lane
   import frp_pkg::*;
@@ -14,6 +15,7 @@ module lag_lane
   input  logic                            issue_valid,
   input  logic [LAG_BITS-1:0]             issue_lag,
   input  logic [5:0]                      issue_gate,
+  input  logic                            issue_first,
   input  logic                            retire_valid,
   input  logic [LAG_BITS-1:0]             retire_lag,
   input  logic [5:0]                      retire_gate,
@@ -55,7 +57,7 @@ module lag_lane
     write_rank = '0;
     for (int lag = 0; lag < LAGS_PER_LANE; lag++) begin
       if (issue_lag == LAG_BITS'(lag)) begin
-        read_select[lag_macro(lag)] = issue_valid;
+        read_select[lag_macro(lag)] = issue_valid & !issue_first;
         read_rank = lag_rank(lag);
       end
       if (retire_lag == LAG_BITS'(lag)) begin

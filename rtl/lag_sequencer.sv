@@ -17,6 +17,7 @@ module lag_sequencer
   output logic                issue_valid,
   output logic [LAG_BITS-1:0] issue_lag,
   output logic [5:0]          issue_gate,
+  output logic                issue_first,
   output logic                operand_valid,
   output logic                partial_valid,
   output logic                retire_valid,
@@ -67,6 +68,7 @@ module lag_sequencer
   assign issue_valid = frame_active;
   assign issue_lag = phase;
   assign issue_gate = frame_gate;
+  assign issue_first = frame_first;
 
   // Issue to retire
   always_ff @(posedge clk or negedge reset_n) begin
