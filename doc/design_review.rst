@@ -10,7 +10,9 @@ change of release 1.2, read against the released RTL, plan and flow. Row 37 was 
 coupling of the revision's sign-off parasitics against 1.1's. The targets that rows 34 to 37 name belong to
 revision 2 and are kept only in its release commit. Rows 38 to 42 come from the review of revision 3, the
 all-layer base of release 1.3, read against the project as released in 1.2 and sign-off's rules on levels,
-function and the locked testbench. Each row gives the failing case, its severity, what the design does about
+function and the locked testbench. Rows 43 to 45 come from the review of revision 4, the power recovery of
+release 1.4, read against the project as released in 1.3 (the lane, sequencer, window, multiplier, dump,
+BIST-compare and top RTL, the clock-tree stages, the power scripts and the locked testbench). Each row gives the failing case, its severity, what the design does about
 it, and the testbench run or flow run that covers it. A run named here is a ``+test=`` run of the top-level
 testbench or a stage of the flow, and the run table in runs/ says which of them have been run and with what
 result.
@@ -328,6 +330,43 @@ result.
        release commit. A rebuild of an old release is judged by them, and its verdict stays that of its
        recorded release runs.
      - the release list's digests and ``scripts/layer_digest.py compare``
+   * - 43
+     - The clock-tree stages could not take the new gates. They took every test-enabled gate cell for a macro
+       gate and stopped unless they found six, so about 300 gates written in the RTL would stop the
+       partition's flow. Widened instead, every gate would join the macro branch that runs 0.9 ns early, and
+       the sum registers would launch the macros' data on the macros' own edge. On the register branch, a
+       gated net that the tree builder is not given gets no tree, and the advance, set on the mean register
+       arrival, would fall one gate delay short for the registers that drive the macros.
+     - serious
+     - The tree stages find the six macro gates by instance and keep them alone on the macro branch. Every
+       other gate opens at most eight flops (the kit's fanout limit) and sits on the register branch. The
+       skew between gated and free leaves is stated, and the advance is set on the registers that drive the
+       macros' address, enable and data pins.
+     - the clock-tree stages of both levels on the revision 4 netlists, and the advance from the routed
+       partition
+   * - 44
+     - The read skip's saving would be measured wrongly both ways. The bench computes its access figures from
+       the pairs taken, so they show no saving, and the timer weighs a gated macro clock by the enable's
+       probability twice, so its macro figure would fall about 17% for an 8% cut in accesses. The steady
+       window holds 40 first-pulse pairs of 231, so the true saving is about 4 mW a partition at full rate,
+       not 23 mW for the block.
+     - serious
+     - The block's power counts the macros at the Liberty's energy per read and write times the accesses
+       counted from the netlist run's activity on each macro's enable pins, and the targets are set on that
+       figure. Sign-off's own power is held to the same full-rate bounds. The candidates' table is
+       corrected.
+     - the access count against the bench's figures on 1.3's netlists (equal) and on revision 4's (fewer
+       reads), and ``make power-baseline``
+   * - 45
+     - The partition's design file carries its own copy of the identity plusargs, so moving design.json alone
+       would fail the partition's identity runs.
+     - minor
+     - Both design files give revision 4's values.
+     - the partition's bench in sign-off
 
 The review of revision 3 also noted that the macros' clocks are already gated by their enables, so an idle
 macro costs only its leakage, and gating the macros further would save nothing.
+
+The review of revision 4 also noted that holding the phase at lag 0 would trip the frame-boundary assertion
+at the first pair after every gap, so the phase holds at the last lag, and that savings measured at placement
+leave out the clock tree, which is measured once the tree is built.

@@ -3,7 +3,7 @@ Mankato-FRP interface
 
 This is what an integrator and a testbench see at the ports of ``frp_top`` and ``frp_partition``. Timing
 budgets and the reasons behind the numbers are in the plan (Mankato-FRP plan, sections "Clocking" and
-"Timing budgets"). It describes revision 3, the current one. How the earlier revisions differ is listed
+"Timing budgets"). It describes revision 4, the current one. How the earlier revisions differ is listed
 under "Revisions" at the end.
 
 Top-level ports
@@ -207,9 +207,9 @@ access is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x46520200
+     - 0x46520300
      - Block identity. The second byte counts all-layer revisions and the low byte metal revisions, so a
-       metal change of revision 3 would read 0x46520201.
+       metal change of revision 4 would read 0x46520301.
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -343,7 +343,7 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 0b0001
      - 32 bits
-     - Reads 0x3F4A0001 (version 3 in bits 31:28, part 0xF4A0, manufacturer field 0 until the chip
+     - Reads 0x4F4A0001 (version 4 in bits 31:28, part 0xF4A0, manufacturer field 0 until the chip
        assigns one).
    * - MBIST
      - 0b1000
@@ -477,7 +477,8 @@ The partition's ports are internal to ``frp_top``. Every one is registered at th
    * - ``in_valid``, ``in_gate[5:0]``, ``in_first``
      - in
      - A pair, its range gate, and 1 when the gate has not been written in this integration. Pairs come
-       only on frame boundaries, 24 / ``LANES`` cycles apart or a whole number of frames apart.
+       only on frame boundaries, 24 / ``LANES`` cycles apart, or in any cycle once the last frame has
+       ended. ``in_gate``, ``in_first``, ``in_x`` and ``in_y`` are taken only with ``in_valid``.
    * - ``in_x[33:0]``, ``in_y[33:0]``
      - in
      - Operands {I[16:0], Q[16:0]}: LL (L, L), RR (R', R'), LR (L, R'), RL (R', L).
@@ -504,7 +505,9 @@ The partition's ports are internal to ``frp_top``. Every one is registered at th
      - Test controls and the partition's eight chains.
 
 Outside scan shift, a macro's gated clock rises only in a cycle in which the macro is read or written, through
-its functional pins or its BIST port, and neither port's memory enable is high without a read or a write.
+its functional pins or its BIST port, and neither port's memory enable is high without a read or a write. A
+pair of an integration's first pulse (``in_first`` high) reads nothing, since its sums are the products alone,
+so a first pulse writes each (gate, lag) once and reads none.
 
 Revisions
 ---------
@@ -535,4 +538,9 @@ table says.
      - all
      - 0x3F4A0001
      - 0x46520200
+     - Read clears, as in revision 2.
+   * - 4
+     - all
+     - 0x4F4A0001
+     - 0x46520300
      - Read clears, as in revision 2.
