@@ -695,7 +695,7 @@ metrics: metrics-hold metrics-scan-chains metrics-scan-wiring metrics-utilizatio
 # and on the final netlists, each failing unless the bench passes. The netlist run is repeated up to the end of
 # the steady window that it printed, for the activity of that window, and each level's power is taken from it
 # at sign-off's power corner, in the functional mode, on sign-off's own layout and parasitics. The top counts
-# each partition with the partition's power from the same run. `make power-baseline` runs both rates, and
+# each partition with the partition's power from the same run. `make power-baseline` runs three rates, and
 # `make power-correlation` holds the full rate to sign-off's power.
 PAIR_RATE_MSPS ?= 5
 POWER_RATE = $(if $(PAIR_RATE_MSPS),$(PAIR_RATE_MSPS)msps,full)
@@ -704,83 +704,189 @@ POWER_CORNER ?= typ_1p20V_25C
 POWER_SIGNOFF_frp_partition ?= $(SIGNOFF_OUT)/frp_partition
 POWER_SIGNOFF_frp_top ?= $(SIGNOFF_OUT)/frp_top
 POWER_VIEWS ?= $(VIEWS)
-POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib $(PLATFORM_DIR)/lib/$(MACRO)_$(POWER_CORNER).lib
+MACRO_LIB = $(PLATFORM_DIR)/lib/$(MACRO)_$(POWER_CORNER).lib
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib $(MACRO_LIB)
 POWER_LIBS_frp_partition = $(POWER_LIBS)
 POWER_LIBS_frp_top = $(POWER_LIBS) $(POWER_VIEWS)/frp_partition_$(firstword $(subst _, ,$(POWER_CORNER))).lib
 POWER_LEFS_frp_partition = $(LEFS_frp_partition)
 POWER_LEFS_frp_top = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(POWER_VIEWS)/frp_partition.lef
 
-# The workload run as design.json gives it, and the partition instance whose activity sign-off takes
+# The workload run as design.json gives it, and the partition instance whose activity sign-off takes. The
+# netlist runs take the identity from make, as the other netlist runs do.
 WORKLOAD_RUN := $(shell $(PYTHON) -c 'import json; print(next((run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=workload"), ""))')
 WORKLOAD_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POWER_PARTITION := $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/frp_partition.json"))["bench"]["instance"].split(".")[-1])')
 WORKLOAD_PLUSARGS = $(strip $(WORKLOAD_RUN) $(if $(PAIR_RATE_MSPS),+pair_rate_msps=$(PAIR_RATE_MSPS)))
+WORKLOAD_NETLIST_PLUSARGS = $(filter-out +idcode_version=% +id_revision=%,$(WORKLOAD_PLUSARGS)) $(IDENTITY_PLUSARGS)
 POWER_SCOPE_frp_partition = frp_tb/dut/$(POWER_PARTITION)
 POWER_SCOPE_frp_top = frp_tb/dut
 WORKLOAD_FILES = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(FINAL_NETLIST_frp_partition) \
   $(FINAL_NETLIST_frp_top) tb/frp_tb_pkg.sv tb/reg_host.sv tb/tap_host.sv tb/frp_tb.sv
 WORKLOAD_LOG = $(POWER)/netsim/workload-netlist.log
-WINDOW = $$(sed -n 's/^FIGURE steady_start_ns //p' $(WORKLOAD_LOG)) $$(sed -n 's/^FIGURE steady_end_ns //p' $(WORKLOAD_LOG))
+WINDOW = $$(sed -n 's/^FIGURE steady_start_ns //p' $(1)) $$(sed -n 's/^FIGURE steady_end_ns //p' $(1))
 
-.PHONY: workload-rtl workload-netlist macro-power power power-baseline power-correlation
+.PHONY: workload-rtl workload-netlist macro-power block-power power power-baseline power-correlation
 workload-rtl:
 	@mkdir -p $(POWER)
 	@test -n "$(WORKLOAD_RUN)" || { echo "design.json has no workload run"; exit 1; }
 	@BUILD_DIR=$(CURDIR)/$(B)/workload_rtl tb/run_verilator.sh "$(WORKLOAD_PLUSARGS)" > $(POWER)/workload_rtl.txt; \
 	  status=$$?; cat $(POWER)/workload_rtl.txt; exit $$status
 
-# The run is redone when the netlists, the bench or its runs change, so that power-correlation after
-# power-baseline reuses the full-rate run instead of simulating it again
-$(POWER)/workload.saif: $(WORKLOAD_FILES) design.json tools/activity.sh tools/netsim.sh
-	@mkdir -p $(POWER)/netsim
+# One netlist run of the workload into folder $(1), from the sources $(2) with the netlists $(3), and the
+# activity of its steady window. The run is redone when the netlists, the bench or its runs change, so that
+# power-correlation after power-baseline reuses the full-rate run instead of simulating it again.
+define workload_activity
+$(1)/workload.saif: $(2) design.json tools/activity.sh tools/netsim.sh
+	@mkdir -p $(1)/netsim
 	@test -n "$(WORKLOAD_RUN)" || { echo "design.json has no workload run"; exit 1; }
-	@echo "Workload $(WORKLOAD_PLUSARGS) on $(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)" \
-	  > $(POWER)/workload_netlist.txt
-	@$(NETSIM_CMD) workload-netlist $(POWER)/netsim $(POWER)/workload_netlist.txt frp_tb $(WORKLOAD_FILES) \
-	  $(WORKLOAD_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD)
-	@grep '^FIGURE' $(WORKLOAD_LOG) | tee -a $(POWER)/workload_netlist.txt
-	@$(ACTIVITY_CMD) $(WORKLOAD_LOG) $@ $(subst /,.,$(POWER_SCOPE_frp_top)) $(POWER)/netsim frp_tb $(WORKLOAD_FILES) \
-	  $(WORKLOAD_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD) >> $(POWER)/workload_netlist.txt; \
-	  status=$$?; tail -1 $(POWER)/workload_netlist.txt; exit $$status
+	@echo "Workload $(WORKLOAD_NETLIST_PLUSARGS) on $(3)" > $(1)/workload_netlist.txt
+	@$(NETSIM_CMD) workload-netlist $(1)/netsim $(1)/workload_netlist.txt frp_tb $(2) \
+	  $(WORKLOAD_NETLIST_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD)
+	@grep '^FIGURE' $(1)/netsim/workload-netlist.log | tee -a $(1)/workload_netlist.txt
+	@$(ACTIVITY_CMD) $(1)/netsim/workload-netlist.log $$@ $(subst /,.,$(POWER_SCOPE_frp_top)) $(1)/netsim frp_tb $(2) \
+	  $(WORKLOAD_NETLIST_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD) >> $(1)/workload_netlist.txt; \
+	  status=$$$$?; tail -1 $(1)/workload_netlist.txt; exit $$$$status
+endef
+$(eval $(call workload_activity,$(POWER),$(WORKLOAD_FILES),$(FINAL_NETLIST_frp_top) with $(FINAL_NETLIST_frp_partition)))
 
 workload-netlist: $(POWER)/workload.saif ;
 
 $(POWER)/activity_%.tsv: $(POWER)/workload.saif scripts/saif_activity.py
-	@$(PYTHON) scripts/saif_activity.py $< $(POWER_SCOPE_$*) $@ --window-ns $(WINDOW)
+	@$(PYTHON) scripts/saif_activity.py $< $(POWER_SCOPE_$*) $@ --window-ns $(call WINDOW,$(WORKLOAD_LOG))
 
 # Each level in two sessions: the mode's port settings and clock network with its clocks, then the power
 # without them, so that every pin keeps the run's own activity
 POWER_ENV = LEF_FILES="$(POWER_LEFS_$*)" CORNER_LIB_FILES="$(POWER_LIBS_$*)" CORNER=$(POWER_CORNER) \
   DEF_FILE=$(POWER_SIGNOFF_$*)/layout/final.def SPEF_FILE=$(POWER_SIGNOFF_$*)/parasitics/$(POWER_CORNER).spef \
   DESIGN_NAME=$* POWER_DIR=$(@D)
+define power_sessions
+	@mkdir -p $(@D)
+	@echo "power of $* at $(POWER_CORNER) from $< into $(@D)"
+	@$(1) SDC_FILE=$(SDC_$*) $(OPENROAD) flow/power_groups.tcl > $(@D)/groups.log 2>&1 \
+	  || { tail -5 $(@D)/groups.log; exit 1; }
+	@$(1) ACTIVITY_FILE=$< RUN_LOG=$(2) BLOCK_RUNS="$(BLOCK_RUNS)" \
+	  $(OPENROAD) flow/workload_power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
+	@grep '^activity on\|^power \|^groups:' $(@D)/power.log
+endef
 $(POWER)/frp_top/report.json: $(POWER)/frp_partition/report.json
 $(POWER)/frp_top/report.json: private BLOCK_RUNS = frp_partition $(POWER)/frp_partition/report.json
 $(foreach level,frp_partition frp_top,$(eval $(POWER)/$(level)/report.json: $(POWER_SIGNOFF_$(level))/report.json))
 $(POWER)/%/report.json: $(POWER)/activity_%.tsv flow/power_groups.tcl flow/workload_power.tcl
-	@mkdir -p $(@D)
-	@echo "power of $* at $(POWER_CORNER) from $< into $(@D)"
-	@$(POWER_ENV) SDC_FILE=$(SDC_$*) $(OPENROAD) flow/power_groups.tcl > $(@D)/groups.log 2>&1 \
-	  || { tail -5 $(@D)/groups.log; exit 1; }
-	@$(POWER_ENV) ACTIVITY_FILE=$< RUN_LOG=$(WORKLOAD_LOG) BLOCK_RUNS="$(BLOCK_RUNS)" \
-	  $(OPENROAD) flow/workload_power.tcl > $(@D)/power.log 2>&1 || { tail -5 $(@D)/power.log; exit 1; }
-	@grep '^activity on\|^power \|^groups:' $(@D)/power.log
+	$(call power_sessions,$(POWER_ENV),$(WORKLOAD_LOG))
 
 power-%: $(POWER)/%/report.json scripts/power_split.py
 	@$(PYTHON) scripts/power_split.py $(POWER)/$* --netlist $(POWER)/$*/netlist.v --out $(POWER)/$*/units.tsv \
 	  > $(POWER)/$*/split.txt; status=$$?; cat $(POWER)/$*/split.txt; exit $$status
 
-# Macro power from the Liberty's energy per read and write and the accesses that the netlist run counted
-macro-power: $(POWER)/frp_partition/report.json
-	@$(PYTHON) scripts/macro_power.py $(PLATFORM_DIR)/lib/$(MACRO)_$(POWER_CORNER).lib $(WORKLOAD_LOG) \
-	  --power-run $(POWER)/frp_partition > $(POWER)/macro_power.txt; status=$$?; cat $(POWER)/macro_power.txt; exit $$status
+# Macro reads and writes, counted on each macro's enable pins over the steady window, against the bench's
+# figures, and their power at the Liberty's energy per read and write
+define macro_accesses
+	@$(PYTHON) scripts/macro_power.py $(MACRO_LIB) $(1) $< --netlist $(2) --period-ns $(WORKLOAD_PERIOD) --out $@ \
+	  > $(@D)/macro_power.txt; status=$$?; cat $(@D)/macro_power.txt; exit $$status
+endef
+$(POWER)/accesses.json: $(POWER)/workload.saif scripts/macro_power.py scripts/saif_activity.py
+	$(call macro_accesses,$(WORKLOAD_LOG),$(FINAL_NETLIST_frp_partition))
 
-power: workload-rtl power-frp_partition power-frp_top macro-power
+macro-power: $(POWER)/accesses.json ;
 
+# Block power: each level's power with its macros at the counted accesses, held to the targets at full rate
+# and at 5 MS/s. Sign-off's own power_mw is counted the same way beside it at full rate.
+BLOCK_MAX_full = frp_partition=86 frp_top=365
+BLOCK_MAX_5msps = frp_partition=29 frp_top=130
+block-power: $(POWER)/accesses.json $(POWER)/frp_partition/report.json $(POWER)/frp_top/report.json scripts/block_power.py
+	@$(PYTHON) scripts/block_power.py $< --partition-run $(POWER)/frp_partition --top-run $(POWER)/frp_top \
+	  --instance $(POWER_PARTITION) $(foreach bound,$(BLOCK_MAX_$(POWER_RATE)),--max $(bound)) \
+	  $(if $(PAIR_RATE_MSPS),,--signoff frp_partition=$(POWER_SIGNOFF_frp_partition) --signoff frp_top=$(POWER_SIGNOFF_frp_top)) \
+	  --out $(POWER)/block.json > $(POWER)/block.txt; status=$$?; cat $(POWER)/block.txt; exit $$status
+
+power: workload-rtl power-frp_partition power-frp_top block-power
+
+# The third rate gives the idle floor and the energy per pair from a straight line through the three. The
+# bench's watchdog ends the workload at 200 us, which it reaches below about 1.95 MS/s, so the lowest rate is
+# 2 MS/s (196 us).
+BASELINE_RATES = 5 2
 power-baseline:
-	@status=0; for rate in 5 ""; do $(MAKE) --no-print-directory power PAIR_RATE_MSPS=$$rate || status=1; done; exit $$status
+	@mkdir -p $(B)/power
+	@rm -f $(foreach rate,$(BASELINE_RATES),$(B)/power/$(rate)msps/block.json) $(B)/power/full/block.json
+	@status=0; for rate in $(BASELINE_RATES) ""; do $(MAKE) --no-print-directory power PAIR_RATE_MSPS=$$rate || status=1; done; \
+	  $(PYTHON) scripts/power_fit.py $(foreach rate,$(BASELINE_RATES),$(B)/power/$(rate)msps/block.json) \
+	    $(B)/power/full/block.json --out $(B)/power/fit.json > $(B)/power/fit.txt || status=1; \
+	  cat $(B)/power/fit.txt; exit $$status
 
 power-correlation:
 	@$(MAKE) --no-print-directory power-frp_partition power-frp_top PAIR_RATE_MSPS=
 	@$(PYTHON) scripts/power_compare.py $(B)/power/full/frp_partition $(POWER_SIGNOFF_frp_partition) \
 	  $(B)/power/full/frp_top $(POWER_SIGNOFF_frp_top) > $(B)/power/full/correlation.txt; \
 	  status=$$?; cat $(B)/power/full/correlation.txt; exit $$status
+
+# Placement-stage power
+# The same power and block count on each level's placed layout in B, with the parasitics estimated from the
+# placement, so that each change to the RTL is measured alone before the clock tree. The partition's placed
+# netlist runs with the top's RTL of the checkout in PLACE_RTL, and the top's placed netlist with the
+# partition's placed one. PLACE_POWER takes the results where B cannot, so that builds of different RTL are
+# measured side by side, for example B=../other/build PLACE_POWER=build/other_place.
+PLACE_RTL ?= .
+PLACE_POWER ?= $(B)/power/place
+PLACE_RATE = $(PLACE_POWER)/$(POWER_RATE)
+PLACE_LEVELS ?= frp_partition frp_top
+PLACE_DB_frp_partition ?= $(B)/frp_partition/place.odb
+PLACE_DB_frp_top ?= $(B)/frp_top/place.odb
+PLACE_DEF_frp_partition ?= $(B)/frp_partition/place.def
+PLACE_DEF_frp_top ?= $(B)/frp_top/place.def
+PLACE_NETLIST_LIBS_frp_partition = $(SLOW_LIB_FILES)
+PLACE_NETLIST_LIBS_frp_top = $(SLOW_LIB_FILES) $(POWER_VIEWS)/frp_partition_slow.lib
+PLACE_PARTITION_NETLIST ?= $(PLACE_POWER)/frp_partition/netlist.v
+PLACE_MACRO_NETLIST_frp_partition = $(PLACE_POWER)/frp_partition/netlist.v
+PLACE_MACRO_NETLIST_frp_top = $(PLACE_PARTITION_NETLIST)
+PLACE_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join("$(PLACE_RTL)/" + name for name in json.load(open("$(PLACE_RTL)/designs/frp_partition.json"))["bench"]["files"]))')
+PLACE_FILES_frp_partition = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(PLACE_POWER)/frp_partition/netlist.v \
+  $(PLACE_BENCH)
+PLACE_FILES_frp_top = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(PLACE_PARTITION_NETLIST) \
+  $(PLACE_POWER)/frp_top/netlist.v tb/frp_tb_pkg.sv tb/reg_host.sv tb/tap_host.sv tb/frp_tb.sv
+PLACE_ENV = LEF_FILES="$(POWER_LEFS_$*)" CORNER_LIB_FILES="$(POWER_LIBS_$*)" CORNER=$(POWER_CORNER) \
+  DEF_FILE=$(PLACE_DEF_$*) DESIGN_NAME=$* POWER_DIR=$(@D)
+
+# A placed database and the DEF that its stage wrote beside it are read, never remade from here, and the
+# netlist is written again only when they changed. Fill and decap cells are left out of the netlist, which
+# the simulator alone reads. The power sessions read the DEF, since the OpenROAD release that runs them
+# cannot read a database that the router wrote.
+define place_netlist
+$(PLACE_POWER)/$(1)/place.sha: FORCE
+	@test -f $(PLACE_DB_$(1)) -a -f $(PLACE_DEF_$(1)) || { echo "no placed layout $(PLACE_DB_$(1)) with its DEF"; exit 1; }
+	@$(STAMP) $$@ $(PLACE_DB_$(1)) $(PLACE_DEF_$(1))
+
+$(PLACE_POWER)/$(1)/netlist.v: $(PLACE_POWER)/$(1)/place.sha flow/flat_netlist.tcl
+	SLOW_LIB_FILES="$(PLACE_NETLIST_LIBS_$(1))" DATABASE=$(PLACE_DB_$(1)) NETLIST_FILE=$$@ \
+	  $(PNR_CMD) flow/flat_netlist.tcl > $$(@D)/netlist.log 2>&1 || (tail -5 $$(@D)/netlist.log; exit 1)
+
+$(PLACE_RATE)/$(1)/activity.tsv: $(PLACE_RATE)/$(1)/workload.saif scripts/saif_activity.py
+	@$(PYTHON) scripts/saif_activity.py $$< $(POWER_SCOPE_$(1)) $$@ \
+	  --window-ns $$(call WINDOW,$(PLACE_RATE)/$(1)/netsim/workload-netlist.log)
+
+$(PLACE_RATE)/$(1)/accesses.json: $(PLACE_RATE)/$(1)/workload.saif scripts/macro_power.py scripts/saif_activity.py
+	$$(call macro_accesses,$(PLACE_RATE)/$(1)/netsim/workload-netlist.log,$(PLACE_MACRO_NETLIST_$(1)))
+endef
+$(foreach level,frp_partition frp_top,$(eval $(call place_netlist,$(level))))
+$(eval $(call workload_activity,$(PLACE_RATE)/frp_partition,$(PLACE_FILES_frp_partition),$(PLACE_POWER)/frp_partition/netlist.v with the top's RTL in $(PLACE_RTL)))
+$(eval $(call workload_activity,$(PLACE_RATE)/frp_top,$(PLACE_FILES_frp_top),$(PLACE_POWER)/frp_top/netlist.v with $(PLACE_PARTITION_NETLIST)))
+
+$(PLACE_RATE)/frp_top/report.json: $(PLACE_RATE)/frp_partition/report.json
+$(PLACE_RATE)/frp_top/report.json: private BLOCK_RUNS = frp_partition $(PLACE_RATE)/frp_partition/report.json
+$(PLACE_RATE)/%/report.json: $(PLACE_RATE)/%/activity.tsv $(PLACE_POWER)/%/place.sha flow/power_groups.tcl \
+    flow/workload_power.tcl
+	$(call power_sessions,$(PLACE_ENV),$(@D)/netsim/workload-netlist.log)
+
+# Each level's split and block figure at the current rate; the top counts each partition at the partition's
+# placement-stage figure
+.PHONY: place-power
+place-power-%: $(PLACE_RATE)/%/accesses.json $(PLACE_RATE)/%/report.json scripts/power_split.py scripts/block_power.py
+	@$(PYTHON) scripts/power_split.py $(PLACE_RATE)/$* --netlist $(PLACE_RATE)/$*/netlist.v \
+	  --out $(PLACE_RATE)/$*/units.tsv > $(PLACE_RATE)/$*/split.txt; status=$$?; cat $(PLACE_RATE)/$*/split.txt; \
+	  [ $$status = 0 ] || exit 1
+	@$(PYTHON) scripts/block_power.py $< --partition-run $(PLACE_RATE)/frp_partition --instance $(POWER_PARTITION) \
+	  $(if $(filter frp_top,$*),--top-run $(PLACE_RATE)/frp_top) --out $(PLACE_RATE)/$*/block.json \
+	  > $(PLACE_RATE)/$*/block.txt; status=$$?; cat $(PLACE_RATE)/$*/block.txt; exit $$status
+
+place-power:
+	@status=0; for rate in 5 ""; do for level in $(PLACE_LEVELS); do \
+	  $(MAKE) --no-print-directory place-power-$$level PAIR_RATE_MSPS=$$rate || status=1; done; done; exit $$status

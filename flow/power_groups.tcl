@@ -7,10 +7,18 @@ foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
+
+# A placed layout has no clock tree yet, and its parasitics are estimated
+if {[info exists ::env(SPEF_FILE)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set power_dir $::env(POWER_DIR)
 file mkdir $power_dir
 

@@ -1,5 +1,6 @@
 # Power of one level on a netlist workload run, at sign-off's power corner, mode and parasitics, written as a
-# power run folder (report.json and power/instances.tsv) for scripts/power_split.py
+# power run folder (report.json and power/instances.tsv) for scripts/power_split.py. A placed layout without
+# SPEF_FILE takes its parasitics from the placement.
 
 # Layout, corner and extraction
 foreach lef $::env(LEF_FILES) {
@@ -10,7 +11,12 @@ foreach lib $::env(CORNER_LIB_FILES) {
 }
 read_def $::env(DEF_FILE)
 set level $::env(DESIGN_NAME)
-read_spef $::env(SPEF_FILE)
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set power_dir $::env(POWER_DIR)
 
 # Port drivers and loads of the mode, without its clocks
