@@ -89,3 +89,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after placement"
+
+# Sign-off's own workload power, held to the block's full-rate power target
+[[goal]]
+figure = "power_mw"
+max = 86

@@ -128,3 +128,8 @@ reason = "sg13g2_dllrq_1 lockup latches where a chain changes clock root or ente
 [[retimed]]
 registers = ["u_datapath.u_derotator.*", "u_datapath.u_broadcast.*"]
 reason = "synthesis joins registers of the derotator's last stages and of the broadcast that hold equal values from reset on, which the register-by-register comparison cannot pair. The equivalence checker proves the top's routed netlist equal to the RTL as a whole"
+
+# Sign-off's own workload power, held to the block's full-rate power target
+[[goal]]
+figure = "power_mw"
+max = 365
