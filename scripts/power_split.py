@@ -44,7 +44,7 @@ RTL_UNITS = {
         ("sequencer", r"u_sequencer\.\S+"),
         ("dump read", r"u_dump\.\S+"),
         ("MBIST compare", r"u_bist\.\S+"),
-        ("pin registers", r"[a-z_]+_pin(\[\d+\])?\$\S+"),
+        ("pin registers", r"[a-z_]+_pin(\[\d+\])?\$\S+|u_pair_pins\.\S+"),
         ("reset synchronizer", r"u_reset\.\S+"),
     ],
     "frp_top": [
