@@ -79,7 +79,8 @@ VIEW_LIBS_frp_top = $(VIEWS)/frp_partition_slow.lib
 
 define layout_stage
 $(B)/$(1)/$(2).sha: $(B)/$(1)/$(3) $(VIEW_LEFS_$(1)) $(VIEW_LIBS_$(1)) FORCE
-	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl flow/scan.tcl flow/common.tcl flow/spares.tcl $$< \
+	@$$(STAMP) $$@ $$(LAYOUT_$(1))/$(2).tcl flow/open_stage.tcl flow/scan.tcl flow/common.tcl flow/spares.tcl \
+	  flow/clock_gates.tcl $$< \
 	  $$(SDC_$(1)) $$(wildcard constraints/$(1)/*.sdc) \
 	  $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS) $$(SLOW_LIB_FILES) $$(VIEW_LEFS_$(1)) $$(VIEW_LIBS_$(1)) \
 	  $$(STAGE_INPUTS_$(2)) -- "$$(PNR_CMD)" "$$(DONT_USE_CELLS)"
