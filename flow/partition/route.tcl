@@ -121,7 +121,8 @@ summary_report route_slack.txt [slack_lines {slow fast}]
 path_reports route
 
 source flow/partition/clock_arrivals.tcl
-summary_report route_clock.txt [clock_summary {slow fast}]
+source flow/clock_gates.tcl
+summary_report route_clock.txt [clock_summary {slow fast} [macro_pin_registers $block]]
 report_design_area
 check_spares $block route
 
