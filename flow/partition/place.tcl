@@ -91,13 +91,14 @@ foreach inst [$block getInsts] {
 }
 
 # The region lies along the column's east end, from the lowest channel to the highest, and is 70 um
-# wide, about three times the cells' area. It starts 10 um clear of the column: the nets that leave
+# wide, about three times the cells' area. It starts 15 um clear of the column: the nets that leave
 # the channels for the region turn upright at the macros' ends, and with the region's cells against the
-# column they ran short of tracks there.
+# column they ran short of tracks there. At 10 um the clock gates' enables left an edge of that strip
+# beside a channel's corner two tracks over in the global route.
 set macro_boxes [macro_boxes $block]
 set channels [lane_channels $block]
 set column_ux [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
-set region_lx [expr {$column_ux + [ord::microns_to_dbu 10.0]}]
+set region_lx [expr {$column_ux + [ord::microns_to_dbu 15.0]}]
 set region_ux [expr {$region_lx + [ord::microns_to_dbu 70.0]}]
 set region_ly [lindex $macro_boxes 0 3]
 set region_uy [lindex $macro_boxes end 1]
@@ -261,6 +262,53 @@ foreach entry $chains part $parts {
   puts "scan chain $chain: [llength $ordered] flops"
 }
 close $report
+
+# Scan enable into the channels
+# Placement buffered scan_en while the lanes' regions held every other cell out of the channels, so the
+# enable tree's leaves for the channels' flops and clock gates stood east of the column. With the clock
+# gates on the tree, 36 of its branches crossed each mouth (6 in release 1.3's routed layout), and the
+# global route left an edge beside the column's end a track over. The enable pins in each channel are
+# therefore taken off that tree onto a buffer of their own at the channel's mouth, which the repair below
+# buffers inside the channel, and the tree's cells left without loads go.
+set db [ord::get_db]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set tree_nets [list [list $scan_enable_net 0]]
+set channel_pins [lrepeat [llength $channels] {}]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  lassign [lindex $tree_nets $index] net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+      set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+      lappend tree_nets [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+      continue
+    }
+    set channel [pin_channel $iterm $channels]
+    if {$channel >= 0 && !$inverted} {
+      lset channel_pins $channel [concat [lindex $channel_pins $channel] [list $iterm]]
+    }
+  }
+}
+set mouth_x [expr {$column_ux + [ord::microns_to_dbu 4.0]}]
+set channel 0
+foreach box $channels pins $channel_pins {
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_enable_mouth_$channel]
+  set net [odb::dbNet_create $block scan_enable_channel_$channel]
+  [$buffer findITerm A] connect $scan_enable_net
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $mouth_x [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "scan_en: [llength $pins] pins in channel $channel behind its mouth buffer"
+  incr channel
+}
+remove_unloaded_buffers $block
 
 # Port buffers, electrical repair and setup
 # The misses left here are long wires driven by small gates (the dump multiplexer's

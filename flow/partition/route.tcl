@@ -44,7 +44,6 @@ foreach corner {slow fast} {
 }
 set port_nets [port_nets $block]
 set_dont_touch $port_nets
-global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 20
 
 # That repair can lengthen the test-mode reset tree, which shift and capture bound to 4.4 ns from rst_n to
@@ -57,7 +56,12 @@ read_mode func route
 unset_dont_touch $port_nets
 buffer_at_mouths $block
 detailed_placement
-global_route -end_incremental
+
+# These repairs are routed with the whole design again, not incrementally: an incremental route reroutes
+# the changed nets and their neighbours in three passes only, and it left single edges a track over at the
+# channels' corners beside the column's end, where half of each gcell lies over a macro.
+file delete -force $::env(REPORTS_DIR)/route_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -verbose
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10
