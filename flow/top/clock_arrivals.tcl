@@ -1,5 +1,7 @@
 # Clock arrivals at the top's registers and at the partitions' registers behind their clock pins
 
+source flow/clock_gates.tcl
+
 # Midway between early and late arrival of the clock's rising edge at one pin
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
@@ -13,12 +15,12 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Rising-edge registers of one clock, without the partitions and the clock controllers' own flops
+# Rising-edge registers of one clock, without the partitions, the clock gates and the clock controllers' own flops
 proc register_pins {clock} {
   set pins {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "frp_partition"} {
+    if {[regexp {^(frp_partition|sg13g2_s?lgcp_)} [get_property $cell ref_name]]} {
       continue
     }
     if {[string match u_*_clock.* [get_full_name $cell]]} {
@@ -90,6 +92,23 @@ proc view_latency {pin corner} {
   return [expr {[lindex $values $i] + $share * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
 }
 
+# Arrivals of one clock's registers behind an RTL clock gate and of those on the tree itself, as {gated free}
+proc leaf_arrivals {clock corner} {
+  set gated {}
+  set free {}
+  foreach pin [register_pins $clock] {
+    if {[catch {clock_arrival $pin $clock $corner} time]} {
+      continue
+    }
+    if {[leaf_gate [sta::sta_to_db_pin $pin]] ne "NULL"} {
+      lappend gated $time
+    } else {
+      lappend free $time
+    }
+  }
+  return [list $gated $free]
+}
+
 proc partition_clock_pins {} {
   return [get_pins -of_objects [get_cells -filter "ref_name == frp_partition" *] -filter "lib_pin_name == clk"]
 }
@@ -120,6 +139,16 @@ proc clock_summary {corners} {
         append line ", partitions' registers off the mean by [join $offsets {, }]"
       }
       lappend lines $line
+      lassign [leaf_arrivals $clock $corner] gated free
+      if {[llength $gated] > 0 && [llength $free] > 0} {
+        lappend lines [format "%s %s: %d gated leaves (mean %.3f), %d free leaves (mean %.3f), gated against free %+.3f ns\
+          on the mean, %+.3f to %+.3f ns leaf to leaf" $corner $clock [llength $gated] [mean $gated] [llength $free] \
+          [mean $free] [expr {[mean $gated] - [mean $free]}] \
+          [expr {[tcl::mathfunc::min {*}$gated] - [tcl::mathfunc::max {*}$free]}] \
+          [expr {[tcl::mathfunc::max {*}$gated] - [tcl::mathfunc::min {*}$free]}]]
+      } else {
+        lappend lines "$corner $clock: [llength $gated] gated and [llength $free] free leaves"
+      }
     }
   }
   return [join $lines \n]

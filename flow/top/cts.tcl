@@ -86,16 +86,42 @@ foreach {controller port} {u_core_clock core_clk u_reg_clock reg_clk} {
 }
 detailed_placement
 
+# Gated clock nets
+# The RTL's clock gates are sinks of the branch that their registers would be on, with those registers. The
+# clock controllers' own gates make the roots and are no part of this.
+set controller_gates {}
+foreach inst [$block getInsts] {
+  if {[clock_gate_cell $inst] && [regexp {^u_(core|reg)_clock\.} [$inst getName]]} {
+    lappend controller_gates [$inst getName]
+  }
+}
+# No gated net of the top needs a tree of its own, since the RTL gives each gate at most eight flops
+set listed_gates {}
+set gated [gated_nets $block $controller_gates $listed_gates]
+puts "clock gates: [gated_net_summary $gated]"
+
+# Gated net buffers, as in the partition: one at the flops' centre of each gated net that the gate alone
+# drives too slowly, balanced by the branch trees and sized on global routes once they stand
+set gated_buffers [buffer_gated_nets $gated sg13g2_buf_2 0.18]
+
 # Trees
-# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well. The trees get no skew on
-# purpose: the branches are set against each other below, by the partitions' views, and the builder's own
-# trade of skew for slack had put 0.1 ns between the four partition pins. Which way it went there turned on
-# placement changes as far off as one spare cluster in the west arm.
+# IHP's Liberty allows a fanout of 8, which binds the trees' leaves as well. Listed gated nets get their
+# trees first, in a call of their own, so that the branch trees balance the registers behind them against
+# the others. The branch trees get no skew on purpose: the branches are set against each other below, by the
+# partitions' views, and the builder's own trade of skew for slack had put 0.1 ns between the four partition
+# pins. Which way it went there turned on placement changes as far off as one spare cluster in the west arm.
 estimate_parasitics -placement
 set tree_nets [lmap root [list $register_root $partition_root $reg_root $tap_root] {[buffer_net $root] getName}]
+if {[llength [listed_nets $gated]] > 0} {
+  clock_tree_synthesis -clk_nets [listed_nets $gated] -sink_clustering_size 8
+}
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0
 set_propagated_clock [all_clocks]
 detailed_placement
+set_routing_layers -signal Metal2-TopMetal2
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+set gated_sizes [size_gated_buffers $gated_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.18]
+estimate_parasitics -placement
 
 # Buffers go in front of a branch's root while the branch is more than 30 ps early at the slow corner, as the
 # command given says, several at a time while it is far off
@@ -191,7 +217,8 @@ check_placement -verbose
 # Reports in the functional mode
 estimate_parasitics -placement
 set cell_area [cell_area $block]
-summary_report cts_summary.txt [slack_lines {slow fast}] $shift_slack [clock_summary {slow fast}] \
+summary_report cts_summary.txt [slack_lines {slow fast}] $shift_slack "clock gates: [gated_net_summary $gated]" $gated_sizes \
+  [clock_summary {slow fast}] \
   [format "hold cells %.0f um2, %.2f%% of %.0f um2 of cells" $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 report_design_area > $::env(REPORTS_DIR)/cts_area.txt
 path_reports cts

@@ -204,7 +204,10 @@ proc lockup_latch {block name data_net clock_net x y} {
   return $latch_net
 }
 
-# Clock root of each flop: in shift all run on TCK, but through separate trees
+# Clock root of each flop: in shift all run on TCK, but through separate trees. A flop behind an RTL clock gate
+# is on its root's tree like any other, and its lockup latch takes the clock from above the gate, so that no
+# gated net gains a load.
+source flow/clock_gates.tcl
 set roots [dict create]
 foreach {root cells} [list \
     core [all_registers -rise_clock core_clk -cells] \
@@ -303,7 +306,8 @@ foreach name $partitions {
         } else {
           lassign [centre [$inst getBBox]] latch_x latch_y
         }
-        set previous_net [lockup_latch $block $latch_name $previous_net [[$inst findITerm CLK] getNet] $latch_x $latch_y]
+        set previous_net [lockup_latch $block $latch_name $previous_net [ungated_clock_net [$inst findITerm CLK]] \
+          $latch_x $latch_y]
         incr latches
       }
     }
