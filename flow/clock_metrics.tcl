@@ -1,5 +1,5 @@
-# Clock insertion delay and skew at the registers of each root, and the macros' clock advance on the
-# registers, at one corner with extracted wires
+# Clock insertion delay and skew at the registers of each root, the skew of gated against free registers, and
+# the macros' clock advance on the registers that drive their pins, at one corner with extracted wires
 
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
@@ -20,19 +20,31 @@ proc arrival {pin clock} {
   return [expr {($early + $late) / 2}]
 }
 
-# Registers of each root; clock gates, memories and the top's partition views aside
+source flow/clock_gates.tcl
+set block [ord::get_db_block]
+
+# Registers of each root; clock gates, memories and the top's partition views aside. Each is gated (behind
+# an RTL clock gate) or free.
 set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set times {}
+  set gated {}
+  set free {}
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[regexp {^(sg13g2_s?lgcp|RM_IHPSG13_|frp_partition)} $ref]} {
       continue
     }
     set time [arrival $pin $name]
-    if {$time ne ""} {
-      lappend times $time
+    if {$time eq ""} {
+      continue
+    }
+    lappend times $time
+    if {[leaf_gate [sta::sta_to_db_pin $pin]] ne "NULL"} {
+      lappend gated $time
+    } else {
+      lappend free $time
     }
   }
   if {![llength $times]} {
@@ -42,18 +54,30 @@ foreach clock [all_clocks] {
   set first [tcl::mathfunc::min {*}$times]
   set last [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set means($name) $mean
   puts [format "root %s %s registers %d insertion %.3f to %.3f mean %.3f skew %.3f" $corner $name [llength $times] \
     $first $last $mean [expr {$last - $first}]]
+  if {[llength $gated] && [llength $free]} {
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    puts [format "gated %s %s registers %d mean %.3f free %d mean %.3f offset %.3f" $corner $name [llength $gated] \
+      $gated_mean [llength $free] $free_mean [expr {$gated_mean - $free_mean}]]
+  }
 }
 
-# Macro clock pins against the mean register arrival of their clock
-foreach pin [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"] {
-  foreach name [array names means] {
-    set time [arrival $pin $name]
-    if {$time ne ""} {
-      puts [format "macro %s %s %s arrival %.3f advance %.3f" $corner $name [get_full_name $pin] $time \
-        [expr {$means($name) - $time}]]
-    }
+# Each macro's clock pin against the registers that launch onto its address, enable and data pins
+set advances {}
+set registers {}
+dict for {macro names} [macro_pin_registers $block] {
+  set macro_time [arrival [sta::db_to_sta_pin [[$block findInst $macro] findITerm A_CLK]] clk]
+  foreach register $names {
+    lappend advances [expr {[arrival [sta::db_to_sta_pin [[$block findInst $register] findITerm CLK]] clk] - $macro_time}]
+    dict set registers $register 1
   }
+}
+if {[llength $advances]} {
+  puts [format "macro %s registers %d pairs %d advance mean %.3f min %.3f max %.3f" $corner [dict size $registers] \
+    [llength $advances] [expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}] \
+    [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+} elseif {[llength $macros]} {
+  puts "macro $corner no register drives the macros' pins"
 }
