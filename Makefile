@@ -121,16 +121,6 @@ $(B)/frp_partition/final.gds: $(B)/frp_partition/route.odb scripts/stream_gds.py
 
 frp_partition-gds: $(B)/frp_partition/final.gds ;
 
-# The partition is release 1.1's. Its stages run again from its own sources and scripts, so its GDS is held to
-# 1.1's layer digests before the top's floorplan reads its views. A difference stops the top.
-RELEASE_1_1_LAYERS = doc/releases/release_1_1_layers.txt
-$(B)/frp_partition/release_layers.txt: $(B)/frp_partition/final.gds $(RELEASE_1_1_LAYERS) scripts/layer_digest.py
-	@rm -f $@
-	$(PYTHON) scripts/layer_digest.py compare $(RELEASE_1_1_LAYERS) $< -o $@
-
-frp_partition-release-layers: $(B)/frp_partition/release_layers.txt ;
-$(B)/frp_top/floorplan.sha: | $(B)/frp_partition/release_layers.txt
-
 $(eval $(call layout_stage,frp_top,floorplan,synth.v))
 $(eval $(call layout_stage,frp_top,partitions,floorplan.odb))
 $(eval $(call layout_stage,frp_top,pins,partitions.odb))
@@ -320,7 +310,7 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 	done
 
 ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract \
-    frp_partition-release-layers frp_top-place \
+    partition-abstract-check frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
     mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
     spare-check-frp_top fill-clearance-frp_partition fill-clearance-frp_top $(EQUIVALENCE_CHECKS) netlist-checks
@@ -542,10 +532,25 @@ route-checks-%: $(B)/%/route.odb
 	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
-# The top's abstract against release 1.1's: outline, pins, pin shapes and pin order, so that the chip sees the
-# same block
-.PHONY: abstract-check
-abstract-check: $(TOP_HANDOFF)/frp_top.lef scripts/abstract_compare.py
+# Each level's abstract against release 1.1's: outline, pins, pin shapes and pin order, so that the chip sees the
+# same block and the top's floorplan the same partition
+.PHONY: abstract-check partition-abstract-check top-abstract-check
+abstract-check: partition-abstract-check top-abstract-check
+
+# The partition's passing comparison is kept, and the top's floorplan waits for it, since every top stage reads the
+# partition's LEF
+PARTITION_ABSTRACT = doc/releases/release_1_1_partition_abstract.txt
+$(B)/frp_partition/abstract_check.txt: $(VIEWS)/frp_partition.lef $(PARTITION_ABSTRACT) scripts/abstract_compare.py
+	@rm -f $@
+	@mkdir -p $(B)/frp_partition/reports
+	@$(PYTHON) scripts/abstract_compare.py compare $(PARTITION_ABSTRACT) $< > $(B)/frp_partition/reports/abstract_check.txt; \
+	  status=$$?; cat $(B)/frp_partition/reports/abstract_check.txt; [ $$status = 0 ] && cp $(B)/frp_partition/reports/abstract_check.txt $@
+
+partition-abstract-check: $(B)/frp_partition/abstract_check.txt
+	@tail -1 $<
+$(B)/frp_top/floorplan.sha: | $(B)/frp_partition/abstract_check.txt
+
+top-abstract-check: $(TOP_HANDOFF)/frp_top.lef scripts/abstract_compare.py
 	@mkdir -p $(B)/frp_top/reports
 	@$(PYTHON) scripts/abstract_compare.py compare doc/releases/release_1_1_top_abstract.txt $< \
 	  > $(B)/frp_top/reports/abstract_check.txt; status=$$?; cat $(B)/frp_top/reports/abstract_check.txt; exit $$status

@@ -3,12 +3,14 @@ outline, pin, pin shape or pin order fails."""
 
 import subprocess
 import sys
+from decimal import Decimal
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "abstract_compare.py"
 LEF = ROOT / "tests" / "cases" / "abstract_block.lef"
 RELEASE_1_1 = ROOT / "doc" / "releases" / "release_1_1_top_abstract.txt"
+RELEASE_1_1_PARTITION = ROOT / "doc" / "releases" / "release_1_1_partition_abstract.txt"
 
 sys.path.insert(0, str(ROOT / "scripts"))
 import abstract_compare  # noqa: E402
@@ -171,3 +173,50 @@ def test_release_1_1_record_reads():
     assert abstract.macro == "frp_top"
     assert {name for name, (_, use) in abstract.pins.items() if use in ("POWER", "GROUND")} == {"VDD", "VSS"}
     assert len(abstract.pins) == 296
+
+
+def lef_of_record(path):
+    """A LEF with exactly the record's outline and pin shapes, in the layout of the router's own"""
+    abstract = abstract_compare.read_record(path)
+    shapes = {}
+    for name, layer, rect in abstract.shapes:
+        shapes.setdefault(name, []).append((layer, rect))
+    show = abstract_compare.show
+    lines = ["VERSION 5.8 ;", f"MACRO {abstract.macro}", "  CLASS BLOCK ;",
+             f"  ORIGIN {show(abstract.origin[0])} {show(abstract.origin[1])} ;",
+             f"  SIZE {show(abstract.size[0])} BY {show(abstract.size[1])} ;"]
+    for name, (direction, use) in sorted(abstract.pins.items()):
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;"]
+        for layer, rect in sorted(shapes[name]):
+            lines += ["    PORT", f"      LAYER {layer} ;", f"        RECT  {' '.join(map(show, rect))} ;", "    END"]
+        lines.append(f"  END {name}")
+    lines += [f"END {abstract.macro}", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
+def test_release_1_1_partition_record_reads():
+    abstract = abstract_compare.read_record(RELEASE_1_1_PARTITION)
+    assert abstract.macro == "frp_partition"
+    assert (abstract.size, abstract.origin) == ((Decimal("1433.76"), Decimal("1096.2")), (0, 0))
+    assert len(abstract.pins) == 201
+    supply = [shape for shape in abstract.shapes if abstract.pins[shape[0]][1] in ("POWER", "GROUND")]
+    assert {layer for _, layer, _ in supply} == {"TopMetal1"}
+    assert "partition GDS matches the release 1.1 layer digests" in RELEASE_1_1_PARTITION.read_text().splitlines()[0]
+
+
+def test_partition_lef_against_release_1_1(tmp_path):
+    lef = tmp_path / "frp_partition.lef"
+    text = lef_of_record(RELEASE_1_1_PARTITION)
+    lef.write_text(text)
+    code, output = run("compare", RELEASE_1_1_PARTITION, lef)
+    assert code == 0, output
+    assert "abstract-compare: PASS" in output
+
+    # One input moved by a track along the south edge
+    line = next(line for line in RELEASE_1_1_PARTITION.read_text().splitlines() if line.startswith("pin south in_valid "))
+    x1, y1, x2, y2 = line.split()[-4:]
+    moved = f"{Decimal(x1) + Decimal('0.48')} {y1} {Decimal(x2) + Decimal('0.48')} {y2}"
+    lef.write_text(text.replace(f"RECT  {x1} {y1} {x2} {y2} ;", f"RECT  {moved} ;"))
+    code, output = run("compare", RELEASE_1_1_PARTITION, lef)
+    assert code == 1, output
+    assert f"pin in_valid: {line.split()[5]} {x1} {y1} {x2} {y2} in the record, not in the LEF" in output
