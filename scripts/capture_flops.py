@@ -27,8 +27,10 @@ FRAME_PHASE = re.compile(r"u_datapath\.u_input\.frame_phase\[(\d)\]$")
 ZERO_LOAD = ("u_registers.command_ready", "u_registers.command_valid")
 HELD_REGISTER = re.compile(r"u_registers\.(threshold|integration_length|estimator_shift|irq_enable|enable|estimate)\b")
 
-# The macros keep no scan state: their read data is unknown in capture, and so is every flop that takes it
-MACRO_PATH = re.compile(r"u_part_\w+\.(g_lane\[\d\]\.u_lane\.(read_data|sum_real|sum_imag)|u_dump\.rd_data|u_bist\.fail_flag)\[")
+# The macros keep no scan state: their read data is unknown in capture, and so is every flop that takes it (each
+# macro's read-data register, the lane's sum registers, the dump's output and the MBIST fail flags)
+MACRO_PATH = re.compile(r"u_part_\w+\.(g_lane\[\d\]\.u_lane\.(g_macro\[\d\]\.u_read_data|u_sum)\.q|u_dump\.rd_data"
+                        r"|u_bist\.fail_flag)\[")
 
 
 def domain(root):

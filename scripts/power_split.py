@@ -29,7 +29,7 @@ FLOW_UNITS = [
     ("fill, tap and antenna cells", r"(FILLER|TAP|PHY|DECAP|ANTENNA)_\S+|partition_diode_\d+"),
     ("spare cells", r"spare_\d+_\S+"),
     ("hold buffers", r"hold\d+"),
-    ("clock tree", r"clkbuf_\S+|clkload\d+|(clk_[a-z]+|reg_clk|tck_tap)(_root|_delay)+\d*|u_[a-z]+_clock_clock_buffer\d*"),
+    ("clock tree", r"clkbuf_\S+|clkload\d+|(clk_[a-z]+|reg_clk|tck_tap)(_root|_delay|_buffer)+\d*|u_[a-z]+_clock_clock_buffer\d*"),
 ]
 PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap|antennanp)\w*")
 DELAY_CELL = re.compile(r"sg13g2_dlygate\w*")
@@ -44,7 +44,7 @@ RTL_UNITS = {
         ("sequencer", r"u_sequencer\.\S+"),
         ("dump read", r"u_dump\.\S+"),
         ("MBIST compare", r"u_bist\.\S+"),
-        ("pin registers", r"[a-z_]+_pin(\[\d+\])?\$\S+"),
+        ("pin registers", r"[a-z_]+_pin(\[\d+\])?\$\S+|u_pair_pins\.\S+"),
         ("reset synchronizer", r"u_reset\.\S+"),
     ],
     "frp_top": [
@@ -74,7 +74,7 @@ RTL_UNITS = {
 # Cells that synthesis and repair name by number alone. Each takes the unit of the named cells that its
 # output reaches, or, where that is only ports or hardened blocks, of the named cells that drive it.
 TRACED = re.compile(r"_\d+_|(rebuffer|remap|fanout|load_slew|max_cap|max_length|input|output|mouth_buffer|"
-                    r"split|wire|clone|gain|place|net)\d+")
+                    r"scan_enable_mouth_|split|wire|clone|gain|place|net)\d+")
 
 # Traced cells that reach only ports and hardened blocks, such as the scan path from a partition's scan_out
 BOUNDARY_UNIT = "boundary buffers"

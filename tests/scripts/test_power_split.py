@@ -197,3 +197,20 @@ def test_top_counts_each_partition_with_its_own_run(tmp_path):
     result = run(bare)
     assert result.returncode == 1 and "no power for the hardened block frp_partition" in result.stderr
     assert run(bare, "--block", f"frp_partition={block}").returncode == 0
+
+
+def test_revision_4_names_are_placed():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import power_split
+
+    rules = power_split.name_rules("frp_partition")
+    named = {
+        "u_pair_pins.q[70]$_DFF_PN0_": "pin registers",
+        "u_pair_pins.g_group[8].u_gate.u_cell": "pin registers",
+        "clk_gated_buffer7269": "clock tree",
+        "g_lane[1].u_lane.g_macro[0].u_read_data.g_group[2].u_gate.u_cell": "lanes: accumulators",
+        "u_window.u_samples.g_group[40].u_gate.u_cell": "window",
+    }
+    for name, unit in named.items():
+        assert power_split.unit_by_name(name, "sg13g2_slgcp_1", rules) == unit, name
+    assert power_split.TRACED.fullmatch("scan_enable_mouth_2")
