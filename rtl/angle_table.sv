@@ -14,7 +14,8 @@ module angle_table
   input  logic [ANGLE_WIDTH-1:0] register_write_angle,
   input  logic                   estimator_write,
   input  logic [5:0]             estimator_write_gate,
-  input  logic [ANGLE_WIDTH-1:0] estimator_write_angle
+  input  logic [ANGLE_WIDTH-1:0] estimator_write_angle,
+  input  logic                   scan_en
 );
 
   logic [ANGLE_WIDTH-1:0] angle [GATES];
@@ -22,20 +23,23 @@ module angle_table
   // Writes
   // The register block holds its accesses during the update, so the two writes never meet.
   // Should they, the register write wins for its gate.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int gate = 0; gate < GATES; gate++) begin
-        angle[gate] <= '0;
-      end
-    end else begin
-      for (int gate = 0; gate < GATES; gate++) begin
-        if (register_write && register_gate == 6'(gate)) begin
-          angle[gate] <= register_write_angle;
-        end else if (estimator_write && estimator_write_gate == 6'(gate)) begin
-          angle[gate] <= estimator_write_angle;
-        end
-      end
-    end
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_entry
+    logic register_hit;
+    logic estimator_hit;
+
+    assign register_hit = register_write && register_gate == 6'(gate);
+    assign estimator_hit = estimator_write && estimator_write_gate == 6'(gate);
+
+    gated_register #(
+      .WIDTH(ANGLE_WIDTH)
+    ) u_angle (
+      .clk(clk),
+      .reset_n(rst_n),
+      .enable(register_hit || estimator_hit),
+      .test_enable(scan_en),
+      .d(register_hit ? register_write_angle : estimator_write_angle),
+      .q(angle[gate])
+    );
   end
 
   // Reads

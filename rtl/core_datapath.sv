@@ -41,7 +41,8 @@ module core_datapath
   output logic [PARTITIONS*2*OPERAND_WIDTH-1:0] part_in_y,
   output logic [PARTITIONS-1:0]                 part_rd_en,
   output logic [10:0]                           part_rd_addr,
-  input  logic [PARTITIONS*WORD_WIDTH-1:0]      part_rd_data
+  input  logic [PARTITIONS*WORD_WIDTH-1:0]      part_rd_data,
+  input  logic                                  scan_en
 );
 
   // Pairs reach the partitions at this frame phase
@@ -152,7 +153,8 @@ module core_datapath
     .register_write_angle(angle_wdata),
     .estimator_write(table_we),
     .estimator_write_gate(table_waddr),
-    .estimator_write_angle(table_wdata)
+    .estimator_write_angle(table_wdata),
+    .scan_en(scan_en)
   );
 
   // Derotation

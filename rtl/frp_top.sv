@@ -351,7 +351,8 @@ module frp_top
     .part_in_y(part_in_y),
     .part_rd_en(part_rd_en),
     .part_rd_addr(part_rd_addr),
-    .part_rd_data(part_rd_data)
+    .part_rd_data(part_rd_data),
+    .scan_en(scan_en)
   );
 
   // Lag partitions: LL, RR, LR, RL. Partition p takes top scan inputs 8p to 8p+7.
