@@ -13,7 +13,8 @@ module broadcast
   output logic [5:0]                            part_in_gate,
   output logic                                  part_in_first,
   output logic [PARTITIONS*2*OPERAND_WIDTH-1:0] part_in_x,
-  output logic [PARTITIONS*2*OPERAND_WIDTH-1:0] part_in_y
+  output logic [PARTITIONS*2*OPERAND_WIDTH-1:0] part_in_y,
+  input  logic                                  scan_en
 );
 
   logic [2*OPERAND_WIDTH-1:0] left;
@@ -27,15 +28,17 @@ module broadcast
     end
   end
 
-  // Operands hold between pairs
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      part_in_gate <= in_gate;
-      part_in_first <= in_first;
-      left <= in_left;
-      right <= in_right;
-    end
-  end
+  // Operands load only when a pair is sent, and hold between pairs
+  gated_register #(
+    .WIDTH(6 + 1 + 4 * OPERAND_WIDTH)
+  ) u_operands (
+    .clk(clk),
+    .reset_n(1'b1),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .d({in_gate, in_first, in_left, in_right}),
+    .q({part_in_gate, part_in_first, left, right})
+  );
 
   // Partitions LL, RR, LR, RL
   assign part_in_x = {right, left, right, left};

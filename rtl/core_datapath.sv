@@ -171,7 +171,8 @@ module core_datapath
     .out_gate(rotated_gate),
     .out_first(rotated_first),
     .out_left(rotated_left),
-    .out_right(rotated_right)
+    .out_right(rotated_right),
+    .scan_en(scan_en)
   );
 
   // Broadcast
@@ -187,7 +188,8 @@ module core_datapath
     .part_in_gate(part_in_gate),
     .part_in_first(part_in_first),
     .part_in_x(part_in_x),
-    .part_in_y(part_in_y)
+    .part_in_y(part_in_y),
+    .scan_en(scan_en)
   );
 
   // Dump

@@ -20,7 +20,8 @@ module derotator
   output logic [5:0]                   out_gate,
   output logic                         out_first,
   output logic [2*OPERAND_WIDTH-1:0]   out_left,
-  output logic [2*OPERAND_WIDTH-1:0]   out_right
+  output logic [2*OPERAND_WIDTH-1:0]   out_right,
+  input  logic                         scan_en
 );
 
   // Pre-rotated samples carry 4 guard bits. With the CORDIC gain of 1.647 a component stays
@@ -64,6 +65,13 @@ module derotator
     return result;
   endfunction
 
+  // Gate, first flag and left sample, carried beside the rotation
+  typedef struct packed {
+    logic [5:0]                gate;
+    logic                      first;
+    logic [2*SAMPLE_WIDTH-1:0] left;
+  } alongside_t;
+
   // Entry register
   logic                        entry_valid;
   logic [5:0]                  entry_gate;
@@ -80,13 +88,17 @@ module derotator
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_gate <= in_gate;
-    entry_first <= in_first;
-    entry_left <= in_left;
-    entry_right <= in_right;
-    entry_angle <= in_angle;
-  end
+  // Each stage's registers open only in the cycle before its valid flag rises, so they hold between pairs
+  gated_register #(
+    .WIDTH(6 + 1 + 4 * SAMPLE_WIDTH + ANGLE_WIDTH)
+  ) u_entry (
+    .clk(clk),
+    .reset_n(1'b1),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .d({in_gate, in_first, in_left, in_right, in_angle}),
+    .q({entry_gate, entry_first, entry_left, entry_right, entry_angle})
+  );
 
   // Quadrant pre-rotation
   logic signed [SAMPLE_WIDTH:0] right_i;
@@ -137,14 +149,12 @@ module derotator
   end
 
   // Rotation stages
-  rotation_t stage [1:STAGES-2];
-  rotation_t step_twelve;
-  logic signed [WORK_WIDTH-1:0] final_x;
-  logic signed [WORK_WIDTH-1:0] final_y;
-  logic      stage_valid [1:STAGES];
-  logic [5:0] stage_gate [1:STAGES];
-  logic      stage_first [1:STAGES];
-  logic [2*OPERAND_WIDTH-1:0] stage_left [1:STAGES];
+  rotation_t  stage [1:STAGES-2];
+  rotation_t  stage_next [1:STAGES-2];
+  alongside_t alongside [1:STAGES];
+  alongside_t alongside_next [1:STAGES];
+  logic       stage_open [1:STAGES];
+  logic       stage_valid [1:STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,37 +169,61 @@ module derotator
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage[1] <= stage_one;
-    for (int index = 2; index < STAGES - 1; index++) begin
-      stage[index] <= micro_rotate(micro_rotate(stage[index-1], 2 * index - 2), 2 * index - 1);
-    end
+  assign stage_open[1] = entry_valid;
+  assign stage_next[1] = stage_one;
+  assign alongside_next[1] = '{gate: entry_gate, first: entry_first, left: entry_left};
+
+  for (genvar index = 2; index <= STAGES; index++) begin : g_link
+    assign stage_open[index] = stage_valid[index-1];
+    assign alongside_next[index] = alongside[index-1];
+  end
+
+  for (genvar index = 2; index < STAGES - 1; index++) begin : g_rotate
+    assign stage_next[index] = micro_rotate(micro_rotate(stage[index-1], 2 * index - 2), 2 * index - 1);
+  end
+
+  for (genvar index = 1; index < STAGES - 1; index++) begin : g_stage
+    gated_register #(
+      .WIDTH($bits(rotation_t) + $bits(alongside_t))
+    ) u_stage (
+      .clk(clk),
+      .reset_n(1'b1),
+      .enable(stage_open[index]),
+      .test_enable(scan_en),
+      .d({stage_next[index], alongside_next[index]}),
+      .q({stage[index], alongside[index]})
+    );
   end
 
   // Last stage: steps 12 and 13, without the residue
+  rotation_t                    step_twelve;
+  logic signed [WORK_WIDTH-1:0] final_x;
+  logic signed [WORK_WIDTH-1:0] final_y;
+  logic signed [WORK_WIDTH-1:0] final_x_next;
+  logic signed [WORK_WIDTH-1:0] final_y_next;
+
   assign step_twelve = micro_rotate(stage[STAGES-2], STEPS - 2);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (step_twelve.z >= 0) begin
-      final_x <= step_twelve.x - (step_twelve.y >>> (STEPS - 1));
-      final_y <= step_twelve.y + (step_twelve.x >>> (STEPS - 1));
+      final_x_next = step_twelve.x - (step_twelve.y >>> (STEPS - 1));
+      final_y_next = step_twelve.y + (step_twelve.x >>> (STEPS - 1));
     end else begin
-      final_x <= step_twelve.x + (step_twelve.y >>> (STEPS - 1));
-      final_y <= step_twelve.y - (step_twelve.x >>> (STEPS - 1));
+      final_x_next = step_twelve.x + (step_twelve.y >>> (STEPS - 1));
+      final_y_next = step_twelve.y - (step_twelve.x >>> (STEPS - 1));
     end
   end
 
-  // Left sample, gate and flag alongside
-  always_ff @(posedge clk) begin
-    stage_gate[1] <= entry_gate;
-    stage_first[1] <= entry_first;
-    stage_left[1] <= {entry_left[31], entry_left[31:16], entry_left[15], entry_left[15:0]};
-    for (int index = 2; index <= STAGES; index++) begin
-      stage_gate[index] <= stage_gate[index-1];
-      stage_first[index] <= stage_first[index-1];
-      stage_left[index] <= stage_left[index-1];
-    end
-  end
+  gated_register #(
+    .WIDTH(2 * WORK_WIDTH + $bits(alongside_t))
+  ) u_final (
+    .clk(clk),
+    .reset_n(1'b1),
+    .enable(stage_open[STAGES-1]),
+    .test_enable(scan_en),
+    .d({final_x_next, final_y_next, alongside_next[STAGES-1]}),
+    .q({final_x, final_y, alongside[STAGES-1]})
+  );
 
   // Gain correction
   // The product is below 2^36, and the rounded result below 2^16 in magnitude.
@@ -201,14 +235,26 @@ module derotator
 
   logic [2*OPERAND_WIDTH-1:0] right_out;
 
-  always_ff @(posedge clk) begin
-    right_out <= {corrected_x, corrected_y};
-  end
+  gated_register #(
+    .WIDTH(2 * OPERAND_WIDTH + $bits(alongside_t))
+  ) u_output (
+    .clk(clk),
+    .reset_n(1'b1),
+    .enable(stage_open[STAGES]),
+    .test_enable(scan_en),
+    .d({corrected_x, corrected_y, alongside_next[STAGES]}),
+    .q({right_out, alongside[STAGES]})
+  );
+
+  // The left sample is carried as 16-bit parts and widened to operands here
+  logic [2*SAMPLE_WIDTH-1:0] left_out;
+
+  assign left_out = alongside[STAGES].left;
 
   assign out_valid = stage_valid[STAGES];
-  assign out_gate = stage_gate[STAGES];
-  assign out_first = stage_first[STAGES];
-  assign out_left = stage_left[STAGES];
+  assign out_gate = alongside[STAGES].gate;
+  assign out_first = alongside[STAGES].first;
+  assign out_left = {left_out[31], left_out[31:16], left_out[15], left_out[15:0]};
   assign out_right = right_out;
 
 endmodule
