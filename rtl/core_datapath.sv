@@ -209,7 +209,8 @@ module core_datapath
     .lr_word_gate(lr_word_gate),
     .lr_word_data(lr_word_data),
     .dump_busy(dump_busy),
-    .dump_done(dump_done)
+    .dump_done(dump_done),
+    .scan_en(scan_en)
   );
 
   // Angle update

@@ -23,7 +23,8 @@ module result_sequencer
   output logic [5:0]                         lr_word_gate,
   output logic [WORD_WIDTH-1:0]              lr_word_data,
   output logic                               dump_busy,
-  output logic                               dump_done
+  output logic                               dump_done,
+  input  logic                               scan_en
 );
 
   // A credit is held from the issue decision until the pop is seen again: the issue register, the
@@ -48,32 +49,44 @@ module result_sequencer
   assign issue = issuing && (credits_used < COUNT_WIDTH'(FIFO_DEPTH));
   assign issue_final = (issue_partition == 2'(PARTITIONS - 1)) && (issue_gate == 6'(GATES - 1)) && (issue_lag == 5'(LAGS - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issuing <= 1'b0;
-      issue_partition <= '0;
-      issue_gate <= '0;
-      issue_lag <= '0;
-    end else if (dump_start && !dump_busy) begin
-      issuing <= 1'b1;
-      issue_partition <= '0;
-      issue_gate <= '0;
-      issue_lag <= '0;
-    end else if (issue) begin
-      if (issue_final) begin
-        issuing <= 1'b0;
-      end
-      if (issue_lag == 5'(LAGS - 1)) begin
-        issue_lag <= '0;
-        if (issue_gate == 6'(GATES - 1)) begin
-          issue_partition <= issue_partition + 2'd1;
-        end
-        issue_gate <= issue_gate + 6'd1;
-      end else begin
-        issue_lag <= issue_lag + 5'd1;
+  logic       walk_start;
+  logic       issuing_next;
+  logic [1:0] partition_next;
+  logic [5:0] gate_next;
+  logic [4:0] lag_next;
+
+  assign walk_start = dump_start && !dump_busy;
+
+  always_comb begin
+    issuing_next = issuing && !issue_final;
+    partition_next = issue_partition;
+    gate_next = issue_gate;
+    lag_next = issue_lag + 5'd1;
+    if (issue_lag == 5'(LAGS - 1)) begin
+      lag_next = '0;
+      gate_next = issue_gate + 6'd1;
+      if (issue_gate == 6'(GATES - 1)) begin
+        partition_next = issue_partition + 2'd1;
       end
     end
+    if (walk_start) begin
+      issuing_next = 1'b1;
+      partition_next = '0;
+      gate_next = '0;
+      lag_next = '0;
+    end
   end
+
+  gated_register #(
+    .WIDTH(1 + 2 + 6 + 5)
+  ) u_walk (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(walk_start || issue),
+    .test_enable(scan_en),
+    .d({issuing_next, partition_next, gate_next, lag_next}),
+    .q({issuing, issue_partition, issue_gate, issue_lag})
+  );
 
   // Credits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,16 +105,23 @@ module result_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
-      rd_addr <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         rd_en[p] <= issue && (issue_partition == 2'(p));
       end
-      if (issue) begin
-        rd_addr <= {issue_gate, issue_lag};
-      end
     end
   end
+
+  gated_register #(
+    .WIDTH(11)
+  ) u_read_address (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(issue),
+    .test_enable(scan_en),
+    .d({issue_gate, issue_lag}),
+    .q(rd_addr)
+  );
 
   // Word tags, delayed to meet the partition's read data
   logic       tag_valid [READ_LATENCY+1];
@@ -151,20 +171,24 @@ module result_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_data <= '0;
-      capture_gate <= '0;
-      capture_final <= 1'b0;
       lr_word_valid <= 1'b0;
     end else begin
       capture_valid <= tag_valid[READ_LATENCY];
       lr_word_valid <= tag_valid[READ_LATENCY] && tag_lag_zero[READ_LATENCY] && (arriving_partition == 2'(LR_PARTITION));
-      if (tag_valid[READ_LATENCY]) begin
-        capture_data <= tag_written[READ_LATENCY] ? rd_data[arriving_partition*WORD_WIDTH +: WORD_WIDTH] : '0;
-        capture_gate <= tag_gate[READ_LATENCY];
-        capture_final <= tag_final[READ_LATENCY];
-      end
     end
   end
+
+  gated_register #(
+    .WIDTH(WORD_WIDTH + 6 + 1)
+  ) u_capture (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(tag_valid[READ_LATENCY]),
+    .test_enable(scan_en),
+    .d({tag_written[READ_LATENCY] ? rd_data[arriving_partition*WORD_WIDTH +: WORD_WIDTH] : WORD_WIDTH'(0),
+        tag_gate[READ_LATENCY], tag_final[READ_LATENCY]}),
+    .q({capture_data, capture_gate, capture_final})
+  );
 
   assign lr_word_gate = capture_gate;
   assign lr_word_data = capture_data;
@@ -178,11 +202,17 @@ module result_sequencer
 
   assign pop = (fifo_count != '0) && (!result_valid || result_ready);
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      fifo_data[write_pointer] <= capture_data;
-      fifo_final[write_pointer] <= capture_final;
-    end
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    gated_register #(
+      .WIDTH(WORD_WIDTH + 1)
+    ) u_entry (
+      .clk(clk),
+      .reset_n(1'b1),
+      .enable(capture_valid && write_pointer == POINTER_WIDTH'(entry)),
+      .test_enable(scan_en),
+      .d({capture_data, capture_final}),
+      .q({fifo_data[entry], fifo_final[entry]})
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,16 +239,23 @@ module result_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result_data <= '0;
-      result_last <= 1'b0;
     end else if (pop) begin
       result_valid <= 1'b1;
-      result_data <= fifo_data[read_pointer];
-      result_last <= fifo_final[read_pointer];
     end else if (result_ready) begin
       result_valid <= 1'b0;
     end
   end
+
+  gated_register #(
+    .WIDTH(WORD_WIDTH + 1)
+  ) u_result (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(pop),
+    .test_enable(scan_en),
+    .d({fifo_data[read_pointer], fifo_final[read_pointer]}),
+    .q({result_data, result_last})
+  );
 
   // Dump status
   always_ff @(posedge clk or negedge rst_n) begin
