@@ -13,7 +13,8 @@ module cordic_vector (
   output logic        busy,
   output logic        done,
   output logic [34:0] magnitude,
-  output logic [15:0] phase
+  output logic [15:0] phase,
+  input  logic        scan_en
 );
 
   typedef enum logic [1:0] {
@@ -59,48 +60,25 @@ module cordic_vector (
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
+  // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      step <= '0;
       done <= 1'b0;
-      x <= '0;
-      y <= '0;
-      z <= '0;
     end else begin
       done <= 1'b0;
       case (state)
         IDLE: begin
           if (load) begin
             state <= ROTATE;
-            x <= 35'(signed'(real_part));
-            y <= 35'(signed'(imag_part));
           end
         end
 
         ROTATE: begin
           state <= ITERATE;
-          step <= '0;
-          if (x < 0) begin
-            x <= -x;
-            y <= -y;
-            z <= 16'h8000;
-          end else begin
-            z <= '0;
-          end
         end
 
         default: begin
-          if (y >= 0) begin
-            x <= x + y_shifted;
-            y <= y - x_shifted;
-            z <= z + arctangent;
-          end else begin
-            x <= x - y_shifted;
-            y <= y + x_shifted;
-            z <= z - arctangent;
-          end
-          step <= step + 4'd1;
           if (step == 4'd15) begin
             state <= IDLE;
             done <= 1'b1;
@@ -109,6 +87,74 @@ module cordic_vector (
       endcase
     end
   end
+
+  // Vector and angle
+  logic               vector_load;
+  logic signed [34:0] x_next;
+  logic signed [34:0] y_next;
+  logic        [15:0] z_next;
+  logic        [3:0]  step_next;
+
+  // x and y load a new word, turn by 180 degrees for a negative real part, and then rotate
+  always_comb begin
+    case (state)
+      IDLE: begin
+        vector_load = load;
+        x_next = 35'(signed'(real_part));
+        y_next = 35'(signed'(imag_part));
+      end
+
+      ROTATE: begin
+        vector_load = x < 0;
+        x_next = -x;
+        y_next = -y;
+      end
+
+      default: begin
+        vector_load = 1'b1;
+        if (y >= 0) begin
+          x_next = x + y_shifted;
+          y_next = y - x_shifted;
+        end else begin
+          x_next = x - y_shifted;
+          y_next = y + x_shifted;
+        end
+      end
+    endcase
+  end
+
+  // z and the step count load in every cycle of a run
+  always_comb begin
+    if (state == ROTATE) begin
+      z_next = (x < 0) ? 16'h8000 : 16'h0000;
+      step_next = '0;
+    end else begin
+      z_next = (y >= 0) ? z + arctangent : z - arctangent;
+      step_next = step + 4'd1;
+    end
+  end
+
+  gated_register #(
+    .WIDTH(2 * 35)
+  ) u_vector (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(vector_load),
+    .test_enable(scan_en),
+    .d({x_next, y_next}),
+    .q({x, y})
+  );
+
+  gated_register #(
+    .WIDTH(16 + 4)
+  ) u_phase (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(busy),
+    .test_enable(scan_en),
+    .d({z_next, step_next}),
+    .q({z, step})
+  );
 
   assign busy = (state != IDLE);
   assign magnitude = x;

@@ -229,7 +229,8 @@ module core_datapath
     .table_we(table_we),
     .table_waddr(table_waddr),
     .table_wdata(table_wdata),
-    .busy(estimator_busy)
+    .busy(estimator_busy),
+    .scan_en(scan_en)
   );
 
   // Hand-over checks

@@ -20,7 +20,8 @@ module estimator (
   output logic        table_we,
   output logic [5:0]  table_waddr,
   output logic [15:0] table_wdata,
-  output logic        busy
+  output logic        busy,
+  input  logic        scan_en
 );
 
   localparam logic [5:0] LAST_GATE = 6'd63;
@@ -29,15 +30,16 @@ module estimator (
   logic [3:0]  shift_latched;
   logic [31:0] threshold_latched;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_latched <= '0;
-      threshold_latched <= '0;
-    end else if (start) begin
-      shift_latched <= shift;
-      threshold_latched <= threshold;
-    end
-  end
+  gated_register #(
+    .WIDTH(4 + 32)
+  ) u_settings (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(start),
+    .test_enable(scan_en),
+    .d({shift, threshold}),
+    .q({shift_latched, threshold_latched})
+  );
 
   // Word intake
   logic        accept;
@@ -55,18 +57,21 @@ module estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_loaded <= 1'b0;
-      gate <= '0;
-      real_part <= '0;
-      imag_part <= '0;
     end else begin
       word_loaded <= accept;
-      if (accept) begin
-        gate <= word_gate;
-        real_part <= word_data[31:0];
-        imag_part <= word_data[63:32];
-      end
     end
   end
+
+  gated_register #(
+    .WIDTH(6 + 64)
+  ) u_word (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(accept),
+    .test_enable(scan_en),
+    .d({word_gate, word_data[63:32], word_data[31:0]}),
+    .q({gate, imag_part, real_part})
+  );
 
   assign table_read_addr = gate;
 
@@ -86,7 +91,8 @@ module estimator (
     .busy(cordic_busy),
     .done(cordic_done),
     .magnitude(magnitude),
-    .phase(phase)
+    .phase(phase),
+    .scan_en(scan_en)
   );
 
   // Stage valid chain
@@ -111,58 +117,58 @@ module estimator (
   logic        gate_zero;
   logic [5:0]  result_gate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      above_threshold <= 1'b0;
-      phase_raw <= '0;
-      angle_old <= '0;
-      gate_zero <= 1'b0;
-      result_gate <= '0;
-    end else if (cordic_done) begin
-      above_threshold <= (magnitude >= {3'b000, threshold_latched});
-      phase_raw <= phase + gate_angle;
-      angle_old <= gate_angle;
-      gate_zero <= (gate == '0);
-      result_gate <= gate;
-    end
-  end
+  gated_register #(
+    .WIDTH(1 + 16 + 16 + 1 + 6)
+  ) u_stage_one (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(cordic_done),
+    .test_enable(scan_en),
+    .d({magnitude >= {3'b000, threshold_latched}, phase + gate_angle, gate_angle, gate == '0, gate}),
+    .q({above_threshold, phase_raw, angle_old, gate_zero, result_gate})
+  );
 
   // Stage 2: wrapped difference to the reference
   logic signed [15:0] difference;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference <= '0;
-    end else if (stage_valid[0]) begin
-      difference <= signed'(phase_raw - reference[15:0]);
-    end
-  end
+  gated_register #(
+    .WIDTH(16)
+  ) u_stage_two (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(stage_valid[0]),
+    .test_enable(scan_en),
+    .d(phase_raw - reference[15:0]),
+    .q(difference)
+  );
 
   // Stage 3: unwrapped phase
   logic signed [23:0] unwrapped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unwrapped <= '0;
-    end else if (stage_valid[1]) begin
-      if (gate_zero) begin
-        unwrapped <= 24'(signed'(phase_raw));
-      end else begin
-        unwrapped <= reference + 24'(difference);
-      end
-    end
-  end
+  gated_register #(
+    .WIDTH(24)
+  ) u_stage_three (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .d(gate_zero ? 24'(signed'(phase_raw)) : reference + 24'(difference)),
+    .q(unwrapped)
+  );
 
   // Stage 4: error against the previous angle
   logic signed [24:0] error;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error <= '0;
-    end else if (stage_valid[2]) begin
-      error <= 25'(unwrapped) - 25'(previous);
-    end
-  end
+  gated_register #(
+    .WIDTH(25)
+  ) u_stage_four (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(stage_valid[2]),
+    .test_enable(scan_en),
+    .d(25'(unwrapped) - 25'(previous)),
+    .q(error)
+  );
 
   // Stage 5: recursion, state update and table write
   logic signed [24:0] correction;
@@ -171,35 +177,68 @@ module estimator (
   assign correction = error >>> shift_latched;
   assign filtered = 24'(25'(previous) + correction);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reference <= '0;
-      previous <= '0;
-      table_we <= 1'b0;
-      table_waddr <= '0;
-      table_wdata <= '0;
+  logic               loop_update;
+  logic signed [23:0] reference_next;
+  logic signed [23:0] previous_next;
+  logic [15:0]        angle_next;
+
+  assign loop_update = stage_valid[3] && (gate_zero || above_threshold);
+
+  // Gate 0 below the threshold starts the loop from its old angle
+  assign reference_next = above_threshold ? unwrapped : 24'(signed'(angle_old));
+
+  always_comb begin
+    if (!above_threshold) begin
+      previous_next = 24'(signed'(angle_old));
+    end else if (gate_zero) begin
+      previous_next = unwrapped;
     end else begin
-      table_we <= stage_valid[3];
-      if (stage_valid[3]) begin
-        table_waddr <= result_gate;
-        if (gate_zero && above_threshold) begin
-          reference <= unwrapped;
-          previous <= unwrapped;
-          table_wdata <= phase_raw;
-        end else if (gate_zero) begin
-          reference <= 24'(signed'(angle_old));
-          previous <= 24'(signed'(angle_old));
-          table_wdata <= angle_old;
-        end else if (above_threshold) begin
-          reference <= unwrapped;
-          previous <= filtered;
-          table_wdata <= filtered[15:0];
-        end else begin
-          table_wdata <= previous[15:0];
-        end
-      end
+      previous_next = filtered;
     end
   end
+
+  always_comb begin
+    if (gate_zero && above_threshold) begin
+      angle_next = phase_raw;
+    end else if (gate_zero) begin
+      angle_next = angle_old;
+    end else if (above_threshold) begin
+      angle_next = filtered[15:0];
+    end else begin
+      angle_next = previous[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_we <= 1'b0;
+    end else begin
+      table_we <= stage_valid[3];
+    end
+  end
+
+  // A later gate below the threshold keeps the loop state and writes the previous angle
+  gated_register #(
+    .WIDTH(24 + 24)
+  ) u_loop (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(loop_update),
+    .test_enable(scan_en),
+    .d({reference_next, previous_next}),
+    .q({reference, previous})
+  );
+
+  gated_register #(
+    .WIDTH(6 + 16)
+  ) u_table_write (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(stage_valid[3]),
+    .test_enable(scan_en),
+    .d({result_gate, angle_next}),
+    .q({table_waddr, table_wdata})
+  );
 
   // Busy until the last gate's write has been taken
   always_ff @(posedge clk or negedge rst_n) begin
