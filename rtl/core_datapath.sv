@@ -105,7 +105,8 @@ module core_datapath
     .head_sop(head_sop),
     .head_left(head_left),
     .head_right(head_right),
-    .empty(input_empty)
+    .empty(input_empty),
+    .scan_en(scan_en)
   );
 
   // Framing
@@ -136,7 +137,8 @@ module core_datapath
     .dumping(dumping),
     .angle_hold(angle_hold),
     .pulses(pulses),
-    .framing_error(framing_error)
+    .framing_error(framing_error),
+    .scan_en(scan_en)
   );
 
   // Angles

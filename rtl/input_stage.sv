@@ -25,7 +25,8 @@ module input_stage
   output logic                       head_sop,
   output logic [2*SAMPLE_WIDTH-1:0]  head_left,
   output logic [2*SAMPLE_WIDTH-1:0]  head_right,
-  output logic                       empty
+  output logic                       empty,
+  input  logic                       scan_en
 );
 
   localparam int DEPTH = 2;
@@ -87,12 +88,17 @@ module input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_sop[write_pointer] <= pin_sop;
-      buffer_left[write_pointer] <= pin_left;
-      buffer_right[write_pointer] <= pin_right;
-    end
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_buffer
+    gated_register #(
+      .WIDTH(1 + 4 * SAMPLE_WIDTH)
+    ) u_entry (
+      .clk(clk),
+      .reset_n(1'b1),
+      .enable(push && write_pointer == 1'(entry)),
+      .test_enable(scan_en),
+      .d({pin_sop, pin_left, pin_right}),
+      .q({buffer_sop[entry], buffer_left[entry], buffer_right[entry]})
+    );
   end
 
   assign head_valid = count != 2'd0;

@@ -33,7 +33,8 @@ module integration_control
   output logic              dumping,
   output logic              angle_hold,
   output logic [7:0]        pulses,
-  output logic              framing_error
+  output logic              framing_error,
+  input  logic              scan_en
 );
 
   // A pair is in flight from its issue until its last accumulator write
@@ -142,30 +143,17 @@ module integration_control
       count_late <= 1'b0;
       late_counted <= 1'b0;
       gate_count <= '0;
-      pulse_count <= '0;
-      length <= '0;
     end else if (!enable) begin
       in_pulse <= 1'b0;
       integration_active <= 1'b0;
       count_late <= 1'b0;
       late_counted <= 1'b0;
       gate_count <= '0;
-      if (!dumping || state_next == DISABLED) begin
-        pulse_count <= '0;
-      end
     end else if (state == DUMP_START) begin
       integration_active <= 1'b0;
-    end else if (state == DUMP) begin
-      if (state_next != DUMP) begin
-        pulse_count <= '0;
-      end
     end else if (take) begin
       if (starting) begin
         integration_active <= 1'b1;
-        length <= integration_length;
-        pulse_count <= '0;
-      end else if (pulse_end) begin
-        pulse_count <= pulse_count + 8'd1;
       end
 
       if (issue_valid) begin
@@ -189,15 +177,58 @@ module integration_control
     end
   end
 
-  // Written mask
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_mask <= '0;
-    end else if (issue_valid && starting) begin
-      written_mask <= GATES'(1);
-    end else if (issue_valid) begin
-      written_mask[issue_gate] <= 1'b1;
+  // Pulse count and length
+  // The count clears at an integration's start and at the end of its dump, and stays at zero while the
+  // correlator is disabled outside a dump.
+  logic pulse_clear;
+
+  assign pulse_clear = enable ? (starting || (state == DUMP && state_next != DUMP))
+                              : (!dumping || state_next == DISABLED);
+
+  gated_register #(
+    .WIDTH(8)
+  ) u_pulse_count (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(pulse_clear || (take && pulse_end)),
+    .test_enable(scan_en),
+    .d(pulse_clear ? 8'd0 : pulse_count + 8'd1),
+    .q(pulse_count)
+  );
+
+  gated_register #(
+    .WIDTH(8)
+  ) u_length (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(starting),
+    .test_enable(scan_en),
+    .d(integration_length),
+    .q(length)
+  );
+
+  // Written mask, in groups of eight gates so that an issue opens only its own group
+  for (genvar group = 0; group < GATES / 8; group++) begin : g_written
+    logic [7:0] group_next;
+
+    always_comb begin
+      if (starting) begin
+        group_next = (group == 0) ? 8'd1 : 8'd0;
+      end else begin
+        group_next = written_mask[8*group +: 8] | (8'd1 << issue_gate[2:0]);
+      end
     end
+
+    gated_register #(
+      .WIDTH(8)
+    ) u_group (
+      .clk(clk),
+      .reset_n(rst_n),
+      .enable(issue_valid && (starting || issue_gate[5:3] == 3'(group))),
+      .test_enable(scan_en),
+      .d(group_next),
+      .q(written_mask[8*group +: 8])
+    );
   end
 
   // Pairs in flight
