@@ -263,7 +263,8 @@ module frp_top
     .done_take(done_take),
     .done_refused(done_refused),
     .done_fail(done_fail),
-    .done_tag(done_tag)
+    .done_tag(done_tag),
+    .scan_en(scan_en)
   );
 
   toggle_receiver u_mbist_start_crossing (
@@ -312,7 +313,8 @@ module frp_top
     .bist_data(bist_data),
     .bist_compare(bist_compare),
     .bist_clear(bist_clear),
-    .bist_fail(bist_fail)
+    .bist_fail(bist_fail),
+    .scan_en(scan_en)
   );
 
   // Datapath

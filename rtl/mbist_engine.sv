@@ -36,7 +36,9 @@ module mbist_engine
   output logic                    bist_data,
   output logic                    bist_compare,
   output logic                    bist_clear,
-  input  logic [TOTAL_MACROS-1:0] bist_fail
+  input  logic [TOTAL_MACROS-1:0] bist_fail,
+
+  input  logic                    scan_en
 );
 
   // bist_fail shows the last read's result BIST_COMPARE_LATENCY edges after the edge that launches the read,
@@ -119,36 +121,50 @@ module mbist_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-      waiting_mask <= '0;
-      waiting_tag <= '0;
     end else if (start_take) begin
       waiting <= 1'b1;
-      waiting_mask <= start_mask;
-      waiting_tag <= start_tag;
     end else if (tap_in_reset || ((state == IDLE) && waiting)) begin
       waiting <= 1'b0;
     end
   end
 
+  gated_register #(
+    .WIDTH(TOTAL_MACROS + 2)
+  ) u_waiting (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(start_take),
+    .test_enable(scan_en),
+    .d({start_mask, start_tag}),
+    .q({waiting_mask, waiting_tag})
+  );
+
   // Sequence and BIST port
+  logic stopping;
+  logic run_begin;
+  logic drain_end;
+  logic address_step;
+  logic select_load;
+
+  assign stopping = tap_in_reset && (state != IDLE) && (state != STOP) && (state != STOP_CLOSE);
+  assign run_begin = (state == IDLE) && waiting && !tap_in_reset;
+  assign drain_end = (state == DRAIN) && (drain_count == 4'(DRAIN_CYCLES - 1));
+  assign address_step = !(element_reads && element_writes && !write_step);
+
+  // SETUP, CLOSE and the default arm load the macro select
+  assign select_load = !stopping && !(state inside {IDLE, GUARD, MARCH, DRAIN, REPORT, STOP});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      run_mask <= '0;
-      run_tag <= '0;
-      run_refused <= 1'b0;
-      run_fail <= '0;
       element <= '0;
-      address <= '0;
       write_step <= 1'b0;
       drain_count <= '0;
       report <= 1'b0;
       bist_en <= 1'b0;
-      bist_select <= '0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
-      bist_addr <= '0;
       bist_data <= 1'b0;
       bist_compare <= 1'b0;
       bist_clear <= 1'b0;
@@ -160,7 +176,7 @@ module mbist_engine
       bist_compare <= 1'b0;
       bist_clear <= 1'b0;
 
-      if (tap_in_reset && (state != IDLE) && (state != STOP) && (state != STOP_CLOSE)) begin
+      if (stopping) begin
         // Stop: enables low now and bist_en low one cycle later. The clear follows the last read down the
         // partition's compare pipeline, so it also clears a fail that read sets.
         state <= bist_en ? STOP : STOP_CLOSE;
@@ -170,14 +186,9 @@ module mbist_engine
         case (state)
           IDLE: begin
             if (waiting && !tap_in_reset) begin
-              run_mask <= waiting_mask;
-              run_tag <= waiting_tag;
-              run_fail <= '0;
               if (enable || !idle) begin
-                run_refused <= 1'b1;
                 state <= REPORT;
               end else begin
-                run_refused <= 1'b0;
                 state <= SETUP;
               end
             end
@@ -185,10 +196,8 @@ module mbist_engine
 
           SETUP: begin
             bist_en <= 1'b1;
-            bist_select <= run_mask;
             bist_clear <= 1'b1;
             element <= '0;
-            address <= '0;
             write_step <= 1'b0;
             state <= GUARD;
           end
@@ -203,13 +212,7 @@ module mbist_engine
             bist_wen <= !operation_read;
             bist_compare <= operation_read;
             bist_data <= operation_read ? read_value : write_value;
-            bist_addr <= element_down ? ~address : address;
-            if (element_reads && element_writes && !write_step) begin
-              write_step <= 1'b1;
-            end else begin
-              write_step <= 1'b0;
-              address <= address + 8'd1;
-            end
+            write_step <= element_reads && element_writes && !write_step;
             if (element_end) begin
               element <= element + 3'd1;
               if (element == 3'(LAST_ELEMENT)) begin
@@ -221,15 +224,13 @@ module mbist_engine
 
           DRAIN: begin
             drain_count <= drain_count + 4'd1;
-            if (drain_count == 4'(DRAIN_CYCLES - 1)) begin
-              run_fail <= bist_fail & run_mask;
+            if (drain_end) begin
               bist_en <= 1'b0;
               state <= CLOSE;
             end
           end
 
           CLOSE: begin
-            bist_select <= '0;
             state <= REPORT;
           end
 
@@ -244,13 +245,70 @@ module mbist_engine
           end
 
           default: begin
-            bist_select <= '0;
             state <= IDLE;
           end
         endcase
       end
     end
   end
+
+  // Run settings and result
+  gated_register #(
+    .WIDTH(TOTAL_MACROS + 2 + 1)
+  ) u_run (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(run_begin),
+    .test_enable(scan_en),
+    .d({waiting_mask, waiting_tag, enable || !idle}),
+    .q({run_mask, run_tag, run_refused})
+  );
+
+  gated_register #(
+    .WIDTH(TOTAL_MACROS)
+  ) u_run_fail (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(run_begin || (drain_end && !stopping)),
+    .test_enable(scan_en),
+    .d(run_begin ? TOTAL_MACROS'(0) : bist_fail & run_mask),
+    .q(run_fail)
+  );
+
+  // March address
+  gated_register #(
+    .WIDTH(8)
+  ) u_address (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(!stopping && ((state == SETUP) || ((state == MARCH) && address_step))),
+    .test_enable(scan_en),
+    .d((state == SETUP) ? 8'd0 : address + 8'd1),
+    .q(address)
+  );
+
+  // BIST port select and address
+  gated_register #(
+    .WIDTH(TOTAL_MACROS)
+  ) u_select (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(select_load),
+    .test_enable(scan_en),
+    .d((state == SETUP) ? run_mask : TOTAL_MACROS'(0)),
+    .q(bist_select)
+  );
+
+  gated_register #(
+    .WIDTH(8)
+  ) u_bist_address (
+    .clk(clk),
+    .reset_n(rst_n),
+    .enable(!stopping && (state == MARCH)),
+    .test_enable(scan_en),
+    .d(element_down ? ~address : address),
+    .q(bist_addr)
+  );
 
   // Done toggle, and the result held beside it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,12 +319,15 @@ module mbist_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == REPORT) && !waiting) begin
-      done_refused <= run_refused;
-      done_fail <= run_fail;
-      done_tag <= run_tag;
-    end
-  end
+  gated_register #(
+    .WIDTH(1 + TOTAL_MACROS + 2)
+  ) u_done (
+    .clk(clk),
+    .reset_n(1'b1),
+    .enable((state == REPORT) && !waiting),
+    .test_enable(scan_en),
+    .d({run_refused, run_fail, run_tag}),
+    .q({done_refused, done_fail, done_tag})
+  );
 
 endmodule

@@ -24,7 +24,9 @@ module tap_controller
   output logic                    done_take,
   input  logic                    done_refused,
   input  logic [TOTAL_MACROS-1:0] done_fail,
-  input  logic [1:0]              done_tag
+  input  logic [1:0]              done_tag,
+
+  input  logic                    scan_en
 );
 
   // Test-Logic-Reset and Run-Test/Idle differ in one bit. The only move at the first edge after trst_n rises
@@ -129,23 +131,34 @@ module tap_controller
   end
 
   // Data registers share one shift register, entered at the selected register's top bit
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      data_shift <= '0;
-    end else if (state == CAPTURE_DR) begin
+  logic [31:0] data_next;
+
+  always_comb begin
+    if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE: data_shift <= idcode;
-        IR_MBIST: data_shift <= {6'b0, mbist_refused, mbist_done, mbist_fail};
-        default: data_shift <= '0;
+        IR_IDCODE: data_next = idcode;
+        IR_MBIST: data_next = {6'b0, mbist_refused, mbist_done, mbist_fail};
+        default: data_next = '0;
       endcase
-    end else if (state == SHIFT_DR) begin
+    end else begin
       case (instruction)
-        IR_IDCODE: data_shift <= {tdi, data_shift[31:1]};
-        IR_MBIST: data_shift <= {6'b0, tdi, data_shift[MBIST_DR_WIDTH-1:1]};
-        default: data_shift <= {31'b0, tdi};
+        IR_IDCODE: data_next = {tdi, data_shift[31:1]};
+        IR_MBIST: data_next = {6'b0, tdi, data_shift[MBIST_DR_WIDTH-1:1]};
+        default: data_next = {31'b0, tdi};
       endcase
     end
   end
+
+  gated_register #(
+    .WIDTH(32)
+  ) u_data_shift (
+    .clk(tck),
+    .reset_n(trst_n),
+    .enable((state == CAPTURE_DR) || (state == SHIFT_DR)),
+    .test_enable(scan_en),
+    .d(data_next),
+    .q(data_shift)
+  );
 
   // Serial output on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
@@ -162,21 +175,29 @@ module tap_controller
   assign start = (state == UPDATE_DR) && (instruction == IR_MBIST) && data_shift[TOTAL_MACROS];
   assign done_take = done_request;
 
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      mbist_done <= 1'b0;
-      mbist_refused <= 1'b0;
-      mbist_fail <= '0;
-    end else if (start) begin
-      mbist_done <= 1'b0;
-      mbist_refused <= 1'b0;
-      mbist_fail <= '0;
-    end else if (done_request && (done_tag == start_tag)) begin
-      mbist_done <= 1'b1;
-      mbist_refused <= done_refused;
-      mbist_fail <= done_fail;
+  // The gate opens on the synchronized request alone, and the tag from the core clock only selects the data
+  logic [TOTAL_MACROS+1:0] status_next;
+
+  always_comb begin
+    if (start) begin
+      status_next = '0;
+    end else if (done_tag == start_tag) begin
+      status_next = {1'b1, done_refused, done_fail};
+    end else begin
+      status_next = {mbist_done, mbist_refused, mbist_fail};
     end
   end
+
+  gated_register #(
+    .WIDTH(2 + TOTAL_MACROS)
+  ) u_status (
+    .clk(tck),
+    .reset_n(rst_n),
+    .enable(start || done_request),
+    .test_enable(scan_en),
+    .d(status_next),
+    .q({mbist_done, mbist_refused, mbist_fail})
+  );
 
   // Start toggle and tag, cleared by our reset only, and the mask held beside them
   always_ff @(posedge tck or negedge rst_n) begin
@@ -189,10 +210,15 @@ module tap_controller
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (start) begin
-      start_mask <= data_shift[TOTAL_MACROS-1:0];
-    end
-  end
+  gated_register #(
+    .WIDTH(TOTAL_MACROS)
+  ) u_start_mask (
+    .clk(tck),
+    .reset_n(1'b1),
+    .enable(start),
+    .test_enable(scan_en),
+    .d(data_shift[TOTAL_MACROS-1:0]),
+    .q(start_mask)
+  );
 
 endmodule
