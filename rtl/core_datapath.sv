@@ -41,7 +41,8 @@ module core_datapath
   output logic [PARTITIONS*2*OPERAND_WIDTH-1:0] part_in_y,
   output logic [PARTITIONS-1:0]                 part_rd_en,
   output logic [10:0]                           part_rd_addr,
-  input  logic [PARTITIONS*WORD_WIDTH-1:0]      part_rd_data
+  input  logic [PARTITIONS*WORD_WIDTH-1:0]      part_rd_data,
+  input  logic                                  scan_en
 );
 
   // Pairs reach the partitions at this frame phase
@@ -104,7 +105,8 @@ module core_datapath
     .head_sop(head_sop),
     .head_left(head_left),
     .head_right(head_right),
-    .empty(input_empty)
+    .empty(input_empty),
+    .scan_en(scan_en)
   );
 
   // Framing
@@ -135,7 +137,8 @@ module core_datapath
     .dumping(dumping),
     .angle_hold(angle_hold),
     .pulses(pulses),
-    .framing_error(framing_error)
+    .framing_error(framing_error),
+    .scan_en(scan_en)
   );
 
   // Angles
@@ -152,7 +155,8 @@ module core_datapath
     .register_write_angle(angle_wdata),
     .estimator_write(table_we),
     .estimator_write_gate(table_waddr),
-    .estimator_write_angle(table_wdata)
+    .estimator_write_angle(table_wdata),
+    .scan_en(scan_en)
   );
 
   // Derotation
@@ -169,7 +173,8 @@ module core_datapath
     .out_gate(rotated_gate),
     .out_first(rotated_first),
     .out_left(rotated_left),
-    .out_right(rotated_right)
+    .out_right(rotated_right),
+    .scan_en(scan_en)
   );
 
   // Broadcast
@@ -185,7 +190,8 @@ module core_datapath
     .part_in_gate(part_in_gate),
     .part_in_first(part_in_first),
     .part_in_x(part_in_x),
-    .part_in_y(part_in_y)
+    .part_in_y(part_in_y),
+    .scan_en(scan_en)
   );
 
   // Dump
@@ -205,7 +211,8 @@ module core_datapath
     .lr_word_gate(lr_word_gate),
     .lr_word_data(lr_word_data),
     .dump_busy(dump_busy),
-    .dump_done(dump_done)
+    .dump_done(dump_done),
+    .scan_en(scan_en)
   );
 
   // Angle update
@@ -224,7 +231,8 @@ module core_datapath
     .table_we(table_we),
     .table_waddr(table_waddr),
     .table_wdata(table_wdata),
-    .busy(estimator_busy)
+    .busy(estimator_busy),
+    .scan_en(scan_en)
   );
 
   // Hand-over checks
