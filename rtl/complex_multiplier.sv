@@ -24,7 +24,8 @@ module complex_multiplier
   localparam int HIGH_PRODUCT_WIDTH = OPERAND_WIDTH + HIGH_WIDTH;
   localparam int LOW_PRODUCT_WIDTH = OPERAND_WIDTH + LOW_WIDTH;
   localparam int FULL_WIDTH = 2 * OPERAND_WIDTH;
-  localparam int PARTIAL_WIDTH = 4 * (HIGH_PRODUCT_WIDTH + LOW_PRODUCT_WIDTH);
+  localparam int HIGH_KEPT_WIDTH = HIGH_PRODUCT_WIDTH - 1;
+  localparam int PARTIAL_WIDTH = 4 * (HIGH_KEPT_WIDTH + LOW_PRODUCT_WIDTH);
   localparam logic signed [FULL_WIDTH-1:0] ROUND_HALF = FULL_WIDTH'(1) <<< (PRODUCT_DROP - 1);
 
   logic signed [OPERAND_WIDTH-1:0] x_real;
@@ -34,10 +35,10 @@ module complex_multiplier
   logic signed [LOW_WIDTH:0]       y_real_low;
   logic signed [LOW_WIDTH:0]       y_imag_low;
 
-  logic signed [HIGH_PRODUCT_WIDTH-1:0] real_by_real_high;
-  logic signed [HIGH_PRODUCT_WIDTH-1:0] imag_by_imag_high;
-  logic signed [HIGH_PRODUCT_WIDTH-1:0] imag_by_real_high;
-  logic signed [HIGH_PRODUCT_WIDTH-1:0] real_by_imag_high;
+  logic signed [HIGH_KEPT_WIDTH-1:0]    real_by_real_high;
+  logic signed [HIGH_KEPT_WIDTH-1:0]    imag_by_imag_high;
+  logic signed [HIGH_KEPT_WIDTH-1:0]    imag_by_real_high;
+  logic signed [HIGH_KEPT_WIDTH-1:0]    real_by_imag_high;
   logic signed [LOW_PRODUCT_WIDTH-1:0]  real_by_real_low;
   logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_imag_low;
   logic signed [LOW_PRODUCT_WIDTH-1:0]  imag_by_real_low;
@@ -66,6 +67,7 @@ module complex_multiplier
   assign y_imag_low = {1'b0, y[LOW_WIDTH-1:0]};
 
   // Partial products
+  // A high product's top bit lands on bit 33 of the sum, above the rounded result, so it is not kept.
   assign real_by_real_high_next = x_real * y_real_high;
   assign imag_by_imag_high_next = x_imag * y_imag_high;
   assign imag_by_real_high_next = x_imag * y_real_high;
@@ -82,7 +84,8 @@ module complex_multiplier
     .reset_n(reset_n),
     .enable(operand_valid),
     .test_enable(scan_en),
-    .d({real_by_real_high_next, imag_by_imag_high_next, imag_by_real_high_next, real_by_imag_high_next,
+    .d({real_by_real_high_next[HIGH_KEPT_WIDTH-1:0], imag_by_imag_high_next[HIGH_KEPT_WIDTH-1:0],
+        imag_by_real_high_next[HIGH_KEPT_WIDTH-1:0], real_by_imag_high_next[HIGH_KEPT_WIDTH-1:0],
         real_by_real_low_next, imag_by_imag_low_next, imag_by_real_low_next, real_by_imag_low_next}),
     .q({real_by_real_high, imag_by_imag_high, imag_by_real_high, real_by_imag_high,
         real_by_real_low, imag_by_imag_low, imag_by_real_low, real_by_imag_low})
