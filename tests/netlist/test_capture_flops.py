@@ -24,7 +24,7 @@ def chains(with_toggle=True):
     second = [flop("u_tap.bypass", "tck"), flop("u_tap.tdo", "tck", "fall"),
               flop("u_tap.tdo_en", "tck", "fall")]
     second += [flop(f"u_datapath.u_input.frame_phase[{bit}]", "u_core_clock") for bit in range(5)]
-    second += [flop("u_part_ll.g_lane[0].u_lane.read_data[0][3]", "clk of u_part_ll (u_core_clock)")]
+    second += [flop("u_part_ll.g_lane[0].u_lane.g_macro[0].u_read_data.q[3]", "clk of u_part_ll (u_core_clock)")]
     return {"chains": {"0": {"elements": first}, "1": {"elements": second}}}
 
 
@@ -47,7 +47,7 @@ def test_slots_and_sources(tmp_path):
     assert "held_tck 1 1 1 1 1 u_tap.tdo" in lines
     assert "held_tck 1 2 1 1 2 u_tap.tdo_en" in lines
     assert "frame_phase 1 3 1 0 0 u_datapath.u_input.frame_phase[0]" in lines
-    assert "macro 1 8 1 1 8 u_part_ll.g_lane[0].u_lane.read_data[0][3]" in lines
+    assert "macro 1 8 1 1 8 u_part_ll.g_lane[0].u_lane.g_macro[0].u_read_data.q[3]" in lines
 
 
 def test_domains_of_visible_slots(tmp_path):
