@@ -10,10 +10,14 @@ set db [ord::get_db]
 # the repaired tree ran up the vertical arm and back down (-0.25 ns in func, and -0.37 ns against the
 # partitions' 2.05 ns test-mode reset budget). They are placed side by side at the die's centre, so the
 # tree starts there and only the port's own wire runs up the arm.
-set root_cells [lsort -dictionary [lmap inst [$block getInsts] {
+# The flops are sorted by name, not by handle, so that the last is the second stage.
+set root_cells {}
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {
   if {![regexp {^u_core_reset\.u_release\.stage} [$inst getName]]} continue
-  set inst
-}]]
+  $inst getName
+}]] {
+  lappend root_cells [$block findInst $name]
+}
 set release_net [[[lindex $root_cells end] findITerm Q] getNet]
 foreach iterm [$release_net getITerms] {
   if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
