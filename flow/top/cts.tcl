@@ -100,6 +100,72 @@ set listed_gates {}
 set gated [gated_nets $block $controller_gates $listed_gates]
 puts "clock gates: [gated_net_summary $gated]"
 
+# Wide gated nets
+# A gate's eight flops each follow their own data, so in the derotator, the broadcast and the MBIST select
+# they sat up to 850 um apart. A buffer at their centre, even the largest, left 0.19 ns of slew, and buffers
+# for parts of them left it on the wire from the gate. Such a gate is cloned instead: its flops are halved
+# along the longer side until no group spreads over 200 um, and each group gets a copy of the gate at its
+# centre, on the same clock, enable and test enable, which the tree then reaches as one more leaf.
+proc spread_groups {points limit} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || [ord::dbu_to_microns [expr {$width + $height}]] <= $limit} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [spread_groups [lrange $points 0 [expr {$half - 1}]] $limit] \
+    [spread_groups [lrange $points $half end] $limit]]
+}
+
+set cloned_gates 0
+set clones 0
+foreach entry $gated {
+  set gate [$block findInst [lindex $entry 0]]
+  set net [$block findNet [lindex $entry 1]]
+  set points [lmap iterm [input_iterms $net] {
+    set box [[$iterm getInst] getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set groups [spread_groups $points 200]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr cloned_gates
+  set index 0
+  foreach part $groups {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      set clone_net [odb::dbNet_create $block "[$net getName]_clone$index"]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      foreach point $part {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "wide gated nets: $cloned_gates gates cloned $clones times"
+set gated [gated_nets $block $controller_gates $listed_gates]
+puts "clock gates after cloning: [gated_net_summary $gated]"
+
 # Gated net buffers, as in the partition: one at the flops' centre of each gated net that the gate alone
 # drives too slowly, balanced by the branch trees and sized on global routes once they stand
 set gated_buffers [buffer_gated_nets $gated sg13g2_buf_2 0.18]
