@@ -290,8 +290,10 @@ result.
      - The partition rows of 1.1's layer digests stay in main. make compares the rebuilt partition GDS with
        them before the top's floorplan reads the partition's views, and stops on any difference. No script
        that the partition's stages read changes for the top.
-     - ``make frp_partition-release-layers`` (in continuous integration and ``make signoff``), seen to fail
-       on a copy of the GDS with one cell moved by 0.48 µm, and the digest script's tests
+     - ``make frp_partition-release-layers`` (in continuous integration and ``make signoff`` of release
+       1.3), seen to fail on a copy of the GDS with one cell moved by 0.48 µm, and the digest script's tests.
+       From revision 4 the partition is a new layout, and ``make partition-abstract-check`` holds its
+       abstract to 1.1's instead
    * - 39
      - The identity values were constants in the bench package, and the next job locks the bench. Power
        recovery changes all layers and moves the identity again, and five of the twelve bench runs read it,
@@ -342,8 +344,9 @@ result.
        other gate opens at most eight flops (the kit's fanout limit) and sits on the register branch. The
        skew between gated and free leaves is stated, and the advance is set on the registers that drive the
        macros' address, enable and data pins.
-     - the clock-tree stages of both levels on the revision 4 netlists, and the advance from the routed
-       partition
+     - the clock-tree stages of both levels on the revision 4 netlists (their summaries give the gated
+       against free skew and the advance on the macro-driving registers), the advance from the routed
+       partition, and ``make metrics-clocks``
    * - 44
      - The read skip's saving would be measured wrongly both ways. The bench computes its access figures from
        the pairs taken, so they show no saving, and the timer weighs a gated macro clock by the enable's

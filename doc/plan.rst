@@ -142,6 +142,21 @@ At the fast corner DOUT takes 1.85 ns and still holds the ``rdata`` flops. A 0.5
 all 240 address and data inputs of a partition needing a delay cell, about half the hold-buffer budget
 (finding 10). The figure is confirmed from the first routed timing.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load only now and then sit behind clock gates written in the RTL (``gated_register``), each
+the kit's test-enabled cell behind the clock-gate wrapper and opened by ``scan_en`` in shift. A gate opens at
+most eight flops, because the kit's fanout limit of 8 binds clock nets too, and a gate that drives its flops
+directly needs no tree of its own. Each gate's enable is a register of the same clock, or logic of a few
+levels from registers, so it settles well before the gate's latch closes.
+
+The clock-tree stages find the six macro gates by instance name and keep them alone on the macro branch. Every
+other gate hangs on the register branch as a leaf, so the sum registers that drive the macros' data pins
+launch on the registers' edge, a gate's delay after the free registers. The tree stage states the skew between
+gated and free leaves, and the macro clock advance is set on the registers that drive the macros' address,
+enable and data pins, not on the mean of all registers.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -570,8 +585,8 @@ high. The macros' clocks are gated by their enables, so an idle macro draws only
 Corrected for this, the block draws about 413 mW at full rate and 245 mW at 5 MS/s.
 
 Most of the power at 5 MS/s is spent while no pair is in flight. The candidates for recovery, with their
-measured base and a first-order estimate of the saving for the whole block, are below. None is built in
-this release.
+measured base and a first-order estimate of the saving for the whole block, were listed in release 1.3 as
+below. Revision 4 builds the first five, the derotator's gating and the read skip (see "Power recovery").
 
 .. list-table:: Recovery candidates (estimates, whole block)
    :header-rows: 1
@@ -612,13 +627,135 @@ this release.
    * - Dump read, MBIST compare and their pin registers while idle
      - 0.92 mW a partition
      - 3.4 / 3.4 mW
-   * - Reads in an integration's first pulse, which are read and then discarded (a quarter of the reads in
-       the workload's four-pulse integration, fewer in longer ones)
+   * - Reads in an integration's first pulse, which are read and then discarded (40 of the steady window's
+       231 pairs, 17% of its reads, fewer in longer integrations)
      - part of the macros' access power
-     - 23 / 6 mW
+     - 16 / 4 mW by the Liberty's energies (about 4 mW a partition at full rate)
 
 The savings overlap, so they do not add up. The estimates take 6.7 µW of clock power for each idle flop and a
 clock gate for every 16 flops, with load rates from the RTL.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Revision 4 stops what runs while no pair is in flight, and changes nothing that the ports show. Three changes
+make it, each a commit of its own.
+
+The lanes stop between frames. The lag phase holds at the frame's last lag instead of cycling, so the window
+taps that it selects and the multipliers' operands hold, and a pair is taken in any cycle while the lanes are
+idle. The lane pipeline is clock-gated by the sequencer's valid flags, each a register one cycle ahead of the
+registers it opens: the operand registers by the issue flag, the partial products by the operand flag, the
+products by the partial-product flag and the sums by the retire flag.
+
+Registers loaded with an enable are clock-gated in place of holding through a feedback multiplexer. In a
+partition these are the window with the frame's x (loaded once a pair), each macro's read-data register (loaded
+in the cycle after a functional, dump or BIST read, from a flag registered with the read, so the lane, the dump
+and the BIST compare see the same words as before) and the pair's pin registers (loaded with ``in_valid``,
+since the top holds the bus between pairs). At the top they are the angle table, the derotator pipeline (each
+stage opened by its registered valid flag), the broadcast registers, the result sequencer, the estimator and
+its CORDIC, the input buffer and framing registers, the MBIST engine and the TAP.
+
+Reads in an integration's first pulse are not made. Their data was discarded, because the write-back of that
+pulse takes the product alone, so the lanes now request no read for a pair whose first flag is set.
+
+.. list-table:: Clock gates of revision 4 (from the RTL; each opens at most eight flops)
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - Partition: pair pin registers
+     - 75
+     - 10
+     - ``in_valid``
+   * - Partition: window and the frame's x
+     - 850
+     - 107
+     - the pair's valid flag at the pins
+   * - Partition: operands (x and three y)
+     - 136
+     - 20
+     - issue flag
+   * - Partition: partial products, three lanes
+     - 600
+     - 75
+     - operand flag
+   * - Partition: products, three lanes
+     - 144
+     - 18
+     - partial-product flag
+   * - Partition: sums, three lanes
+     - 192
+     - 24
+     - retire flag
+   * - Partition: read data, six macros
+     - 384
+     - 48
+     - read flag of each macro
+   * - Top: angle table
+     - 1,024
+     - 128
+     - the estimator's entry write
+   * - Top: derotator and broadcast
+     - 900
+     - 120
+     - each stage's valid flag, the pair sent
+   * - Top: result sequencer
+     - 681
+     - 94
+     - its loads
+   * - Top: estimator and CORDIC
+     - 371
+     - 49
+     - its loads
+   * - Top: input buffer and framing
+     - 210
+     - 28
+     - its loads
+   * - Top: MBIST engine and TAP
+     - 226
+     - 31
+     - its loads
+
+Each change's saving was measured alone on a placed partition with the project's power script, before the
+next was judged. The figures are the block's count, with the macros at the Liberty's energies and the accesses
+counted on their enable pins, and they leave out the clock tree, which exists only after the tree stage. The
+base is release 1.3's placed partition, and each row adds its change to the one above.
+
+.. list-table:: Partition power at placement in mW (workload, typical corner, no clock tree)
+   :header-rows: 1
+
+   * - Build
+     - Full rate
+     - 5 MS/s
+     - Saving
+     - 1.3's estimate, whole block
+   * - Release 1.3
+     - 94.89
+     - 52.51
+     - 
+     - 
+   * - Lanes stop between frames
+     - 95.04
+     - 33.67
+     - −0.15 / 18.84
+     - 0.4 / 45 and 0 / 20 (operand isolation, lane gating)
+   * - Registers loaded with an enable
+     - 88.17
+     - 25.77
+     - 6.87 / 7.90
+     - 32 / 33, 5 / 9 and 1.8 / 1.9 (both levels' enable registers, read data, bus and pins)
+   * - First-pulse reads not made
+     - 84.39
+     - 24.85
+     - 3.78 / 0.92
+     - 23 / 6, corrected to 16 / 4
+
+In the last row the partition makes 4,503 reads and 5,544 writes in the full-rate window, against 5,544 and
+5,544 before, and 4,584 reads at 5 MS/s. Stopping the lanes saves nothing at full rate, where they are busy in
+almost every cycle, and most of all at 5 MS/s. A partition's share of the register gating is larger than the
+estimate's, since the window's feedback multiplexers and their wires go with it.
 
 Test
 ----
@@ -742,8 +879,9 @@ The partition stays 1.1's. Its synthesized netlist is byte-identical with 1.1's,
 again from an empty folder, and its synthesis reads every RTL file except the top's. Before the top's
 floorplan reads the partition's views, ``make frp_partition-release-layers`` compares the rebuilt partition
 GDS with the partition rows of 1.1's layer digests, written by scripts/layer_digest.py, and stops on any
-difference. The check runs in continuous integration and in ``make signoff``, and a copy with one cell moved
-by 0.48 µm fails it on 10 of its 41 lines. No script that the partition's stages read changes for the top's
+difference. The check ran in continuous integration and in ``make signoff`` of release 1.3, and a copy with
+one cell moved by 0.48 µm fails it on 10 of its 41 lines. Revision 4 lays the partition out afresh and drops
+the check from make (see "Revision 4"). No script that the partition's stages read changes for the top's
 sake, and a fix that the top needs goes into the top's own scripts. If the digests ever differ, the partition
 is a new layout, is signed off as one, and the release says so.
 
@@ -792,3 +930,33 @@ Revision 3's partners each drive a net of their own. Flipping a bit therefore on
 load moves onto the partner's net, and the old tie cell keeps its own net without a load, as revision 2 left
 its released ties. Sign-off then counts no cell as added. A change of ID bit 0 alone, from 0x46520200 to
 0x46520201, touches Metal1, Metal2 and Via1.
+
+Revision 4 (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 4 recovers power at both levels and keeps everything that the chip sees: the function, the ports,
+the abstracts, the outline and every cycle count of pairs, dumps and MBIST. Its changes are listed under
+"Power recovery". The identity moves to IDCODE 0x4F4A0001 and ID 0x46520300 in the top's own files, and every
+bench run of both design files gives ``+idcode_version=4 +id_revision=0300``. The testbench is the one released
+in 1.3, unchanged.
+
+Both levels are laid out afresh by the normal flow on 1.3's floorplan scripts, with the same outlines,
+partition places, ports, pin order and grid. The partition is a new layout, so the gate that held it to 1.1's
+layer digests has left make, and ``make partition-abstract-check`` instead compares its hand-off LEF with a
+record of 1.1's partition abstract (outline, pins, pin shapes and their order), as ``make abstract-check`` does
+for the top. The top's floorplan waits for a passing comparison. Three changes to the partition's placement and
+route keep its global routes free of overflow with the new gates: each lane channel's ``scan_en`` pins hang on a
+buffer of their own at the channel's mouth, so the enable's tree no longer crosses the mouths dozens of times,
+the lane-crossing region starts 15 µm from the macro column instead of 10 µm, and after the repairs on global
+routes the whole design is routed again instead of incrementally.
+
+Power is counted as the block draws it: the power of the workload's steady window, with the macros' group
+replaced by the Liberty's energy per read (49.634 pJ) and per write (63.437 pJ) times the reads and writes
+counted from the time high of each macro's ``A_REN`` and ``A_WEN`` in the netlist run. On release 1.3's
+netlists the count equals the bench's 22,176 reads and 22,176 writes at every rate. ``make power-baseline``
+fails above 365 mW at the top and 86 mW in a partition at full rate, and above 130 mW and 29 mW at 5 MS/s. It
+also runs 2 MS/s, the lowest round rate that the bench's watchdog allows (1 MS/s stops at its 200 µs), and
+fits the idle floor and the energy per pair through the three rates. Sign-off's own ``power_mw`` is held to the
+full-rate bounds by goals in both sign-off configurations. ``make place-power`` gives the same figures on the
+placed layout of any build. On that count release 1.3 drew 413.57 mW at full rate and 244.82 mW at 5 MS/s, a
+partition 94.71 and 52.80 mW.
