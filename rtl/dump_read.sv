@@ -7,6 +7,7 @@ module dump_read
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
   input  logic                  request_valid,
   input  logic [10:0]           request_address,
   input  logic [WORD_WIDTH-1:0] read_data [MACROS],
@@ -22,6 +23,7 @@ module dump_read
   logic [MACROS-1:0]     select_read;
   logic [MACROS-1:0]     select_data;
   logic [WORD_WIDTH-1:0] selected;
+  logic                  word_loaded;
 
   assign gate = request_address[10:5];
   assign lag = request_address[4:0];
@@ -60,13 +62,25 @@ module dump_read
     end
   end
 
+  // The output register loads a word and the zero after it, and otherwise holds its zero
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      rd_data <= '0;
+      word_loaded <= 1'b0;
     end else begin
-      rd_data <= selected;
+      word_loaded <= |select_data;
     end
   end
+
+  gated_register #(
+    .WIDTH(WORD_WIDTH)
+  ) u_rd_data (
+    .clk(clk),
+    .reset_n(reset_n),
+    .enable(|select_data | word_loaded),
+    .test_enable(scan_en),
+    .d(selected),
+    .q(rd_data)
+  );
 
   // Dump lags stop at LAGS-1
   always_ff @(posedge clk) begin

@@ -211,6 +211,7 @@ module frp_partition
   dump_read u_dump (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .request_valid(rd_en_pin),
     .request_address(rd_addr_pin),
     .read_data(read_data),

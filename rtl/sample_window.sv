@@ -71,12 +71,13 @@ module sample_window
   end
 
   // Operand registers
+  // x is the same for every lag of a frame, so it loads with lag 0 only.
   gated_register #(
     .WIDTH(PAIR_WIDTH)
   ) u_x_operand (
     .clk(clk),
     .reset_n(reset_n),
-    .enable(issue_valid),
+    .enable(issue_valid && issue_lag == '0),
     .test_enable(scan_en),
     .d(frame_x),
     .q(x_operand)

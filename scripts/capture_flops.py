@@ -29,7 +29,7 @@ HELD_REGISTER = re.compile(r"u_registers\.(threshold|integration_length|estimato
 
 # The macros keep no scan state: their read data is unknown in capture, and so is every flop that takes it (each
 # macro's read-data register, the lane's sum registers, the dump's output and the MBIST fail flags)
-MACRO_PATH = re.compile(r"u_part_\w+\.(g_lane\[\d\]\.u_lane\.(g_macro\[\d\]\.u_read_data|u_sum)\.q|u_dump\.rd_data"
+MACRO_PATH = re.compile(r"u_part_\w+\.(g_lane\[\d\]\.u_lane\.(g_macro\[\d\]\.u_read_data|u_sum)\.q|u_dump\.u_rd_data\.q"
                         r"|u_bist\.fail_flag)\[")
 
 

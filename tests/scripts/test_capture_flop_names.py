@@ -13,7 +13,7 @@ ROOT_NAME = "clk of u_part_ll (u_core_clock)"
 MACRO_FLOPS = [
     "u_part_ll.g_lane[0].u_lane.g_macro[1].u_read_data.q[63]",
     "u_part_ll.g_lane[2].u_lane.u_sum.q[5]",
-    "u_part_rl.u_dump.rd_data[7]",
+    "u_part_rl.u_dump.u_rd_data.q[7]",
     "u_part_rl.u_bist.fail_flag[3]",
 ]
 OTHER_FLOPS = [
@@ -23,6 +23,7 @@ OTHER_FLOPS = [
     "u_part_ll.g_lane[1].u_multiplier.u_product.q[3]",
     "u_part_ll.u_window.u_samples.q[12]",
     "u_part_ll.u_pair_pins.q[70]",
+    "u_part_rl.u_dump.word_loaded",
 ]
 
 
