@@ -85,54 +85,57 @@ place_spares $block
 # partition k / 8, whose scan_out[k % 8] drives scan_out[k]. Where the segment changes clock root it has
 # another lockup latch. The flops are halved by x, then by y, so
 # that each partition's eight segments lie in its own quarter of the cross, then by x, y and x again.
+#
+# Every stage of a synchronizer but its last may feed the next stage alone, so all its stages stay in one
+# part, where the chain takes them one after another. Split over two parts, a middle stage ended a segment
+# and fed its lockup latch. A synchronizer therefore enters the halving as one item at its first stage, with
+# all its stages, and each halving splits the flops, not the items, in two. Moved into their first stage's
+# part after the halving instead, the stages of the MBIST crossings made one segment six flops longer than
+# the rest, and the chains spread 2.45% against the 2% limit.
 set partitions {u_part_ll u_part_rr u_part_lr u_part_rl}
-set flops {}
+set stage_pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
+set singles {}
+set synchronizers [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
   set inst [sta::sta_to_db_inst $cell]
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[regexp $stage_pattern [$inst getName] -> prefix stage]} {
+    dict lappend synchronizers $prefix [list $stage $flop]
+  } else {
+    lappend singles [list [list $flop] [lindex $flop 1] [lindex $flop 2]]
+  }
 }
-set parts [list $flops]
+set items $singles
+dict for {prefix stages} $synchronizers {
+  set stages [lsort -integer -index 0 $stages]
+  set first [lindex $stages 0 1]
+  lappend items [list [lmap stage $stages {lindex $stage 1}] [lindex $first 1] [lindex $first 2]]
+}
+
+set parts [list $items]
 foreach axis {1 2 1 2 1} {
   set halves {}
   foreach part $parts {
     set sorted [lsort -integer -index $axis $part]
-    set middle [expr {[llength $sorted] / 2}]
+    set total 0
+    foreach item $sorted {
+      incr total [llength [lindex $item 0]]
+    }
+    set count 0
+    set middle 0
+    foreach item $sorted {
+      if {2 * $count >= $total - 1} {
+        break
+      }
+      incr count [llength [lindex $item 0]]
+      incr middle
+    }
     lappend halves [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
   }
   set parts $halves
 }
-
-# Synchronizers whole in one part
-# Every stage of a synchronizer but its last may feed the next stage alone, so all its stages go into the part
-# that holds its first stage, where the chain takes them one after another. Split over two parts, a middle
-# stage ended a segment and fed its lockup latch.
-set stage_pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
-set first_stages [dict create]
-set index 0
-foreach part $parts {
-  foreach flop $part {
-    if {[regexp $stage_pattern [[lindex $flop 0] getName] -> prefix stage] && $stage == 0} {
-      dict set first_stages $prefix $index
-    }
-  }
-  incr index
-}
-set grouped [lrepeat [llength $parts] {}]
-set index 0
-foreach part $parts {
-  foreach flop $part {
-    set target $index
-    if {[regexp $stage_pattern [[lindex $flop 0] getName] -> prefix stage] && [dict exists $first_stages $prefix]} {
-      set target [dict get $first_stages $prefix]
-    }
-    set members [lindex $grouped $target]
-    lappend members $flop
-    lset grouped $target $members
-  }
-  incr index
-}
-set parts $grouped
+set parts [lmap part $parts {concat {*}[lmap item $part {lindex $item 0}]}]
 
 # The quarters come west-south, west-north, east-south, east-north, with eight parts each
 set quarters [dict create u_part_lr 0 u_part_ll 1 u_part_rl 2 u_part_rr 3]
