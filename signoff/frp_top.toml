@@ -67,7 +67,7 @@ reason = "request and acknowledge toggles, each through three flops without rese
 
 [[crossing]]
 scheme = "qualified"
-from = ["*access_write", "*access_addr", "*access_wdata", "*ack_rdata", "*start_mask", "*start_tag", "*done_refused", "*done_fail", "*done_tag"]
+from = ["*access_write", "*access_addr", "*access_wdata", "*ack_rdata", "u_tap.u_start_mask.q", "*start_tag", "u_mbist.u_done.q"]
 reason = "held until the receiving side has seen the toggle that was sent after them"
 
 [[crossing]]
