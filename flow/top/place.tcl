@@ -94,12 +94,14 @@ place_spares $block
 # the rest, and the chains spread 2.45% against the 2% limit.
 set partitions {u_part_ll u_part_rr u_part_lr u_part_rl}
 set stage_pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
+set flops {}
 set singles {}
 set synchronizers [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
   set inst [sta::sta_to_db_inst $cell]
   set box [$inst getBBox]
   set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops $flop
   if {[regexp $stage_pattern [$inst getName] -> prefix stage]} {
     dict lappend synchronizers $prefix [list $stage $flop]
   } else {
