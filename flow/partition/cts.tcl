@@ -146,6 +146,8 @@ set hold_area [expr {$hold_area + [new_cell_area $block $before]}]
 read_mode mbist cts
 estimate_parasitics -placement
 puts [format "mbist before repair: setup %.3f" [sta::worst_slack -max -scene slow]]
+repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+puts [format "mbist after first repair: setup %.3f" [sta::worst_slack -max -scene slow]]
 repair_timing -setup -setup_margin 0.5 -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 puts [format "mbist after repair: setup %.3f" [sta::worst_slack -max -scene slow]]
 read_mode func cts
