@@ -8,19 +8,19 @@ frp_partition,bench_steady_macro_reads,22176
 frp_partition,bench_steady_macro_writes,22176
 frp_partition,bench_steady_pairs,231
 frp_partition,bench_steady_start_ns,15592.9
-frp_partition,cell_area_um2,424091
+frp_partition,cell_area_um2,414211
 frp_partition,core_area_um2,1.55249e+06
 frp_partition,die_area_um2,1.57169e+06
-frp_partition,excepted_endpoints,15792
+frp_partition,excepted_endpoints,15798
 frp_partition,exceptions,16
-frp_partition,hold_slack_ns,0.056928
+frp_partition,hold_slack_ns,0.057987
 frp_partition,max_delays_ns,7.6
 frp_partition,period_ns,6.45
-frp_partition,power_mw,76.214
+frp_partition,power_mw,73.8641
 frp_partition,setup_slack_ns,0.293166
-frp_partition,synth_cells,22658
-frp_partition,timed_endpoints,35802
-frp_partition,wire_length_um,1.82709e+06
+frp_partition,synth_cells,22607
+frp_partition,timed_endpoints,35846
+frp_partition,wire_length_um,1.69205e+06
 frp_top,bench_dump_cycles,6144
 frp_top,bench_dump_macro_reads,6144
 frp_top,bench_mbist_cycles,2767
