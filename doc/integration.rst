@@ -380,3 +380,32 @@ a whole, and the partition's views are 1.1's (its GDS matches 1.1's layer digest
    * - Scan
      - 32 chains through the same ports and partition chains, traced again from the new netlist
        (``scan_definitions_frp_top.txt``). Their order inside the top is new.
+
+Revision 4 note
+---------------
+
+Release 1.4 is revision 4 of both levels, laid out afresh. It recovers power and changes nothing that the chip
+sees: the function, every port's cycle behaviour, the outline, the partitions' places, every port's position,
+layer and shape, and the pin order along each edge are 1.3's. ``make abstract-check`` shows the top's LEF
+against the record of 1.1's top abstract and the partition's LEF against the record of 1.1's partition
+abstract (doc/releases/release_1_1_partition_abstract.txt). The GDS, netlists, parasitics, timing views and
+scan definitions of both levels are new and replace 1.3's as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Revision 4
+   * - Function
+     - As revision 3. IDCODE 0x4F4A0001 (version 4), ID 0x46520300.
+   * - Masks
+     - Every layer of both levels is new.
+   * - Clocks
+     - Registers that load now and then sit behind 753 clock gates written in the RTL (the kit's
+       test-enabled cell, opened by ``scan_en`` in shift), besides the macros' six gates in each partition. The
+       capture protocol, MBIST and the dump keep their cycle counts.
+   * - Spares and identity partners
+     - As in 1.3, placed anew at both levels. A metal change of revision 4 reads ID 0x46520301.
+   * - Scan
+     - 32 chains through the same ports, traced again from the new netlists. Every flop stays a scan flop.
