@@ -30,16 +30,16 @@ frp_top,bench_steady_macro_reads,22176
 frp_top,bench_steady_macro_writes,22176
 frp_top,bench_steady_pairs,231
 frp_top,bench_steady_start_ns,15592.9
-frp_top,cell_area_um2,494299
+frp_top,cell_area_um2,482044
 frp_top,core_area_um2,7.25533e+06
 frp_top,die_area_um2,7.25533e+06
-frp_top,excepted_endpoints,10584
+frp_top,excepted_endpoints,10596
 frp_top,exceptions,24
-frp_top,hold_slack_ns,0.067155
+frp_top,hold_slack_ns,0.0589
 frp_top,max_delays_ns,8.5
 frp_top,period_ns,6.45
-frp_top,power_mw,394.594
-frp_top,setup_slack_ns,0.233181
-frp_top,synth_cells,24500
-frp_top,timed_endpoints,43674
-frp_top,wire_length_um,2.22276e+06
+frp_top,power_mw,309.71
+frp_top,setup_slack_ns,0.183924
+frp_top,synth_cells,21416
+frp_top,timed_endpoints,45756
+frp_top,wire_length_um,2.03047e+06
