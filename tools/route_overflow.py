@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Judges the global router's overflow in a level's route log.
 
-usage: route_overflow.py LEVEL LOG
+usage: route_overflow.py LEVEL LOG [PENDING]
 Reads every final congestion table in the log, one for each full global route, and prints one line for each
 and a verdict. An incremental global route prints no table, only a line where it ends with gcell edges over
 their adjusted capacity (with or without free tracks left), so each such line counts as overflow too. Exits 1 on overflow
-anywhere, and where the log is missing, holds no table or a table that cannot be read.
+anywhere, and where the log is missing, holds no table or a table that cannot be read. Overflow that a row of
+the pending list names as LEVEL/route/overflow is printed as listed and does not fail; a log that cannot be
+read still does.
 """
 
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -51,11 +54,21 @@ def read_table(lines, start):
     return layers, total
 
 
+def listed_row(pending_path, key):
+    """The pending row whose key (a pattern without a colon) matches key, or None"""
+    for line in Path(pending_path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#") and ":" not in words[0] and fnmatch.fnmatchcase(key, words[0]):
+            return words[0]
+    return None
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     level, path = sys.argv[1], Path(sys.argv[2])
+    row = listed_row(sys.argv[3], f"{level}/route/overflow") if len(sys.argv) == 4 else None
     if not path.is_file():
         print(f"FAIL overflow {level}: not judged, no route log {path}")
         return 1
@@ -73,15 +86,17 @@ def main():
             failed += 1
             continue
         crowded = ", ".join(f"{name} {count}" for name, count in layers.items() if count)
-        verdict = "PASS" if total == 0 else "FAIL"
-        failed += total != 0
+        verdict = "PASS" if total == 0 else ("LISTED" if row else "FAIL")
+        failed += total != 0 and not row
         print(f"{verdict} overflow {level} global route {route}: {total} tracks" + (f" ({crowded})" if crowded else ""))
     for number, line in enumerate(lines, 1):
         match = LEFT_OVER.search(line)
         if match:
-            print(f"FAIL overflow {level} incremental global route at line {number}: {match.group(1) or match.group(2)} gcell edges over")
-            failed += 1
-    print(f"route overflow {level}: {len(starts)} global routes, {failed} failed")
+            verdict = "LISTED" if row else "FAIL"
+            print(f"{verdict} overflow {level} incremental global route at line {number}: {match.group(1) or match.group(2)} gcell edges over")
+            failed += not row
+    print(f"route overflow {level}: {len(starts)} global routes, {failed} failed"
+          + (f", overflow listed in the pending list as {row}" if row else ""))
     return 1 if failed else 0
 
 

@@ -111,3 +111,33 @@ def test_edges_over_the_adjusted_capacity_fail(tmp_path):
     code, out = run(tmp_path, CLEAN + OVER_ADJUSTED)
     assert code == 1
     assert "FAIL overflow small incremental global route at line 11: 23 gcell edges over" in out
+
+
+def run_with_pending(tmp_path, text, rows):
+    log = tmp_path / "route.log"
+    log.write_text(text)
+    pending = tmp_path / "pending"
+    pending.write_text(rows)
+    result = subprocess.run([sys.executable, str(SCRIPT), "small", str(log), str(pending)], capture_output=True,
+                            text=True)
+    return result.returncode, result.stdout
+
+
+def test_listed_overflow_passes_and_is_printed(tmp_path):
+    code, out = run_with_pending(tmp_path, OVERFLOW + INCREMENTAL, "small/route/overflow   8 tracks, cause given\n")
+    assert code == 0, out
+    assert "LISTED overflow small global route 1: 8 tracks (Metal3 8)" in out
+    assert "LISTED overflow small incremental global route" in out
+    assert "listed in the pending list as small/route/overflow" in out
+
+
+def test_overflow_of_another_level_or_a_tool_row_still_fails(tmp_path):
+    code, out = run_with_pending(tmp_path, OVERFLOW, "other/route/overflow   x\nsmall/route/overflow:x   y\n")
+    assert code == 1
+    assert "FAIL overflow small global route 1" in out
+
+
+def test_listed_level_with_unread_log_fails(tmp_path):
+    code, out = run_with_pending(tmp_path, "[INFO GRT-0018] Total wirelength: 1 um\n", "small/route/overflow   x\n")
+    assert code == 1
+    assert "no congestion table" in out
