@@ -529,7 +529,7 @@ route-checks-%: $(B)/%/route.odb
 	    $(PNR_CMD) flow/route_checks.tcl >> $(B)/$*/reports/route_checks.txt 2>&1 || status=1; \
 	done; \
 	$(PYTHON) scripts/flow_gate.py $* $(B)/$*/reports/route_checks.txt signoff/pending $(MODES) || status=1; \
-	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log > $(B)/$*/reports/route_overflow.txt || status=1; \
+	$(ROUTE_OVERFLOW_CMD) $* $(B)/$*/logs/route.log signoff/pending > $(B)/$*/reports/route_overflow.txt || status=1; \
 	cat $(B)/$*/reports/route_overflow.txt; exit $$status
 
 # Each level's abstract against release 1.1's: outline, pins, pin shapes and pin order, so that the chip sees the
