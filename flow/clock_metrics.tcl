@@ -81,3 +81,17 @@ if {[llength $advances]} {
 } elseif {[llength $macros]} {
   puts "macro $corner no register drives the macros' pins"
 }
+
+# Setup and hold at the macros' functional pins
+set pins {}
+foreach macro $macros {
+  foreach name {A_ADDR* A_DIN* A_MEN A_WEN A_REN} {
+    lappend pins {*}[get_pins -of_objects $macro -filter "lib_pin_name =~ $name"]
+  }
+}
+if {[llength $pins]} {
+  set setup [lmap pin $pins {get_property $pin slack_max}]
+  set hold [lmap pin $pins {get_property $pin slack_min}]
+  puts [format "macro pins %s %d worst setup %.3f worst hold %.3f" $corner [llength $pins] \
+    [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
