@@ -826,8 +826,96 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 31 checks (record compared)
      - 18_revision3
+   * - 73
+     - ``2fcdd8b``
+     - partition
+     - dev build; sign-off with ``--record``
+     - +0.293
+     - 0
+     - +0.057 fast
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 29 checks; 76.21 mW
+     - 19_revision4
+   * - 74
+     - ``2fcdd8b``
+     - revision 4 top
+     - dev build; sign-off timing, then a whole run stopped once the final runs began
+     - +0.202
+     - 0
+     - +0.078 fast
+     - 0
+     - 0 router
+     - crossings failed on the MBIST crossing registers' new names
+     - 19_revision4
+   * - 75
+     - ``07b7a82``
+     - both
+     - whole ``make signoff`` from an empty build folder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped at the scan definitions: chains spread 2.45%
+     - 19_revision4
+   * - 76
+     - ``3152d49``
+     - both
+     - whole ``make signoff`` from an empty build folder
+     - −1.132 (partition, mbist and capture)
+     - −25.04
+     - +0.058 fast
+     - 0
+     - 0 router, 0 in the decks
+     - partition failed slack (the BIST data tree's repair withdrawn) and record; stopped
+     - 19_revision4
+   * - 77
+     - ``e32391b``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.370
+     - 0
+     - +0.048 fast
+     - 2 tracks in the first global route, 0 before detailed routing
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks; 74.10 mW; overflow check failed (pending)
+     - 19_revision4
+   * - 78
+     - ``e32391b``
+     - revision 4 top
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.184 (sign-off and flat)
+     - 0
+     - +0.059 (sign-off, capture fast), +0.048 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF FAIL: 30 of 31 checks passed, record failed against 1.3's figures; every other project script passes, power targets met; strict antenna deck 0 violations
+     - 19_revision4
+   * - 79
+     - ``27fb38b``
+     - partition
+     - release run (``signoff run --release``) on the build of run 77
+     - +0.370
+     - 0
+     - +0.048 fast
+     - as run 77
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 19_revision4
+   * - 80
+     - ``27fb38b``
+     - revision 4 top
+     - release run (``signoff run --release``) on the build of run 78
+     - +0.184
+     - 0
+     - +0.059 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks (record compared)
+     - 19_revision4
 
-Pictures: ``top_route.png`` is the routed top level of run 70 (commit ``ccbcdbe``), drawn without metal fill, and
+Pictures: ``top_route.png`` is the routed top level of run 78 (commit ``e32391b``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
