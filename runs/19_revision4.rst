@@ -239,8 +239,10 @@ Excerpts of the release runs are in runs/signoff/ (``frp_partition_release_1_4.t
 Not run or not checked
 ----------------------
 
-- The partition's first global route keeps 2 tracks of overflow on Metal2 (signoff/pending). Where the edges
-  lie and why was not read.
+- The partition's first global route keeps 2 tracks of overflow on Metal2 (signoff/pending): two vertical
+  edges at (785, 482) and (814, 475) µm in the logic region, each one track over its adjusted capacity with
+  free tracks left, among them a channel mouth's ``scan_en`` buffer net and the dump address. No fix was
+  tried.
 - The top's whole ``make signoff`` failed its record check; no second whole run followed once the record held
   1.4's figures.
 - The bench's runs take 70 s at the top and 89 s in a partition, over the 40 s that sign-off advises, because
