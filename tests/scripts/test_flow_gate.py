@@ -7,8 +7,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "flow_gate.py"
 
-LAYOUT = """generated-by: laypnr 0.25.0
-read build/small/route.odb generated-by: laypnr 0.25.0
+LAYOUT = """generated-by: the router
+read build/small/route.odb generated-by: the router
 section layout begin
 check placement 0
 check macros 2 illegal 0
