@@ -252,6 +252,10 @@ Not run or not checked
   frame stays active after its last lag, which rewrites the last lag's sum with the same value), 14 (a
   first-pulse pair reads again) and top 102 (the MBIST run's fail register loads after the drain window, when
   its value is already final). The bench is locked, so none has a better test.
+- The project's equivalence check of the partition ended undecided in CI at ``a9cca54`` (register by
+  register, on the sequencer's frame flag against a netlist register that no name pairs). It now runs in
+  settled mode, which proves the routed netlist equal with the registers free (``39ae9c6``); sign-off's own
+  equivalence check passed in every run.
 - Six of the twelve bench runs need the identity plusargs but would pass with any values.
 - Crosstalk is not analysed. ``DUMP_COUNT``'s wrap at 65,535 dumps is not simulated.
 - The sign-off record of the partition in ``43ee141`` copies figures from the sign-off run of the build of
