@@ -807,9 +807,9 @@ correlator is disabled and idle, and while it runs it holds the input, the seque
 Identity bits
 ~~~~~~~~~~~~~
 
-Revision 3's IDCODE is 0x3F4A0001 and its ID register reads 0x46520200. The IDCODE's version sits in bits
+Revision 4's IDCODE is 0x4F4A0001 and its ID register reads 0x46520300. The IDCODE's version sits in bits
 31:28. The ID register's second byte counts all-layer revisions and its low byte metal revisions, so a metal
-change of revision 3 would read 0x46520201. The two values are constants in the top's own files,
+change of revision 4 would read 0x46520301. The two values are constants in the top's own files,
 ``IDCODE_VALUE`` in ``tap_controller`` and ``ID_VALUE`` in ``register_block``, and the package that the
 partition shares holds none. The testbench keeps the fixed fields as constants (the part number, the
 manufacturer field, bit 0 and the ID register's high half) and takes the two revision fields from the plusargs
