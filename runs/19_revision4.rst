@@ -208,6 +208,10 @@ Before and after
    * - Top mutants, all / control; partition
      - 28 of 30, 19 of 20; 30 of 30, 20 of 20
      - 28 of 30, 19 of 20 (survivors 24, 25, 102); 27 of 30 and 20 of 20 (survivors 6, 9, 14)
+   * - CI, clean clone with an empty HOME
+     - 21.1 min, passed (``ccbcdbe``)
+     - 23.5 min at ``39ae9c6``, failed at the top's equivalence (undecided, budget used up); at ``a9cca54``
+       it had failed at the partition's, before its settled mode
    * - Bench runs' time in sign-off (40 s advised)
      - 9.3 s
      - 70 s at the top, 89 s in the partition
@@ -256,6 +260,9 @@ Not run or not checked
   register, on the sequencer's frame flag against a netlist register that no name pairs). It now runs in
   settled mode, which proves the routed netlist equal with the registers free (``39ae9c6``); sign-off's own
   equivalence check passed in every run.
+- CI is not green: the project's equivalence of the routed top ends undecided, in replace mode out of its
+  300 s budget and in settled mode (600 s) with no relation found between the registers (signoff/pending);
+  the netlist simulations after it in CI did not run there, and passed in the whole ``make signoff``.
 - Six of the twelve bench runs need the identity plusargs but would pass with any values.
 - Crosstalk is not analysed. ``DUMP_COUNT``'s wrap at 65,535 dumps is not simulated.
 - The sign-off record of the partition in ``43ee141`` copies figures from the sign-off run of the build of
