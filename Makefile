@@ -845,7 +845,9 @@ PLACE_PARTITION_NETLIST ?= $(PLACE_POWER)/frp_partition/netlist.v
 PLACE_MACRO_NETLIST_frp_partition = $(PLACE_POWER)/frp_partition/netlist.v
 PLACE_MACRO_NETLIST_frp_top = $(PLACE_PARTITION_NETLIST)
 PLACE_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join("$(PLACE_RTL)/" + name for name in json.load(open("$(PLACE_RTL)/designs/frp_partition.json"))["bench"]["files"]))')
+# The top's RTL uses the gated register, which the partition's design files hold and its bench files leave out
 PLACE_FILES_frp_partition = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(PLACE_POWER)/frp_partition/netlist.v \
+  $(wildcard $(PLACE_RTL)/rtl/gated_register.sv) \
   $(PLACE_BENCH)
 PLACE_FILES_frp_top = $(CELL_MODELS) tb/sram_fault_pkg.sv tb/sram_model.sv $(PLACE_PARTITION_NETLIST) \
   $(PLACE_POWER)/frp_top/netlist.v tb/frp_tb_pkg.sv tb/reg_host.sv tb/tap_host.sv tb/frp_tb.sv
