@@ -23,9 +23,11 @@ source flow/spares.tcl
 # The tracks are those of the floorplan. Metal2 is kept the emptiest, since crowding it slows detailed
 # routing most, and the upper layers take the long wires. With the spare clusters in place, 0.65 on Metal2
 # and 0.5 on Metal3 left single edges one track over, at places that moved with every placement, so each
-# layer keeps about one track more per gcell.
+# layer keeps about one track more per gcell. Revision 4's enables and gated dump output left single
+# Metal2 edges a track over again in the first route, beside the channels' corners, where half of a gcell lies
+# over a macro, so Metal2 keeps 0.55. Detailed routing still takes seconds at that reserve.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # The router writes its congestion report only when it has markers, so an old one is removed first
