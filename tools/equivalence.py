@@ -2,8 +2,8 @@
 """Proves a level's netlist equal to its RTL with gatesyn's reference and eqcheck.
 
 usage: equivalence.py --job JOB.yaml --netlist NETLIST.v|DATABASE.odb --work DIR --lib LIB [--lib LIB ...]
-                      [--blackbox MODULE ...] [--remove-port PORT ...] [--open-box-pin PIN ...] [--threads N]
-                      -- RTL [RTL ...]
+                      [--blackbox MODULE ...] [--remove-port PORT ...] [--open-box-pin PIN ...]
+                      [--fold-gate-copies CELL ...] [--threads N] -- RTL [RTL ...]
 Exits with eqcheck's own code, so that only 0 passes.
 """
 
@@ -96,6 +96,61 @@ def open_box_pins(text, module, pins):
     return "".join(pieces), instances
 
 
+CELL = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+|[^()\s])*)\s*\)")
+BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+
+
+def net_pattern(net):
+    return re.compile(r"\(\s*%s\s*\)" % re.escape(net))
+
+
+def fold_gate_copies(text, cells):
+    """Folds each copy of a clock gate (NAME_cloneN, made by the clock-tree stage) onto its original: the
+    copy's loads move to the original's output and the copy goes. A copy is folded only where each of its
+    inputs reaches the same net as the original's through buffers and inverters, with the same parity, so
+    the two compute the same function; any other copy stops the check. A copy's latch can power up unlike
+    its original's, but only until the clock's first low phase, so mode replace loses no reachable state."""
+    drivers = {}
+    gates = {}
+    for match in CELL.finditer(text):
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        if BUFFER.match(master):
+            output = pins.get("X", pins.get("Y"))
+            drivers[output] = (pins["A"], master.startswith("sg13g2_inv"))
+        if master in cells:
+            gates[name.rstrip()] = (match.group(0), pins)
+
+    def source(net):
+        inverted = False
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            net, flips = drivers[net]
+            inverted ^= flips
+        return net, inverted
+
+    folded = 0
+    for name, (instance, pins) in gates.items():
+        copy = re.match(r"^(.*)_clone\d+$", name)
+        if copy is None:
+            continue
+        if copy.group(1) not in gates:
+            fail(f"clock gate copy {name} has no original {copy.group(1)}")
+        original = gates[copy.group(1)][1]
+        if set(original) != set(pins):
+            fail(f"clock gate copy {name} has other pins than {copy.group(1)}")
+        for pin, net in pins.items():
+            if pin != "GCLK" and source(net) != source(original[pin]):
+                fail(f"clock gate copy {name}: pin {pin} reaches {source(net)}, the original's {source(original[pin])}")
+        text = text.replace(instance, "", 1)
+        replacement = "(%s)" % (original["GCLK"] + " " if original["GCLK"].startswith("\\") else original["GCLK"])
+        text = net_pattern(pins["GCLK"]).sub(lambda match: replacement, text)
+        folded += 1
+    return text, folded
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--job", required=True)
@@ -105,6 +160,7 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--open-box-pin", action="append", default=[])
+    parser.add_argument("--fold-gate-copies", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("rtl", nargs="+")
     options = parser.parse_args()
@@ -154,6 +210,9 @@ def main():
     # The netlist copy loses the scan outputs, as the reference did. A black box's scan inputs are left open on
     # both sides, because the netlist feeds them from the chains and the RTL from the top's scan inputs.
     text = remove_ports(netlist.read_text(), top, options.remove_port)
+    if options.fold_gate_copies:
+        text, folded = fold_gate_copies(text, set(options.fold_gate_copies))
+        print(f"equivalence {top}: {folded} clock gate copies folded onto their originals")
     golden = reference.read_text()
     for module in options.blackbox:
         if options.open_box_pin:

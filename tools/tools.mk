@@ -8,10 +8,12 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # Equivalence: a level's last netlist, from its database or a Verilog file given as NETLIST_<level>, against
-# its RTL. The scan outputs leave both sides, and the scan inputs of a black box are left open.
+# its RTL. The scan outputs leave both sides, and the scan inputs of a black box are left open. The copies of
+# clock gates that the top's clock-tree stage makes are folded onto their originals first.
 NETLIST_frp_partition ?= $(B)/frp_partition/route.odb
 NETLIST_frp_top ?= $(B)/frp_top/route.odb
-EQUIVALENCE_CMD = $(PYTHON) tools/equivalence.py --threads $(THREADS) --remove-port scan_out --open-box-pin scan_in
+EQUIVALENCE_CMD = $(PYTHON) tools/equivalence.py --threads $(THREADS) --remove-port scan_out --open-box-pin scan_in \
+  --fold-gate-copies sg13g2_slgcp_1
 EQUIVALENCE_CHECKS = equivalence-frp_partition equivalence-frp_top
 # The job of each level's check, by level name
 EQUIVALENCE_JOB = tools/eqcheck_$(1).yaml
