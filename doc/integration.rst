@@ -384,8 +384,8 @@ a whole, and the partition's views are 1.1's (its GDS matches 1.1's layer digest
 Revision 4 note
 ---------------
 
-Release candidate 1.4 is revision 4 of both levels, laid out afresh. It is not signed off as a whole yet
-(runs/19_revision4.rst), so 1.3 stays the release to integrate. It recovers power and changes nothing that the chip
+Release 1.4 is revision 4 of both levels, laid out afresh and signed off (runs/19_revision4.rst). It replaces
+1.3 as the release to integrate. It recovers power and changes nothing that the chip
 sees: the function, every port's cycle behaviour, the outline, the partitions' places, every port's position,
 layer and shape, and the pin order along each edge are 1.3's. ``make abstract-check`` shows the top's LEF
 against the record of 1.1's top abstract and the partition's LEF against the record of 1.1's partition
@@ -406,10 +406,10 @@ scan definitions of both levels are new and replace 1.3's as a whole.
      - Registers that load now and then sit behind clock gates written in the RTL, 310 in each partition
        and 450 at the top (the kit's test-enabled cell, opened by ``scan_en`` in shift), besides the macros'
        six gates in each partition. The top's tree stage copies a gate whose flops lie far apart, so the top's
-       netlist holds 551 gated clock nets. The capture protocol, MBIST and the dump keep their cycle counts.
+       netlist holds 535 gated clock nets. The capture protocol, MBIST and the dump keep their cycle counts.
    * - Power
      - On the block's count (the macros at the Liberty's energies times the accesses counted on their enable
-       pins), 349.92 mW at full rate and 115.54 mW at 5 MS/s for the block, 84.15 and 26.12 mW a partition,
+       pins), 349.29 mW at full rate and 115.18 mW at 5 MS/s for the block, 84.05 and 26.08 mW a partition,
        at the typical corner over the workload's steady window (1.3: 413.57 and 244.82 mW). The partition's
        views carry the new timing; their pins and shapes are 1.1's.
    * - Spares and identity partners

@@ -759,11 +759,11 @@ estimate's, since the window's feedback multiplexers and their wires go with it.
 
 A last change loads the dump's output register only with a word and the zero after it, and the x operand with
 a frame's lag 0 only, since the partition's full-rate count was 0.3 mW over its target on the first routed
-build. The clock trees, measured once built, draw 5.63 mW in a partition and 5.75 mW at the top at full rate
-(6.95 and 8.69 mW in 1.3), and 4.14 and 5.61 mW at 5 MS/s: their buffers above the gates still switch every
+build. The clock trees, measured once built, draw 5.62 mW in a partition and 5.57 mW at the top at full rate
+(6.95 and 8.69 mW in 1.3), and 4.12 and 5.43 mW at 5 MS/s: their buffers above the gates still switch every
 cycle.
 
-.. list-table:: Block power of revision 4 in mW (typical corner, routed, run 78)
+.. list-table:: Block power of revision 4 in mW (typical corner, routed, run 85)
    :header-rows: 1
 
    * - Level
@@ -773,21 +773,21 @@ cycle.
      - Target (full, 5 MS/s)
      - Release 1.3
    * - Partition
-     - 84.15
-     - 26.12
-     - 13.76
+     - 84.05
+     - 26.08
+     - 13.73
      - 86, 29
      - 94.71, 52.80, 44.05
    * - Top
-     - 349.92
-     - 115.54
-     - 65.58
+     - 349.29
+     - 115.18
+     - 65.28
      - 365, 130
      - 413.57, 244.82, 209.35
 
-A straight line through the three rates gives the top an idle floor of 33.33 mW and 16.34 nJ a pair, and a
-partition 5.77 mW and 4.05 nJ (1.3: 185.97 mW and 11.75 nJ, 38.22 mW and 2.92 nJ). Sign-off's own power at
-full rate is 309.71 mW at the top and 74.10 mW in a partition, under the goals of 365 and 86 mW.
+A straight line through the three rates gives the top an idle floor of 33.06 mW and 16.32 nJ a pair, and a
+partition 5.76 mW and 4.04 nJ (1.3: 185.97 mW and 11.75 nJ, 38.22 mW and 2.92 nJ). Sign-off's own power at
+full rate is 309.08 mW at the top and 73.99 mW in a partition, under the goals of 365 and 86 mW.
 
 Test
 ----

@@ -50,16 +50,16 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        identity partners ready for a metal change, and the power measured at full rate and at 5 MS/s. The
        partition is 1.1's, held to its layer digests (runs/18_revision3.rst). ``39e1a2e`` differs from
        ``ccbcdbe`` only in records, documents and the pending row's reason.
-   * - 1.4 (candidate, not signed off)
-     - not yet named
-     - 77 (partition) and 78 (revision 4 top), at ``e32391b``
-     - 79 and 80, at ``27fb38b``
+   * - 1.4
+     - named once it lands
+     - 84 (partition) and 85 (revision 4 top), at ``e90ba6b``
+     - 86 and 87
      - Revision 4, power recovery at both levels with the testbench of 1.3: the lanes stop between frames,
        registers that load now and then are clock-gated, and an integration's first pulse makes no reads.
        Identity at version 4 (IDCODE 0x4F4A0001, ID 0x46520300), both levels laid out afresh with 1.1's
-       abstracts. The partition passed its whole sign-off; the top failed its record check alone, and the
-       partition's first global route keeps 2 tracks of overflow (runs/19_revision4.rst). Until a whole
-       ``make signoff`` passes with no miss, 1.3 stays the signed-off release.
+       abstracts, a new partition layout (runs/19_revision4.rst). The release commit differs from
+       ``e90ba6b`` only in records, documents, the routed picture and signoff/pending's reason text. Runs 77 to
+       80 at ``e32391b`` were the candidate's, with two misses since mended.
 
 Layer digests
 -------------
@@ -85,10 +85,10 @@ from a build of the release commit. Each file's first line names the build and t
      - release_1_3_layers.txt
      - the build of ``ccbcdbe`` from an empty build folder (runs 69 to 72); the release commit changes no
        stage's input
-   * - 1.4 (candidate)
+   * - 1.4
      - release_1_4_layers.txt
-     - the build of ``e32391b`` from an empty build folder (runs 77 to 80); later commits change no stage's
-       input
+     - the build of ``e90ba6b`` from an empty build folder (runs 84 to 87); the release commit changes no
+       stage's input
 
 Once the testbench is locked, sign-off's lock check fails on the testbench of any older commit, so an old
 release can no longer be signed off again from its own commit. A rebuild of an old release is then judged by
@@ -96,5 +96,7 @@ its digests alone (``python3 scripts/layer_digest.py compare doc/releases/releas
 build/frp_partition/final.gds build/frp_top_rev2/final.gds`` in a build of ``96039a8``, for example), and its
 verdict stays that of its recorded release runs.
 
-The partition of every release so far is release 1.1's, and ``make`` holds the rebuilt partition to the
-partition rows of release_1_1_layers.txt before the top's floorplan reads its views.
+Releases 1.1 to 1.3 share release 1.1's partition. Release 1.4 lays the partition out afresh, so ``make`` no
+longer holds the rebuilt partition to the partition rows of release_1_1_layers.txt; instead ``make
+partition-abstract-check`` holds its LEF to a record of 1.1's partition abstract before the top's floorplan
+reads its views.

@@ -914,8 +914,85 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 31 checks (record compared)
      - 19_revision4
+   * - 81
+     - ``9a81bf7``
+     - partition
+     - route stage on the dev build (Metal2 reserve 0.55 instead of 0.6)
+     - +0.451 (flow's extraction)
+     - 0
+     - +0.092 fast
+     - 0 in every global route of the stage
+     - 0 router
+     - flow gate 33 items passed
+     - 19_revision4
+   * - 82
+     - ``9a81bf7``
+     - partition
+     - sign-off with ``--record`` on the dev build of run 81
+     - +0.438
+     - 0
+     - +0.048 fast
+     - as run 81
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 29 checks; 73.99 mW; record written
+     - 19_revision4
+   * - 83
+     - ``9a81bf7``
+     - revision 4 top
+     - sign-off with ``--record`` on the dev build of run 81
+     - +0.161
+     - 0
+     - +0.056 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 30 checks; 309.08 mW; record written
+     - 19_revision4
+   * - 84
+     - ``e90ba6b``
+     - partition
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.438
+     - 0
+     - +0.048 fast
+     - 0 in every global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks; 73.99 mW; every project script passes
+     - 19_revision4
+   * - 85
+     - ``e90ba6b``
+     - revision 4 top
+     - whole sign-off (``make signoff`` from an empty build folder), record compared
+     - +0.161 (sign-off), +0.159 (flat)
+     - 0
+     - +0.056 (sign-off, capture fast), +0.048 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks; every project script passes, power targets met; strict antenna deck 0 violations on the same GDS
+     - 19_revision4
+   * - 86
+     - ``e90ba6b``
+     - partition
+     - release run (``signoff run --release``) on the build of run 84
+     - +0.438
+     - 0
+     - +0.048 fast
+     - as run 84
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 19_revision4
+   * - 87
+     - ``e90ba6b``
+     - revision 4 top
+     - release run (``signoff run --release``) on the build of run 85
+     - +0.161
+     - 0
+     - +0.056 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks (record compared)
+     - 19_revision4
 
-Pictures: ``top_route.png`` is the routed top level of run 78 (commit ``e32391b``), drawn without metal fill, and
+Pictures: ``top_route.png`` is the routed top level of run 85 (commit ``e90ba6b``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
