@@ -51,14 +51,14 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        partition is 1.1's, held to its layer digests (runs/18_revision3.rst). ``39e1a2e`` differs from
        ``ccbcdbe`` only in records, documents and the pending row's reason.
    * - 1.4
-     - named once it lands
+     - ``4cf04ef``
      - 84 (partition) and 85 (revision 4 top), at ``e90ba6b``
      - 86 and 87
      - Revision 4, power recovery at both levels with the testbench of 1.3: the lanes stop between frames,
        registers that load now and then are clock-gated, and an integration's first pulse makes no reads.
        Identity at version 4 (IDCODE 0x4F4A0001, ID 0x46520300), both levels laid out afresh with 1.1's
-       abstracts, a new partition layout (runs/19_revision4.rst). The release commit differs from
-       ``e90ba6b`` only in records, documents, the routed picture and signoff/pending's reason text. Runs 77 to
+       abstracts, a new partition layout (runs/19_revision4.rst). ``4cf04ef`` differs from ``e90ba6b``
+       only in records, documents, the routed picture and signoff/pending's reason text. Runs 77 to
        80 at ``e32391b`` were the candidate's, with two misses since mended.
 
 Layer digests
