@@ -277,7 +277,8 @@ Runs
 - Runs 86 and 87: the release runs on the build of runs 84 and 85.
 - ``make antenna-strict`` ran on the dev build's top GDS, which is byte for byte the GDS of run 85 (same
   SHA-256): 0 violations in 13.7 minutes.
-- CI on a clean clone of ``2565b42`` with an empty HOME: 25 targets passed in 19.8 minutes.
+- CI on a clean clone with an empty HOME: 25 targets passed in 19.8 minutes at ``2565b42`` and in 21.4 minutes
+  at ``e1daa5c``.
 
 Excerpts of the release runs are in runs/signoff/ (``frp_partition_release_1_4.txt`` and
 ``frp_top_release_1_4.txt``).
