@@ -4,7 +4,9 @@
 usage: route_overflow.py LEVEL LOG [PENDING]
 Reads every final congestion table in the log, one for each full global route, and prints one line for each
 and a verdict. An incremental global route prints no table, only a line where it ends with gcell edges over
-their adjusted capacity (with or without free tracks left), so each such line counts as overflow too. Exits 1 on overflow
+their adjusted capacity (with or without free tracks left), so each such line counts as overflow too, unless a
+table follows it within a few lines: a full route prints the same line just before its own table, which has
+counted it. Exits 1 on overflow
 anywhere, and where the log is missing, holds no table or a table that cannot be read. Overflow that a row of
 the pending list names as LEVEL/route/overflow is printed as listed and does not fail; a log that cannot be
 read still does.
@@ -19,6 +21,8 @@ TITLE = re.compile(r"\bFinal congestion report:\s*$")
 HEADER = re.compile(r"^Layer\s+Resource\s+Demand\s+Usage \(%\)\s+Max H / Max V / Total \w+$")
 RULE = re.compile(r"^-{20,}$")
 LEFT_OVER = re.compile(r"\[(?:WARNING GRT-9014\] (\d+) gcell edges have more wires than free tracks|INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity)")
+# A full route's line of edges over comes this many lines or fewer before its table's title
+TABLE_AFTER = 6
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
 
 
@@ -78,6 +82,7 @@ def main():
         print(f"FAIL overflow {level}: not judged, no congestion table in {path}")
         return 1
     failed = 0
+    listed = 0
     for route, start in enumerate(starts, 1):
         try:
             layers, total = read_table(lines, start)
@@ -88,15 +93,18 @@ def main():
         crowded = ", ".join(f"{name} {count}" for name, count in layers.items() if count)
         verdict = "PASS" if total == 0 else ("LISTED" if row else "FAIL")
         failed += total != 0 and not row
+        listed += total != 0 and bool(row)
         print(f"{verdict} overflow {level} global route {route}: {total} tracks" + (f" ({crowded})" if crowded else ""))
     for number, line in enumerate(lines, 1):
         match = LEFT_OVER.search(line)
-        if match:
-            verdict = "LISTED" if row else "FAIL"
-            print(f"{verdict} overflow {level} incremental global route at line {number}: {match.group(1) or match.group(2)} gcell edges over")
-            failed += not row
+        if match is None or any(start in range(number, number + TABLE_AFTER) for start in starts):
+            continue
+        verdict = "LISTED" if row else "FAIL"
+        print(f"{verdict} overflow {level} incremental global route at line {number}: {match.group(1) or match.group(2)} gcell edges over")
+        failed += not row
+        listed += bool(row)
     print(f"route overflow {level}: {len(starts)} global routes, {failed} failed"
-          + (f", overflow listed in the pending list as {row}" if row else ""))
+          + (f", overflow listed in the pending list as {row}" if listed else ""))
     return 1 if failed else 0
 
 

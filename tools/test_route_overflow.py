@@ -141,3 +141,23 @@ def test_listed_level_with_unread_log_fails(tmp_path):
     code, out = run_with_pending(tmp_path, "[INFO GRT-0018] Total wirelength: 1 um\n", "small/route/overflow   x\n")
     assert code == 1
     assert "no congestion table" in out
+
+
+# A full route that ends over its adjusted capacity prints the line of edges over just before its own table,
+# as the partition's first route did at commit e32391b
+FULL_ROUTE_OVER = OVER_ADJUSTED.replace("23 gcell edges", "8 gcell edges").replace("23 tracks", "8 tracks") + \
+    "[INFO GRT-0111] Final number of vias: 191243\n\n" + OVERFLOW
+
+
+def test_a_full_routes_own_line_counts_once(tmp_path):
+    code, out = run(tmp_path, FULL_ROUTE_OVER)
+    assert code == 1
+    assert "FAIL overflow small global route 1: 8 tracks (Metal3 8)" in out
+    assert "incremental" not in out
+    assert "1 failed" in out
+
+
+def test_a_listed_level_without_overflow_names_no_row(tmp_path):
+    code, out = run_with_pending(tmp_path, CLEAN, "small/route/overflow   x\n")
+    assert code == 0, out
+    assert "listed in the pending list" not in out
