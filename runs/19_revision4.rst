@@ -298,8 +298,9 @@ Not run or not checked
   The top's runs in replace mode with the gate copies folded, so a faulty top netlist ends there as no
   answer rather than as not equal, and the folding rests on the structural match of the copies' inputs, not
   on the proof.
-- The overflow check prints a full route's closing line of edges over a second time, as if it came from an
-  incremental route, so one overflow is counted twice. Its verdict is the same.
+- The overflow check printed a full route's closing line of edges over a second time, as if it came from an
+  incremental route, so one overflow counted twice (verdict the same). It was mended after the release runs
+  (tools only, ``make route-checks-LEVEL`` passing again on the release build).
 - Sign-off's antenna check (version 1.6d) ran again in runs 84 to 87 and still judges the top's database with
   each partition as its abstract, so the 'tool:' row stays and ``make antenna-strict`` stands in for it.
 - Six of the twelve bench runs need the identity plusargs but would pass with any values.
