@@ -98,11 +98,8 @@ def open_box_pins(text, module, pins):
 
 CELL = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+|[^()\s])*)\s*\)")
+NET = re.compile(r"\(\s*(\\\S+|[^()\s]+)\s*\)")
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
-
-
-def net_pattern(net):
-    return re.compile(r"\(\s*%s\s*\)" % re.escape(net))
 
 
 def fold_gate_copies(text, cells):
@@ -120,7 +117,7 @@ def fold_gate_copies(text, cells):
             output = pins.get("X", pins.get("Y"))
             drivers[output] = (pins["A"], master.startswith("sg13g2_inv"))
         if master in cells:
-            gates[name.rstrip()] = (match.group(0), pins)
+            gates[name.rstrip()] = (match.span(), pins)
 
     def source(net):
         inverted = False
@@ -131,8 +128,9 @@ def fold_gate_copies(text, cells):
             inverted ^= flips
         return net, inverted
 
-    folded = 0
-    for name, (instance, pins) in gates.items():
+    removed = []
+    renamed = {}
+    for name, (span, pins) in gates.items():
         copy = re.match(r"^(.*)_clone\d+$", name)
         if copy is None:
             continue
@@ -144,11 +142,19 @@ def fold_gate_copies(text, cells):
         for pin, net in pins.items():
             if pin != "GCLK" and source(net) != source(original[pin]):
                 fail(f"clock gate copy {name}: pin {pin} reaches {source(net)}, the original's {source(original[pin])}")
-        text = text.replace(instance, "", 1)
-        replacement = "(%s)" % (original["GCLK"] + " " if original["GCLK"].startswith("\\") else original["GCLK"])
-        text = net_pattern(pins["GCLK"]).sub(lambda match: replacement, text)
-        folded += 1
-    return text, folded
+        removed.append(span)
+        renamed[pins["GCLK"]] = original["GCLK"] + " " if original["GCLK"].startswith("\\") else original["GCLK"]
+
+    # The copies go and their loads move, in one pass over the text
+    pieces = []
+    position = 0
+    for start, end in sorted(removed):
+        pieces.append(text[position:start])
+        position = end
+    pieces.append(text[position:])
+    text = NET.sub(lambda match: "(%s)" % renamed[match.group(1)] if match.group(1) in renamed else match.group(0),
+                   "".join(pieces))
+    return text, len(removed)
 
 
 def main():
