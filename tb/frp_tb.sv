@@ -1873,6 +1873,88 @@ module frp_tb;
     check(data_out[31:0] === expected_idcode, $sformatf("IDCODE instruction reads %h, expected %h", data_out[31:0], expected_idcode));
   endtask
 
+  // The MBIST start and done crossings against a core reset. A run that a core reset cuts with tck stopped
+  // reports nothing, even when the TAP's tag has come round to the last reported run's. A core reset with tck
+  // stopped leaves a cleared MBIST register clear. A start whose Update-DR comes while the core is in reset
+  // still ends in done.
+  task automatic core_reset_with_tck_stopped();
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(2.0 * TCK_PERIOD);
+    pulse_core_reset(CORE_RESET_MIN);
+    #(4.0 * TCK_PERIOD);
+    tck_running = 1'b1;
+    tap.steps(1'b0, 12);
+  endtask
+
+  task automatic mbist_against_core_reset();
+    logic [25:0] status;
+    realtime capture;
+    host.write(A_CONTROL, 32'h0);
+
+    // from both resets, a run on macro 0, then trst_n, so that the next start carries that run's tag again
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_cycles(4);
+    pulse_tap_reset(TAP_RESET_MIN);
+    tap.reset_tap_by_tms();
+    mbist_select();
+    mbist_scan(1'b1, 24'h000001, status);
+    mbist_wait_done(100, status, capture);
+    check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h after a run on macro 0", status));
+    pulse_tap_reset(TAP_RESET_MIN);
+    tap.reset_tap_by_tms();
+    mbist_select();
+
+    // a run on macro 5 that a core reset cuts while tck is stopped
+    mbist_scan(1'b1, 24'h000020, status);
+    core_cycles(400);
+    core_reset_with_tck_stopped();
+    mbist_scan(1'b0, '0, status);
+    check(status === 26'h0, $sformatf("MBIST status %h after a core reset with tck stopped cut the run", status));
+
+    // four starts after trst_n, with a core reset after the first, leave an odd done toggle and the TAP's
+    // reset tag on the last result; trst_n then clears the register
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_cycles(4);
+    pulse_tap_reset(TAP_RESET_MIN);
+    tap.reset_tap_by_tms();
+    mbist_select();
+    for (int run = 0; run < 4; run++) begin
+      mbist_scan(1'b1, 24'h000001 << (6 * run), status);
+      mbist_wait_done(100, status, capture);
+      check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h after run %0d", status, run));
+      if (run == 0) begin
+        pulse_core_reset(CORE_RESET_MIN);
+        reg_cycles(4);
+      end
+    end
+    pulse_tap_reset(TAP_RESET_MIN);
+    tap.reset_tap_by_tms();
+    mbist_select();
+    mbist_scan(1'b0, '0, status);
+    check(status === 26'h0, $sformatf("MBIST status %h after trst_n", status));
+    core_reset_with_tck_stopped();
+    mbist_scan(1'b0, '0, status);
+    check(status === 26'h0, $sformatf("MBIST status %h after trst_n and a core reset with tck stopped, with no start", status));
+
+    // a start whose Update-DR comes while the core is held in reset
+    core_rst_n = 1'b0;
+    core_resets++;
+    shadow_clear();
+    reg_cycles(4);
+    mbist_scan(1'b1, 24'hFFFFFF, status);
+    #(100.0);
+    core_rst_n = 1'b1;
+    reg_cycles(4);
+    mbist_wait_done(40, status, capture);
+    check(status[23:0] === 24'h0, $sformatf("MBIST status %h after a start during a core reset", status));
+
+    // and a plain run after it all
+    mbist_scan(1'b1, 24'hFFFFFF, status);
+    mbist_wait_done(100, status, capture);
+    check(status === {2'b01, 24'h0}, $sformatf("MBIST status %h after a full run", status));
+  endtask
+
   // mbist: all 24 macros through the TAP, with samples and an enable write during the run
   task automatic test_mbist();
     logic [25:0] status;
@@ -2003,6 +2085,9 @@ module frp_tb;
     reg_cycles(4);
     mbist_scan(1'b0, '0, status);
     check(status[24:0] === {1'b1, 24'h0}, $sformatf("MBIST status %h after a core reset that followed a refused start", status));
+
+    // the crossings against a core reset
+    mbist_against_core_reset();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2315,7 +2400,7 @@ module frp_tb;
       "resets": watchdog_us = 6000.0;
       "reset_all": watchdog_us = 200.0;
       "tap": watchdog_us = 200.0;
-      "mbist": watchdog_us = 1000.0;
+      "mbist": watchdog_us = 1500.0;
       "dump_count": watchdog_us = 1000.0;
       default: watchdog_us = 1.0;
     endcase
