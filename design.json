@@ -31,6 +31,7 @@
   "rtl/sample_window.sv",
   "rtl/sram_256x64.sv",
   "rtl/sync_cell.sv",
+  "rtl/sync_cell_clear.sv",
   "rtl/sync_cell_noreset.sv",
   "rtl/tap_controller.sv",
   "rtl/toggle_receiver.sv"

@@ -49,6 +49,7 @@
    "rtl/register_port.sv",
    "rtl/reset_synchronizer.sv",
    "rtl/result_sequencer.sv",
+   "rtl/sync_cell_clear.sv",
    "rtl/sync_cell_noreset.sv",
    "rtl/tap_controller.sv",
    "rtl/toggle_receiver.sv",

@@ -51,7 +51,6 @@ module frp_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic request_blocked;
   logic start_blocked;
-  logic done_blocked;
   logic done_core_in_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -96,6 +95,9 @@ module frp_top
   logic                    start_take;
   logic                    tap_in_reset;
   logic                    done_toggle;
+  logic                    done_valid;
+  logic                    done_valid_sync;
+  logic                    done_blocked;
   logic                    done_refused;
   logic [TOTAL_MACROS-1:0] done_fail;
   logic [1:0]              done_tag;
@@ -260,7 +262,9 @@ module frp_top
     .start_mask(start_mask),
     .start_tag(start_tag),
     .done_request(done_request),
+    .done_blocked(done_blocked),
     .done_take(done_take),
+    .done_valid(done_valid_sync),
     .done_refused(done_refused),
     .done_fail(done_fail),
     .done_tag(done_tag),
@@ -289,6 +293,17 @@ module frp_top
     .blocked(done_blocked)
   );
 
+  // The result's valid flag is a level that changes before the done toggle, or at a core reset
+  sync_cell #(
+    .STAGES(2),
+    .RESET_VALUE(1'b0)
+  ) u_mbist_valid_sync (
+    .clk(tck),
+    .rst_n(tap_rst_sync_n),
+    .d(done_valid),
+    .q(done_valid_sync)
+  );
+
   mbist_engine u_mbist (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
@@ -298,6 +313,7 @@ module frp_top
     .start_mask(start_mask),
     .start_tag(start_tag),
     .done_toggle(done_toggle),
+    .done_valid(done_valid),
     .done_refused(done_refused),
     .done_fail(done_fail),
     .done_tag(done_tag),

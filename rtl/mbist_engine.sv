@@ -19,6 +19,7 @@ module mbist_engine
   input  logic [1:0]              start_tag,
 
   output logic                    done_toggle,
+  output logic                    done_valid,
   output logic                    done_refused,
   output logic [TOTAL_MACROS-1:0] done_fail,
   output logic [1:0]              done_tag,
@@ -310,12 +311,15 @@ module mbist_engine
     .q(bist_addr)
   );
 
-  // Done toggle, and the result held beside it
+  // Done toggle, and the result held beside it. The result has no reset, so that it holds while the TAP takes
+  // it, and a valid flag that our reset clears tells the TAP whether it belongs to a run since that reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_toggle <= 1'b0;
+      done_valid <= 1'b0;
     end else if (report) begin
       done_toggle <= !done_toggle;
+      done_valid <= 1'b1;
     end
   end
 

@@ -3,8 +3,9 @@
 // The state machine and shift registers run on the rising edge of tck and are reset by trst_n itself, so the
 // TAP follows tms from the first edge after the release, while tdo and tdo_en are registered on the falling
 // edge. An Update-DR of MBIST with the start bit set clears the status, holds the mask and flips the start
-// toggle towards the core. A done from the core is taken only if it carries the tag of the last start, so a
-// run that ended as a new start left is never reported.
+// toggle towards the core, or waits to flip it while we see the core in reset. A done from the core is taken
+// only if its result is valid and carries the tag of the last start, so a run that ended as a new start left,
+// or a result from before a core reset, is never reported.
 module tap_controller
   import frp_pkg::*;
 (
@@ -21,7 +22,9 @@ module tap_controller
   output logic [1:0]              start_tag,
 
   input  logic                    done_request,
+  input  logic                    done_blocked,
   output logic                    done_take,
+  input  logic                    done_valid,
   input  logic                    done_refused,
   input  logic [TOTAL_MACROS-1:0] done_fail,
   input  logic [1:0]              done_tag,
@@ -181,7 +184,7 @@ module tap_controller
   always_comb begin
     if (start) begin
       status_next = '0;
-    end else if (done_tag == start_tag) begin
+    end else if (done_valid && (done_tag == start_tag)) begin
       status_next = {1'b1, done_refused, done_fail};
     end else begin
       status_next = {mbist_done, mbist_refused, mbist_fail};
@@ -199,14 +202,27 @@ module tap_controller
     .q({mbist_done, mbist_refused, mbist_fail})
   );
 
-  // Start toggle and tag, cleared by our reset only, and the mask held beside them
+  // Start toggle and tag, cleared by our reset only, and the mask held beside them. The done receiver is
+  // blocked while we see the core in reset or settling, and the core would then absorb a toggle, so a start
+  // waits until the core is out.
+  logic start_pending;
+  logic start_send;
+
+  assign start_send = (start || start_pending) && !done_blocked;
+
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       start_toggle <= 1'b0;
       start_tag <= '0;
-    end else if (start) begin
-      start_toggle <= !start_toggle;
-      start_tag <= start_tag + 2'd1;
+      start_pending <= 1'b0;
+    end else begin
+      if (start) begin
+        start_tag <= start_tag + 2'd1;
+      end
+      if (start_send) begin
+        start_toggle <= !start_toggle;
+      end
+      start_pending <= (start || start_pending) && done_blocked;
     end
   end
 

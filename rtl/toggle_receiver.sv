@@ -1,10 +1,10 @@
 // Receiving half of a toggle handshake between asynchronous clocks
 //
 // A request is a change of the sender's toggle flop, which only the sender's own reset clears. We synchronize
-// the toggle through three flops without reset and compare it with a seen copy, so a change is one request
-// until it is taken. While our own domain is in reset, while the sender's domain is in reset as seen through a
-// two-stage synchronizer, and for a few cycles after either, the seen copy follows the toggle every cycle and
-// no request is passed on, so a reset on either side can neither invent nor repeat a request.
+// the toggle through four flops without reset and compare it with a seen copy, so a change is one request
+// until it is taken. While our own domain is in reset, while the sender's domain is in reset as we see it, and
+// for a few cycles after either, the seen copy follows the toggle every cycle and no request is passed on, so a
+// reset on either side can neither invent nor repeat a request.
 module toggle_receiver #(
   parameter int SETTLE_STAGES = 4
 ) (
@@ -24,29 +24,29 @@ module toggle_receiver #(
   logic own_ready;
   logic seen;
 
-  // The toggle passes three flops and the sender's reset only two. A toggle that the sender's reset clears
-  // therefore arrives no earlier than the reset and is realigned, and a toggle made after the sender's
-  // release arrives after the realignment has stopped.
   sync_cell_noreset #(
-    .STAGES(3)
+    .STAGES(4)
   ) u_toggle_sync (
     .clk(clk),
     .d(toggle),
     .q(toggle_sync)
   );
 
-  sync_cell #(
-    .STAGES(2),
-    .RESET_VALUE(1'b0)
+  // The sender's reset clears the first of three flops at once, even while our clock is stopped, so we block
+  // after at most three edges, a cycle before the toggle that the reset clears can have passed its four.
+  sync_cell_clear #(
+    .STAGES(3)
   ) u_sender_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(sender_rst_n),
+    .clear_n(sender_rst_n),
+    .d(1'b1),
     .q(sender_released)
   );
 
-  // The sender's release is held back a few more cycles. A reset that our clock samples only once would
-  // otherwise end the realignment before the cleared toggle has come through.
+  // The sender's release is held back a few more cycles, so the cleared toggle has come through before the
+  // realignment ends. Every sender waits at least as many cycles of its own clock after its release before it
+  // sends, which at the rated clocks is longer than we take to see the release.
   logic [SETTLE_STAGES-1:0] sender_settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,7 +73,7 @@ module toggle_receiver #(
     .q(own_ready)
   );
 
-  assign blocked = !own_ready || !sender_ready;
+  assign blocked = !own_ready || !sender_released || !sender_ready;
   assign sender_in_reset = !sender_released;
   assign request = (toggle_sync != seen) && !blocked;
 

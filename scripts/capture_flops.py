@@ -10,15 +10,16 @@ import sys
 from scan_definitions import shift_cycles
 
 # Shift registers whose input is constant 1 in test mode (every reset comes from its port) or the TAP's MBIST
-# start toggle, which capture does not clock: after two pulses stage b holds the input for b < 2, else the
-# loaded stage b - 2.
+# start toggle, which capture does not clock: after two pulses element e holds the input for e < 2, else the
+# loaded element e - 2. Each is a prefix, the name of a flop ahead of stage[0] or None, and the input. In the
+# crossings' sender reset synchronizers a flop named first stands ahead of the stages.
 SHIFT_REGISTERS = [
-    (r"u_core_reset\.u_release\.stage", "one"),
-    (r"u_reg_reset\.u_release\.stage", "one"),
-    (r"u_part_\w+\.u_reset\.u_sync\.stage", "one"),
-    (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_sender_reset_sync\.stage", "one"),
-    (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_settle\.stage", "one"),
-    (r"u_mbist_start_crossing\.u_toggle_sync\.stage", "toggle"),
+    (r"u_core_reset\.u_release\.", None, "one"),
+    (r"u_reg_reset\.u_release\.", None, "one"),
+    (r"u_part_\w+\.u_reset\.u_sync\.", None, "one"),
+    (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_sender_reset_sync\.", "first", "one"),
+    (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_settle\.", None, "one"),
+    (r"u_mbist_start_crossing\.u_toggle_sync\.", None, "toggle"),
 ]
 START_TOGGLE = "u_tap.start_toggle"
 FRAME_PHASE = re.compile(r"u_datapath\.u_input\.frame_phase\[(\d)\]$")
@@ -105,13 +106,16 @@ def main():
         elif MACRO_PATH.match(name):
             kind = "macro"
         else:
-            for pattern, input_kind in SHIFT_REGISTERS:
-                found = re.match(pattern + r"\[(\d)\]$", name)
+            for prefix, head, input_kind in SHIFT_REGISTERS:
+                ending = rf"(?:stage\[(?P<stage>\d)\]|(?P<head>{head}))$" if head else r"stage\[(?P<stage>\d)\]$"
+                found = re.match(rf"(?P<scope>{prefix})" + ending, name)
                 if found:
-                    stage = int(found.group(found.lastindex))
+                    offset = 1 if head else 0
+                    element = 0 if found.group("stage") is None else int(found.group("stage")) + offset
                     kind = f"shift_{input_kind}"
-                    if stage >= 2:
-                        source = located(f"{name[:name.rindex('[')]}[{stage - 2}]")
+                    if element >= 2:
+                        earlier = element - 2 - offset
+                        source = located(found.group("scope") + (head if earlier < 0 else f"stage[{earlier}]"))
                     elif input_kind == "toggle":
                         source = located(START_TOGGLE)
                     else:

@@ -76,3 +76,25 @@ def test_missing_start_toggle_fails(tmp_path):
     result, _ = run(tmp_path, chains(with_toggle=False))
     assert result.returncode == 1
     assert "ERROR u_tap.start_toggle is on no traced chain" in result.stdout
+
+
+def test_sender_reset_synchronizer_with_first_flop(tmp_path):
+    data = chains()
+    scope = "u_reg_ack_crossing.u_sender_reset_sync."
+    data["chains"]["2"] = {"elements": [flop(scope + "first", "u_reg_clock"), flop(scope + "stage[0]", "u_reg_clock"),
+                                        flop(scope + "stage[1]", "u_reg_clock")]}
+    result, lines = run(tmp_path, data)
+    assert result.returncode == 0, result.stdout
+    assert f"shift_one 2 1 1 -1 1 {scope}first" in lines
+    assert f"shift_one 2 2 1 -1 1 {scope}stage[0]" in lines
+    # the last stage unloads what the first flop was loaded with
+    assert f"shift_one 2 3 1 2 1 {scope}stage[1]" in lines
+
+
+def test_sender_reset_synchronizer_without_first_flop_fails(tmp_path):
+    data = chains()
+    scope = "u_reg_ack_crossing.u_sender_reset_sync."
+    data["chains"]["2"] = {"elements": [flop(scope + "stage[0]", "u_reg_clock"), flop(scope + "stage[1]", "u_reg_clock")]}
+    result, _ = run(tmp_path, data)
+    assert result.returncode == 1
+    assert f"ERROR {scope}first is on no traced chain" in result.stdout
