@@ -85,18 +85,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +idcode_version=4 +id_revision=0300",
-   "+test=stalls +seed=1 +idcode_version=4 +id_revision=0300",
-   "+test=stalls +seed=2 +idcode_version=4 +id_revision=0300",
-   "+test=fullscale +idcode_version=4 +id_revision=0300",
-   "+test=framing +idcode_version=4 +id_revision=0300",
-   "+test=rotation +idcode_version=4 +id_revision=0300",
-   "+test=registers +idcode_version=4 +id_revision=0300",
-   "+test=resets +idcode_version=4 +id_revision=0300",
-   "+test=reset_all +seed=3 +verilator+rand+reset+2 +idcode_version=4 +id_revision=0300",
-   "+test=tap +idcode_version=4 +id_revision=0300",
-   "+test=mbist +idcode_version=4 +id_revision=0300",
-   "+test=dump_count +idcode_version=4 +id_revision=0300"
+   "+test=workload +idcode_version=5 +id_revision=0400",
+   "+test=stalls +seed=1 +idcode_version=5 +id_revision=0400",
+   "+test=stalls +seed=2 +idcode_version=5 +id_revision=0400",
+   "+test=fullscale +idcode_version=5 +id_revision=0400",
+   "+test=framing +idcode_version=5 +id_revision=0400",
+   "+test=rotation +idcode_version=5 +id_revision=0400",
+   "+test=registers +idcode_version=5 +id_revision=0400",
+   "+test=resets +idcode_version=5 +id_revision=0400",
+   "+test=reset_all +seed=3 +verilator+rand+reset+2 +idcode_version=5 +id_revision=0400",
+   "+test=tap +idcode_version=5 +id_revision=0400",
+   "+test=mbist +idcode_version=5 +id_revision=0400",
+   "+test=dump_count +idcode_version=5 +id_revision=0400"
   ],
   "timescale": "1ns/1ps"
  },

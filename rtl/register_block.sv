@@ -60,8 +60,8 @@ module register_block
   logic [15:0] block_id_low;
   logic        dump_count_read;
 
-  // Revision 4 identity
-  localparam logic [31:0] ID_VALUE = 32'h4652_0300;
+  // Revision 5 identity
+  localparam logic [31:0] ID_VALUE = 32'h4652_0400;
 
   // ID: the low half from tie cells
   for (genvar index = 0; index < 16; index++) begin : block_id

@@ -64,8 +64,8 @@ module tap_controller
   logic start;
   logic [31:0] idcode;
 
-  // Revision 4 identity
-  localparam logic [31:0] IDCODE_VALUE = 32'h4F4A_0001;
+  // Revision 5 identity
+  localparam logic [31:0] IDCODE_VALUE = 32'h5F4A_0001;
 
   // IDCODE: version and manufacturer bits from tie cells, part number and bit 0 fixed
   for (genvar index = 0; index < 4; index++) begin : idcode_version
