@@ -213,11 +213,13 @@ Each clock enters on the south edge and goes straight to its own root in the blo
      - 20 MHz (50 ns)
      - TAP, and every root in scan shift
 
-The three clocks are asynchronous to one another, and the block needs no phase relation between them. The
-timing models include the block's clock trees in each port's timing, so the chip times its side against
-them as they are. The port budgets are in Mankato-FRP timing budgets, section "Top-level ports". Note that
-the sample input leaves the block only 2.25 ns of the core period, so the downconverter must drive
-``sample_*`` from its last register within 4.2 ns, wiring included.
+The three clocks are asynchronous to one another, and the block needs no phase relation between them. Each may
+also run slower than listed, as long as ``core_clk`` stays at least as fast as the other two. The reset
+minimums then follow the clock periods (Mankato-FRP interface, section "Resets"). The timing models include
+the block's clock trees in each port's timing, so the chip times its side against them as they are. The port
+budgets are in Mankato-FRP timing budgets, section "Top-level ports". Note that the sample input leaves the
+block only 2.25 ns of the core period, so the downconverter must drive ``sample_*`` from its last register
+within 4.2 ns, wiring included.
 
 Each reset is asserted asynchronously and released inside the block through a synchronizer, and the chip
 must hold it low for at least its minimum length (Mankato-FRP interface, section "Resets"):
@@ -226,7 +228,7 @@ must hold it low for at least its minimum length (Mankato-FRP interface, section
    :header-rows: 1
 
    * - Reset
-     - Minimum low time
+     - Minimum low time at the rated clocks
    * - ``core_rst_n``
      - 60 ns
    * - ``reg_rst_n``
@@ -292,7 +294,7 @@ the chip's ``tdo`` pad. The chip's chain description needs these values (Mankato
    * - After Test-Logic-Reset
      - IDCODE selected
    * - IDCODE
-     - instruction 0b0001, reads 0x3F4A0001 (version 3, part 0xF4A0, manufacturer field 0)
+     - instruction 0b0001, reads 0x4F4A0001 (version 4, part 0xF4A0, manufacturer field 0)
    * - MBIST
      - instruction 0b1000, 26-bit data register
    * - BYPASS

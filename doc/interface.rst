@@ -139,26 +139,28 @@ takes one pair every 8 cycles (24 / ``LANES``) when ``sample_valid`` stays high,
 19.4 million pairs per second. ``sample_ready`` can be high or low in any cycle, and a pair is held offered
 until it is taken.
 
-``sample_ready`` stays low while the core is in reset, while the correlator is disabled, while MBIST runs,
-from the end of an integration's last pulse until its dump and the angle update have ended, and while the
-input buffer is full. No pair after gate 63 of an integration's last pulse is taken before the dump has
-ended. The input resumes once the dump's last word has left and the angle update has ended.
+``sample_ready`` stays low while the core is in reset, while the correlator is disabled, while MBIST runs and
+while the input buffer is full. It also stays low from the end of an integration's last pulse until its dump
+and the angle update have ended, except for a flagged pair that ends the last pulse early and at most one pair
+behind it (see "Early start of pulse"). No pair after gate 63 of an integration's last pulse is taken before
+the dump has ended. The input resumes once the dump's last word has left and the angle update has ended.
 
 Integration and framing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An integration is ``INTEGRATION.length + 1`` pulses (1 to 256). The length is taken when the first pulse of
-an integration starts, so a write during an integration applies to the next one. After the correlator is
-enabled, pairs are taken and discarded until the first pair with ``sample_sop``, which starts the first
-pulse. A pulse ends after its gate 63, or early, when a pair with ``sample_sop`` arrives before gate 63.
+An integration is ``INTEGRATION.length + 1`` pulses (1 to 256). The length is taken when the pair that starts
+the first pulse leaves the input buffer, so a write during an integration applies to the next one. For a
+flagged pair that waited over a dump, a write during that dump applies. After the correlator is enabled, pairs
+are taken and discarded until the first pair with ``sample_sop``, which starts the first pulse. A pulse ends
+after its gate 63, or early, when a pair with ``sample_sop`` arrives before gate 63.
 
 Framing errors are counted in ``FRAME_ERRORS`` and set ``IRQ_STATUS.framing``:
 
 - Early start of pulse. The pulse ends at the gate before the flagged pair, and counts as a pulse of the
-  integration. The flagged pair starts the next pulse as gate 0. If the pulse that ended was the last of
-  the integration, the flagged pair is the first pair of the next integration. It can already have been
-  taken, because the block cannot see the flag before it takes the pair. It then waits in the input buffer
-  until the dump and the angle update have ended, and is derotated with the new table.
+  integration. The flagged pair starts the next pulse as gate 0. If the pulse that ended was the last of the
+  integration, the flagged pair is the first pair of the next integration. It, and at most one pair behind it,
+  can already have been taken, because the block cannot see the flag before it takes the pair. They then wait
+  in the input buffer until the dump and the angle update have ended, and are derotated with the new table.
 - Late start of pulse. After gate 63, pairs without ``sample_sop`` are taken and discarded until a pair
   with ``sample_sop`` arrives. The first discarded pair counts one error.
 
@@ -175,25 +177,26 @@ gate lags 0 to 23. A word moves at a rising edge at which ``result_valid`` and `
 high. ``result_data`` and ``result_last`` hold while ``result_valid`` is high and ``result_ready`` is low,
 and no word is lost or repeated however the framer stalls. ``result_last`` is high with the 6,144th word
 (RL, gate 63, lag 23). With ``result_ready`` held high, the dump takes at most 6,200 cycles from its first
-word to its last. The next integration's pairs are taken only after the last word has left and the angle
-update has ended.
+word to its last. The input resumes only after the last word has left and the angle update has ended.
 
 Estimator
 ~~~~~~~~~
 
-With ``CONTROL.estimate`` set, each dump also updates the angle table from the LR lag-0 word of every
-gate, in gate order. The arithmetic is the reference model's (Mankato-FRP plan, section "Arithmetic"). The
-update ends before the dump's last word. The shift and threshold are taken at the start of each dump.
+With ``CONTROL.estimate`` set, each dump also updates the angle table from the LR lag-0 word of every gate, in
+gate order. The arithmetic is the reference model's (Mankato-FRP plan, section "Arithmetic"). The update ends
+before the dump's last word. ``CONTROL.estimate``, the shift and the threshold are taken at the start of each
+dump. The update takes the LR words as the dump reads them, so a framer stall also holds it and any ``ANGLE``
+access waiting for it.
 
 Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``,
-``reg_addr`` and ``reg_wdata`` stable. The block executes the access in the core and raises ``reg_ack``,
-with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``
-before it takes the next request. An access takes about 10 ``reg_clk`` cycles, since it crosses to the core
-and back. Unmapped addresses read as zero, and writes to them and to read-only registers are ignored. Every
-access is acknowledged.
+``reg_addr`` and ``reg_wdata`` stable. The block executes the access in the core and raises ``reg_ack``, with
+``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack`` before it
+takes the next request. An access takes about 10 ``reg_clk`` cycles, since it crosses to the core and back.
+Unmapped addresses read as zero, and writes to them and to read-only registers are ignored. Bits outside the
+listed fields read as zero, and writes to them are ignored. Every access is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +222,9 @@ access is acknowledged.
      - ``STATUS``
      - RO
      - 0x1
-     - [0] ``idle``: the correlator holds no pair and no dump runs. [1] ``dumping``: a dump or angle
-       update runs. [2] ``mbist_busy``. [15:8] ``pulses``: pulses ended in the current integration.
+     - [0] ``idle``: the correlator holds no pair and no dump runs. [1] ``dumping``: a dump or angle update
+       runs. [2] ``mbist_busy``. [15:8] ``pulses``: pulses ended in the current integration, held through its
+       dump.
    * - 0x0003
      - ``INTEGRATION``
      - RW
@@ -289,13 +293,15 @@ holds until the count saturates.
 Enabling and disabling
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Setting ``CONTROL.enable`` starts the correlator as described above. Clearing it stops the input at once:
-an integration in progress is abandoned without a dump, pairs still waiting in the input buffer are
-dropped, pairs already in the derotator finish their accumulation, and ``STATUS.idle`` then rises. The
-dropped pairs would otherwise reach the partitions under the next integration's written mask. A dump
-that is running when ``enable`` is cleared finishes. ``reg_irq`` is registered in the ``reg_clk`` domain
-and follows ``IRQ_STATUS`` within four ``reg_clk`` cycles, so it rises within eight ``reg_clk`` cycles of
-a framing error or of a dump's last word.
+Setting ``CONTROL.enable`` starts the correlator as described above. Clearing it stops the input at once: an
+integration in progress is abandoned without a dump, pairs still waiting in the input buffer are dropped,
+pairs already in the derotator finish their accumulation, and ``STATUS.idle`` then rises. The dropped pairs
+would otherwise reach the partitions under the next integration's written mask. A dump that is running when
+``enable`` is cleared finishes. An integration is in progress until its dump starts (``STATUS.dumping``
+rises), so clearing ``enable`` before then abandons it without a dump, even after its last pulse. A write of 1
+while ``enable`` is set changes nothing. ``reg_irq`` is registered in the ``reg_clk`` domain and follows
+``IRQ_STATUS`` within four ``reg_clk`` cycles, so it rises within eight ``reg_clk`` cycles of a framing error
+or of a dump's last word.
 
 Accesses that meet other activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,9 +315,10 @@ Accesses that meet other activity
    * - ``ANGLE`` write while pairs flow
      - The write takes effect when the core executes it. A pair that entered the derotator earlier keeps the
        old angle, and every later pair of that gate uses the new one.
-   * - ``ANGLE`` read or write during a dump
+   * - ``ANGLE`` read or write during a dump with ``CONTROL.estimate`` set
      - The access is held, without ``reg_ack``, until the angle update has ended, and then executes. A write
-       therefore always wins over the estimator's value for that gate.
+       therefore always wins over the estimator's value for that gate. The hold already starts when the
+       integration's last pulse ends. With ``estimate`` clear the access executes at once.
    * - ``INTEGRATION`` write during an integration
      - Applies from the next integration.
    * - ``ESTIMATOR`` or ``THRESHOLD`` write during a dump
@@ -401,11 +408,13 @@ while the logic behind it is in reset. A request offered in the first cycle afte
    * - ``core_rst_n``
      - 60 ns
      - Clears the core and all four partitions, the angle table and every register. ``sample_ready`` and
-       ``result_valid`` fall at once. A dump in progress is cut short without ``result_last``. A running
-       MBIST run stops without reporting done. The register side sees the core reset within three
-       ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until the core has left reset, and an access
-       that the reset cut is executed exactly once after that, on the cleared registers. An access whose
-       acknowledge the core had sent before the reset completes with ``reg_ack``.
+       ``result_valid`` fall at once. A dump in progress is cut short without ``result_last``. A running MBIST
+       run stops without reporting done. An MBIST start that the TAP issues before it has seen the core leave
+       reset (up to about three ``tck`` periods after the release) can also end without done. The register
+       side sees the core reset within three ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until
+       the core has left reset, and an access that the reset cut is executed exactly once after that, on the
+       cleared registers. An access whose acknowledge the core had sent before the reset completes with
+       ``reg_ack``.
    * - ``reg_rst_n``
      - 40 ns
      - Clears the register port's front end: ``reg_ack``, ``reg_rdata`` and ``reg_irq`` fall. The core
@@ -417,8 +426,10 @@ while the logic behind it is in reset. A request offered in the first cycle afte
        run is stopped safely (BIST enables dropped with a cycle's guard) and its fail flags are cleared,
        without done. This works with ``tck`` stopped.
 
-The minimum lengths cover the synchronizer through which the other domains see the reset: three
-``reg_clk`` periods for ``core_rst_n`` and three ``tck`` periods for ``trst_n``.
+The minimum lengths let every other domain see the reset through its two-flop synchronizer. They are three
+``reg_clk`` periods for ``core_rst_n``, or one ``tck`` period if that is longer, two ``reg_clk`` periods for
+``reg_rst_n`` and three ``tck`` periods for ``trst_n``, which the table gives at the rated clocks. Each clock
+may also run slower, as long as ``core_clk`` stays at least as fast as ``reg_clk`` and ``tck``.
 
 Across every clock crossing (register request and acknowledge, MBIST start and done) a request is a toggle.
 A reset clears only its own side's toggles, and the receiving half realigns to the sender's toggle while

@@ -60,7 +60,7 @@ a component past 16 bits, since 32767 + j32767 turned by 45° has an I of 46,341
 as 17-bit I and Q, and L is sign-extended to match (finding 5).
 
 The angle is held in whole codes inside the CORDIC, so the turn is within 4 codes (0.02°) of the
-table's angle and the magnitude within 2 LSB. At full scale that is up to 15 LSB on a component, far below
+table's angle and the magnitude within 2 LSB. At full scale that is up to 18 LSB on a component, far below
 what the estimator or the lag products can resolve, so no finer angle path is built.
 
 Lag products and accumulation
@@ -205,10 +205,11 @@ enables with a guard cycle and clears the fail flags, and reports no done for th
      - What sets it
    * - ``core_rst_n``
      - 60 ns
-     - three ``reg_clk`` periods, so the register front end sees it
+     - three ``reg_clk`` periods, so the register front end sees it, and at least one ``tck`` period for the
+       MBIST done crossing
    * - ``reg_rst_n``
      - 40 ns
-     - two ``reg_clk`` periods for its own release
+     - two ``reg_clk`` periods, so the core sees it
    * - ``trst_n``
      - 150 ns
      - three ``tck`` periods, and many core periods for the MBIST engine
