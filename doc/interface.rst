@@ -380,8 +380,14 @@ macros: ``done``, ``refused`` and all fail bits clear, and when the run has ende
 ``fail[i]`` set for each masked macro that read back a wrong value. An update without ``start`` changes
 nothing. A start that arrives while an earlier run is going or still ending waits until the engine is
 idle, the earlier run then reports nothing, and ``done`` always belongs to the run that the last start
-began. A refused start reports done within 1 µs. A core reset leaves the MBIST register's ``done`` and fail
-bits as the TAP last received them.
+began. A refused start reports done within 1 µs.
+
+A core reset leaves the MBIST register's ``done`` and fail bits as the TAP last received them, and reports
+nothing, whether ``tck`` runs or is stopped. The TAP sees the core in reset within three ``tck`` cycles of
+``core_rst_n`` falling and until ten ``tck`` cycles after it rises. A start whose Update-DR comes in that time
+clears the register as usual, waits in the TAP, and is sent once the core is out, so it runs (or is refused)
+and ends in done. A start whose Update-DR comes before the TAP has seen the reset is cut by it like a running
+run, and reports nothing.
 
 The run is March C− with solid backgrounds over all 256 words of every masked macro, in parallel. All 24
 macros take about 2,700 core cycles, well inside the limit of 50,000.
@@ -409,9 +415,8 @@ while the logic behind it is in reset. A request offered in the first cycle afte
      - 60 ns
      - Clears the core and all four partitions, the angle table and every register. ``sample_ready`` and
        ``result_valid`` fall at once. A dump in progress is cut short without ``result_last``. A running MBIST
-       run stops without reporting done. An MBIST start that the TAP issues before it has seen the core leave
-       reset (up to about three ``tck`` periods after the release) can also end without done. The register
-       side sees the core reset within three ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until
+       run stops without reporting done (see "MBIST data register" for a start during the reset). The
+       register side sees the core reset within three ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until
        the core has left reset, and an access that the reset cut is executed exactly once after that, on the
        cleared registers. An access whose acknowledge the core had sent before the reset completes with
        ``reg_ack``.
@@ -426,14 +431,18 @@ while the logic behind it is in reset. A request offered in the first cycle afte
        run is stopped safely (BIST enables dropped with a cycle's guard) and its fail flags are cleared,
        without done. This works with ``tck`` stopped.
 
-The minimum lengths let every other domain see the reset through its two-flop synchronizer. They are three
-``reg_clk`` periods for ``core_rst_n``, or one ``tck`` period if that is longer, two ``reg_clk`` periods for
-``reg_rst_n`` and three ``tck`` periods for ``trst_n``, which the table gives at the rated clocks. Each clock
-may also run slower, as long as ``core_clk`` stays at least as fast as ``reg_clk`` and ``tck``.
+Each other domain sees a reset at once, through a flop of its own that the reset clears, and takes it from
+there on its own clock. A reset must therefore last over one period of each running clock that sees it, so
+that this flop is still clear at an edge. The minimum lengths are one ``tck`` period and three ``reg_clk``
+periods, whichever is longer, for ``core_rst_n``, two ``reg_clk`` periods for ``reg_rst_n`` and three ``tck``
+periods for ``trst_n``, which the table gives at the rated clocks. A reset of any length is seen by a domain
+whose clock is stopped, once that clock runs again. Each clock may also run slower, as long as ``core_clk``
+stays at least as fast as ``reg_clk`` and ``tck``.
 
 Across every clock crossing (register request and acknowledge, MBIST start and done) a request is a toggle.
 A reset clears only its own side's toggles, and the receiving half realigns to the sender's toggle while
-either side is in reset, so a reset on one side can neither invent nor repeat an access on the other.
+either side is in reset, so a reset on one side can neither invent nor repeat an access on the other, even
+when the receiving clock is stopped throughout the reset.
 
 Scan and test modes
 -------------------

@@ -182,20 +182,28 @@ sat by the port, and the tree missed the partitions' 2.05 ns test-mode budget (r
 
 The register port and the MBIST start and done cross between domains as toggles, with the address, data,
 mask and result held stable and qualified by the synchronized toggle. A reset clears only its own side's
-toggle flops. The receiving half synchronizes the toggle through three flops and keeps the last value it
+toggle flops. The receiving half synchronizes the toggle through four flops and keeps the last value it
 acted on. While either side is in reset, and for four cycles after, the receiver copies the synchronized
-toggle into that value instead of acting on it. The other side's reset reaches the receiver through a
-two-flop synchronizer, assertion included, so no asynchronous clear crosses a domain. Because the reset
-takes two flops and the cleared toggle three, the realignment always starts first. A reset on one side can
-therefore neither invent nor repeat an access on the other.
+toggle into that value instead of acting on it. The receiver sees the other side's reset through three
+flops of its own clock, and that reset clears the first of them asynchronously. A reset that comes and goes
+while the receiver's clock is stopped (a tester stops ``tck``) is therefore still seen when the clock runs
+again. The two flops behind the first take its fall as they take the release, so the clear reaches no other
+logic unsynchronized. Because the reset blocks the receiver within three edges and the cleared toggle takes
+four, the realignment always starts first. A reset on one side can therefore neither invent nor repeat an
+access on the other.
 
-The register front end sees the core's reset through its synchronizer, within three ``reg_clk`` cycles.
-From then until the core has left reset it keeps ``reg_ack`` low, and it issues a cut access again once
-the core is out, so the core executes it exactly once on its cleared registers (finding 2). An
-acknowledge that the core sent just before its reset can still arrive first, since no synchronizer can
-see a reset sooner, and that access then completes normally. The TAP reset reaches the MBIST engine through a
-synchronizer in the core clock, so it stops a run even with ``tck`` stopped. The engine then drops the BIST
-enables with a guard cycle and clears the fail flags, and reports no done for that run.
+The register front end sees the core's reset within three ``reg_clk`` cycles. From then until the core has
+left reset it keeps ``reg_ack`` low, and it issues a cut access again once the core is out, so the core
+executes it exactly once on its cleared registers (finding 2). An acknowledge that the core sent just before
+its reset can still arrive first, since no receiver can see a reset sooner, and that access then completes
+normally. The TAP does the same with MBIST starts. It holds a start while it sees the core in reset or
+settling and sends it once the core is out. A start that it sent before it saw the reset (an Update-DR up to
+three ``tck`` cycles after ``core_rst_n`` falls) is cut like a running run and reports no done. The MBIST
+result carries a valid flag that the core reset clears. The TAP takes the flag through two flops and loads a
+done only with the flag set and the tag of its last start, so a result from before a core reset is never
+reported, even after ``trst_n`` has restarted the tags. The TAP reset reaches the MBIST engine's receiver
+in the same way, so it stops a run even with ``tck`` stopped. The engine then drops the BIST enables with a
+guard cycle and clears the fail flags, and reports no done for that run.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +213,11 @@ enables with a guard cycle and clears the fail flags, and reports no done for th
      - What sets it
    * - ``core_rst_n``
      - 60 ns
-     - three ``reg_clk`` periods, so the register front end sees it, and at least one ``tck`` period for the
-       MBIST done crossing
+     - over one ``tck`` period, the longest of the clocks that see it, so the receivers on ``tck`` and
+       ``reg_clk`` find their first flop clear at a clock edge
    * - ``reg_rst_n``
      - 40 ns
-     - two ``reg_clk`` periods, so the core sees it
+     - two ``reg_clk`` periods, far over the one core period that the core's receiver needs
    * - ``trst_n``
      - 150 ns
      - three ``tck`` periods, and many core periods for the MBIST engine
@@ -808,9 +816,9 @@ correlator is disabled and idle, and while it runs it holds the input, the seque
 Identity bits
 ~~~~~~~~~~~~~
 
-Revision 4's IDCODE is 0x4F4A0001 and its ID register reads 0x46520300. The IDCODE's version sits in bits
+Revision 5's IDCODE is 0x5F4A0001 and its ID register reads 0x46520400. The IDCODE's version sits in bits
 31:28. The ID register's second byte counts all-layer revisions and its low byte metal revisions, so a metal
-change of revision 4 would read 0x46520301. The two values are constants in the top's own files,
+change of revision 5 would read 0x46520401. The two values are constants in the top's own files,
 ``IDCODE_VALUE`` in ``tap_controller`` and ``ID_VALUE`` in ``register_block``, and the package that the
 partition shares holds none. The testbench keeps the fixed fields as constants (the part number, the
 manufacturer field, bit 0 and the ID register's high half) and takes the two revision fields from the plusargs
@@ -864,10 +872,11 @@ chain order:
      - as loaded, because ``command_ready`` and ``command_valid`` are loaded as 0 and no command executes
    * - Frame counter ``frame_phase``
      - loaded as 6, it steps to 7 and wraps to 0
-   * - Reset synchronizers and settle stages, whose input is 1 in test mode
-     - 1 in stages 0 and 1, and stage *n* takes the loaded stage *n* − 2
+   * - Reset synchronizers, the crossings' synchronizers of the other side's reset (a flop ``first`` ahead of
+       the stages) and settle stages, whose input is 1 in test mode
+     - 1 in the first two flops, and every later flop takes the loaded flop two places ahead of it
    * - Synchronizer of the MBIST start toggle
-     - the loaded toggle in stages 0 and 1, and stage 2 takes the loaded stage 0
+     - the loaded toggle in stages 0 and 1, and stage *n* takes the loaded stage *n* − 2
 
 A run with ``CAPTURE_FAULT=extra_pulse`` forces a third pulse onto the core root, and it must fail.
 
@@ -993,3 +1002,26 @@ fits the idle floor and the energy per pair through the three rates. Sign-off's 
 full-rate bounds by goals in both sign-off configurations. ``make place-power`` gives the same figures on the
 placed layout of any build. On that count release 1.3 drew 413.57 mW at full rate and 244.82 mW at 5 MS/s, a
 partition 94.71 and 52.80 mW.
+
+Revision 5 (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 5 mends the MBIST crossings against a core reset and changes nothing else. In revision 4 a receiver
+saw the other side's reset only on its own clock. With ``tck`` stopped for a whole core reset, the TAP's done
+receiver never realigned, and the done toggle that the reset had cleared then arrived as a new done. The TAP
+loaded it with the result of the last reported run, which has no reset and kept its tag, and after ``trst_n``
+had restarted the tags that tag could match the newest start. A start whose Update-DR came while the core was
+in reset flipped the toggle into a receiver that absorbed it, so no done ever came. Each receiver now sees the
+other side's reset through a flop that the reset clears at once, the MBIST result carries a valid flag that
+the core reset clears, and the TAP holds a start while it sees the core in reset (see "Resets and
+crossings"). The register port's two receivers are the same module and gain the same.
+
+The identity moves to IDCODE 0x5F4A0001 and ID 0x46520400, and every bench run of both design files gives
+``+idcode_version=5 +id_revision=0400``. The testbench is revision 4's with three cases added at the end of
+its MBIST run: a run cut by a core reset with ``tck`` stopped, a core reset with ``tck`` stopped after
+``trst_n``, and a start whose Update-DR comes during a core reset.
+
+The change adds registers, and there are no spare flops, so it is an all-layer change of the top. The top is
+laid out afresh by the normal flow on 1.4's scripts, with the same outline, partition places, ports, pin order
+and grid. The partition's RTL is not touched, but its synthesis reads every RTL file except the top's, so the
+build makes it again and both levels are signed off.
