@@ -72,8 +72,17 @@ reason = "held until the receiving side has seen the toggle that was sent after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset*", "u_reg_reset*", "u_tap_reset*", "*irq"]
-reason = "each domain's released reset and the interrupt level reach the other clocks through two flops"
+from = ["*irq", "u_mbist.done_valid"]
+reason = "the interrupt level and the MBIST result's valid flag, which changes before the done toggle or at a core reset, reach the other clock through two flops"
+
+# Each toggle receiver sees the sender's reset at once, even with its own clock stopped: the reset clears the
+# first of three flops, and the two behind it, which only the receiver's own reset clears, take its fall and
+# its release on the receiver's clock.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset*", "u_reg_reset*", "u_tap_reset*"]
+modes = ["func", "mbist"]
+reason = "each domain's synchronized reset clears the first flop of the other domains' receivers at once and reaches their logic only through the two flops behind it"
 
 # Resets and test controls
 # Two groups of flops take their raw reset on purpose. The clock controllers' flops (u_core_clock, u_reg_clock)
