@@ -52,6 +52,8 @@ module frp_top
   logic request_blocked;
   logic start_blocked;
   logic done_core_in_reset;
+  logic ack_ready;
+  logic done_ready;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Register port crossing
@@ -68,6 +70,8 @@ module frp_top
   logic        ack_take;
   logic        ack_blocked;
   logic        core_in_reset;
+  logic        request_ready;
+  logic        request_ready_sync;
   logic        core_irq;
 
   // Control and status
@@ -93,6 +97,8 @@ module frp_top
   logic [1:0]              start_tag;
   logic                    start_request;
   logic                    start_take;
+  logic                    start_ready;
+  logic                    start_ready_sync;
   logic                    tap_in_reset;
   logic                    done_toggle;
   logic                    done_valid;
@@ -196,15 +202,31 @@ module frp_top
     .core_irq(core_irq)
   );
 
-  toggle_receiver u_reg_request_crossing (
+  // The core's request receiver tells the port when it is ready after a reset of either side, and until then
+  // the port's acknowledge receiver stays blocked, which also keeps the port from sending
+  toggle_receiver #(
+    .READY(1'b1)
+  ) u_reg_request_crossing (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
     .sender_rst_n(reg_rst_sync_n),
     .toggle(request_toggle),
     .take(command_take),
+    .hold(1'b0),
     .request(command_request),
     .sender_in_reset(port_in_reset),
-    .blocked(request_blocked)
+    .blocked(request_blocked),
+    .ready(request_ready)
+  );
+
+  sync_cell #(
+    .STAGES(2),
+    .RESET_VALUE(1'b0)
+  ) u_request_ready_sync (
+    .clk(reg_root),
+    .rst_n(reg_rst_sync_n),
+    .d(request_ready),
+    .q(request_ready_sync)
   );
 
   toggle_receiver u_reg_ack_crossing (
@@ -213,9 +235,11 @@ module frp_top
     .sender_rst_n(core_rst_sync_n),
     .toggle(ack_toggle),
     .take(ack_take),
+    .hold(!request_ready_sync),
     .request(ack_request),
     .sender_in_reset(core_in_reset),
-    .blocked(ack_blocked)
+    .blocked(ack_blocked),
+    .ready(ack_ready)
   );
 
   register_block u_registers (
@@ -271,15 +295,31 @@ module frp_top
     .scan_en(scan_en)
   );
 
-  toggle_receiver u_mbist_start_crossing (
+  // As for the register port: the TAP's done receiver stays blocked, and the TAP holds its starts, until the
+  // engine's start receiver is ready
+  toggle_receiver #(
+    .READY(1'b1)
+  ) u_mbist_start_crossing (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
     .sender_rst_n(tap_rst_sync_n),
     .toggle(start_toggle),
     .take(start_take),
+    .hold(1'b0),
     .request(start_request),
     .sender_in_reset(tap_in_reset),
-    .blocked(start_blocked)
+    .blocked(start_blocked),
+    .ready(start_ready)
+  );
+
+  sync_cell #(
+    .STAGES(2),
+    .RESET_VALUE(1'b0)
+  ) u_start_ready_sync (
+    .clk(tck),
+    .rst_n(tap_rst_sync_n),
+    .d(start_ready),
+    .q(start_ready_sync)
   );
 
   toggle_receiver u_mbist_done_crossing (
@@ -288,9 +328,11 @@ module frp_top
     .sender_rst_n(core_rst_sync_n),
     .toggle(done_toggle),
     .take(done_take),
+    .hold(!start_ready_sync),
     .request(done_request),
     .sender_in_reset(done_core_in_reset),
-    .blocked(done_blocked)
+    .blocked(done_blocked),
+    .ready(done_ready)
   );
 
   // The result's valid flag is a level that changes before the done toggle, or at a core reset

@@ -312,14 +312,21 @@ module mbist_engine
   );
 
   // Done toggle, and the result held beside it. The result has no reset, so that it holds while the TAP takes
-  // it, and a valid flag that our reset clears tells the TAP whether it belongs to a run since that reset.
+  // it. A valid flag tells the TAP whether the result belongs to a run since the last reset of either side,
+  // so our reset and a TAP reset clear it, and a report that meets a TAP reset leaves it clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_toggle <= 1'b0;
       done_valid <= 1'b0;
-    end else if (report) begin
-      done_toggle <= !done_toggle;
-      done_valid <= 1'b1;
+    end else begin
+      if (report) begin
+        done_toggle <= !done_toggle;
+      end
+      if (tap_in_reset) begin
+        done_valid <= 1'b0;
+      end else if (report) begin
+        done_valid <= 1'b1;
+      end
     end
   end
 

@@ -203,8 +203,8 @@ module tap_controller
   );
 
   // Start toggle and tag, cleared by our reset only, and the mask held beside them. The done receiver is
-  // blocked while we see the core in reset or settling, and the core would then absorb a toggle, so a start
-  // waits until the core is out.
+  // blocked while we see the core in reset or settling and until the engine's start receiver is ready, and
+  // the core would then absorb a toggle, so a start waits until then.
   logic start_pending;
   logic start_send;
 

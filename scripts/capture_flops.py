@@ -19,6 +19,7 @@ SHIFT_REGISTERS = [
     (r"u_part_\w+\.u_reset\.u_sync\.", None, "one"),
     (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_sender_reset_sync\.", "first", "one"),
     (r"u_(reg_request|reg_ack|mbist_start)_crossing\.u_settle\.", None, "one"),
+    (r"u_(reg_request|mbist_start)_crossing\.g_ready\.u_ready\.", None, "one"),
     (r"u_mbist_start_crossing\.u_toggle_sync\.", None, "toggle"),
 ]
 START_TOGGLE = "u_tap.start_toggle"

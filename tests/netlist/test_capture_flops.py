@@ -98,3 +98,13 @@ def test_sender_reset_synchronizer_without_first_flop_fails(tmp_path):
     result, _ = run(tmp_path, data)
     assert result.returncode == 1
     assert f"ERROR {scope}first is on no traced chain" in result.stdout
+
+
+def test_ready_chain(tmp_path):
+    data = chains()
+    scope = "u_mbist_start_crossing.g_ready.u_ready."
+    data["chains"]["2"] = {"elements": [flop(scope + f"stage[{stage}]", "u_core_clock") for stage in range(7)]}
+    result, lines = run(tmp_path, data)
+    assert result.returncode == 0, result.stdout
+    assert f"shift_one 2 1 1 -1 1 {scope}stage[0]" in lines
+    assert f"shift_one 2 7 1 2 5 {scope}stage[6]" in lines
