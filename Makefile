@@ -284,6 +284,31 @@ check-clocks:
 	$(B)/clock_bench/Vclock_controller_tb | tee $(B)/clock_bench/run.log
 	@grep -v '^-' $(B)/clock_bench/run.log | tail -1 | grep -qx 'BENCH PASS'
 
+# Crossings of the top against resets with stoppable clocks, on the RTL: one run a scenario, each of which must
+# end with its PASS line
+CROSSING_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  tb/kit_cells.sv tb/sram_fault_pkg.sv tb/sram_model.sv tests/crossings/crossing_tb.sv
+CROSSING_RUNS = register_reset_core_stopped:+prior=0 register_reset_core_stopped:+prior=1 \
+  register_reset_slow_core:+period=6.45 register_reset_slow_core:+period=58 register_reset_slow_core:+period=100 \
+  register_reset_slow_core:+period=100,+prior=1 mbist_tap_reset_core_stopped_mid mbist_tap_reset_core_stopped_end \
+  acknowledge_against_core_reset acknowledge_register_clock_stopped start_against_core_reset \
+  start_against_long_core_reset cut_access_register_clock_stopped cut_request_core_clock_stopped \
+  tap_reset_tck_stopped
+.PHONY: crossing-bench
+crossing-bench:
+	@mkdir -p $(B)/crossing_bench
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DFUNCTIONAL --top-module crossing_tb \
+	  --Mdir $(B)/crossing_bench/obj -o crossing_tb -CFLAGS -O1 $(CROSSING_BENCH) > $(B)/crossing_bench/build.log 2>&1 \
+	  || (tail -20 $(B)/crossing_bench/build.log; exit 1)
+	@status=0; for run in $(CROSSING_RUNS); do \
+	  scenario=$${run%%:*}; arguments=$$(echo "$${run#$$scenario}" | tr ',:' '  '); \
+	  $(B)/crossing_bench/obj/crossing_tb +scenario=$$scenario $$arguments > $(B)/crossing_bench/$$(echo $$run | tr ':,+=' '____').log 2>&1; \
+	  line=$$(grep '^PASS \|^FAIL ' $(B)/crossing_bench/$$(echo $$run | tr ':,+=' '____').log | tail -1); \
+	  echo "$$run: $${line:-no result}"; \
+	  case "$$line" in "PASS $$scenario: 0 failing checks") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
 check-floorplan-%: $(B)/%/place.odb
 	$(PYTHON) scripts/check_floorplan.py flow/$(subst frp_,,$*)/targets.toml $(B)/$*/place.def \
 	  $(LAYOUT_$*)/floorplan.tcl $(LEFS_$*) | tee $(B)/$*/reports/floorplan_check.txt
@@ -309,7 +334,7 @@ spare-check-%: $(B)/%/place.odb $(B)/%/route.odb
 	  sed -n '/ clusters, \|cannot check/,$$p' $(B)/$*/reports/spare_check_$$layout.txt; [ $$status = 0 ] || exit 1; \
 	done
 
-ci: test-python check-clocks function-frp_partition function-frp_top frp_partition-place frp_partition-abstract \
+ci: test-python check-clocks crossing-bench function-frp_partition function-frp_top frp_partition-place frp_partition-abstract \
     partition-abstract-check frp_top-place \
     frp_partition-modes frp_top-modes check-floorplan-frp_partition check-floorplan-frp_top early-frp_partition early-frp_top \
     mode-leftovers route-checks-frp_partition route-checks-frp_top identity-check spare-check-frp_partition \
@@ -331,6 +356,7 @@ signoff: handoff
 	done; \
 	$(MAKE) --no-print-directory -k layout-checks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory crossing-bench || status=1; \
 	$(MAKE) --no-print-directory power-baseline || status=1; \
 	$(MAKE) --no-print-directory power-correlation || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing metrics \
