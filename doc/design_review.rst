@@ -12,7 +12,10 @@ revision 2 and are kept only in its release commit. Rows 38 to 42 come from the 
 all-layer base of release 1.3, read against the project as released in 1.2 and sign-off's rules on levels,
 function and the locked testbench. Rows 43 to 45 come from the review of revision 4, the power recovery of
 release 1.4, read against the project as released in 1.3 (the lane, sequencer, window, multiplier, dump,
-BIST-compare and top RTL, the clock-tree stages, the power scripts and the locked testbench). Each row gives the failing case, its severity, what the design does about
+BIST-compare and top RTL, the clock-tree stages, the power scripts and the locked testbench). Rows 46 to 48
+come from the review of revision 5's first crossing change (each receiver sees the other side's reset at
+once, a valid flag on the MBIST result and the TAP's start hold), read against the RTL with cases simulated
+on the top with stoppable clocks. Each row gives the failing case, its severity, what the design does about
 it, and the testbench run or flow run that covers it. A run named here is a ``+test=`` run of the top-level
 testbench or a stage of the flow, and the run table in runs/ says which of them have been run and with what
 result.
@@ -366,6 +369,38 @@ result.
      - minor
      - Both design files give revision 4's values.
      - the partition's bench in sign-off
+   * - 46
+     - A sender still relied on its own settle time being longer than the receiver's realignment. With
+       ``core_clk`` stopped, a register-port reset followed by an access: when the clock came back, the core
+       realigned to the reset and absorbed the new request, and ``reg_ack`` never rose. The same happened at a
+       core period of 60 ns or more, and to an MBIST start after ``trst_n`` with ``core_clk`` stopped.
+     - serious
+     - The request and start receivers report ready through seven flops that either side's reset clears at
+       once. The sender takes the level through two flops and keeps its acknowledge or done receiver, and
+       with it its own sending, blocked until it is set.
+     - ``make crossing-bench`` (runs ``register_reset_core_stopped``, ``register_reset_slow_core`` and
+       ``mbist_tap_reset_core_stopped_mid``)
+   * - 47
+     - A stale MBIST result for a newer start. A run on a macro with a stuck cell, ``core_clk`` stopped as the
+       run ends, ``trst_n`` (the tags restart), a start on another macro with the same tag, and the clock
+       back: the old run reported first and the TAP read ``1000001`` for the new start. The valid flag, which
+       only the core reset cleared, did not help.
+     - serious
+     - The TAP's done receiver stays blocked until the engine's start receiver is ready, so a done sent before
+       the engine saw the TAP reset is absorbed, and the engine's view of a TAP reset also clears the valid
+       flag.
+     - ``make crossing-bench`` (run ``mbist_tap_reset_core_stopped_end``)
+   * - 48
+     - An acknowledge that the core sent shortly before its reset takes four flops and the reset at most
+       three, so the register port sees the reset first, sends the access again, and the core executes it a
+       second time on its cleared registers (34 of 41 offsets within about 55 ns, every one with ``reg_clk``
+       stopped). A read then returns the cleared value.
+     - minor
+     - None in the logic. The reset clears everything that the first execution changed, so the access counts
+       as cut, and the interface states when an acknowledge arrives too late. A shorter toggle synchronizer
+       would halve the window but lose the cycle of margin between the reset and the toggle that it clears.
+     - ``make crossing-bench`` (runs ``acknowledge_against_core_reset`` and
+       ``acknowledge_register_clock_stopped``, which check the stated outcome)
 
 The review of revision 3 also noted that the macros' clocks are already gated by their enables, so an idle
 macro costs only its leakage, and gating the macros further would save nothing.

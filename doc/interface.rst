@@ -384,7 +384,7 @@ began. A refused start reports done within 1 µs.
 
 A core reset leaves the MBIST register's ``done`` and fail bits as the TAP last received them, and reports
 nothing, whether ``tck`` runs or is stopped. The TAP sees the core in reset within three ``tck`` cycles of
-``core_rst_n`` falling and until ten ``tck`` cycles after it rises. A start whose Update-DR comes in that time
+``core_rst_n`` falling and, at the rated clocks, until ten ``tck`` cycles after it rises. A start whose Update-DR comes in that time
 clears the register as usual, waits in the TAP, and is sent once the core is out, so it runs (or is refused)
 and ends in done. A start whose Update-DR comes before the TAP has seen the reset is cut by it like a running
 run, and reports nothing.
@@ -418,13 +418,17 @@ while the logic behind it is in reset. A request offered in the first cycle afte
        run stops without reporting done (see "MBIST data register" for a start during the reset). The
        register side sees the core reset within three ``reg_clk`` cycles. From then on ``reg_ack`` cannot rise until
        the core has left reset, and an access that the reset cut is executed exactly once after that, on the
-       cleared registers. An access whose acknowledge the core had sent before the reset completes with
-       ``reg_ack``.
+       cleared registers. An access counts as cut unless its acknowledge reached the register side before
+       the reset did, which an acknowledge sent up to three ``reg_clk`` cycles before ``core_rst_n`` falls,
+       or any while ``reg_clk`` is stopped, does not. If the core had already executed such an access, it
+       executes it again, and a read then returns the cleared register's value. The first execution leaves
+       nothing behind, since the reset clears every register.
    * - ``reg_rst_n``
      - 40 ns
      - Clears the register port's front end: ``reg_ack``, ``reg_rdata`` and ``reg_irq`` fall. The core
        keeps its state. An access whose request had already crossed to the core completes there, without
-       ``reg_ack``. A ``reg_req`` that is high when the reset ends starts a new access.
+       ``reg_ack``. A ``reg_req`` that is high when the reset ends starts a new access once the core has
+       seen the reset, so with ``core_clk`` stopped it waits for that clock.
    * - ``trst_n``
      - 150 ns
      - Puts the TAP in Test-Logic-Reset with IDCODE selected and the MBIST register cleared. A running MBIST
@@ -441,8 +445,10 @@ stays at least as fast as ``reg_clk`` and ``tck``.
 
 Across every clock crossing (register request and acknowledge, MBIST start and done) a request is a toggle.
 A reset clears only its own side's toggles, and the receiving half realigns to the sender's toggle while
-either side is in reset, so a reset on one side can neither invent nor repeat an access on the other, even
-when the receiving clock is stopped throughout the reset.
+either side is in reset. After a reset of either side the sender sends nothing until the receiver has
+reported, through a level that either reset clears at once, that its realignment is over, so nothing sent
+after a reset is lost, even when the receiving clock was stopped. A reset on one side therefore never
+invents an access on the other, and the only access that it repeats is a cut one.
 
 Scan and test modes
 -------------------

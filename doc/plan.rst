@@ -189,17 +189,28 @@ flops of its own clock, and that reset clears the first of them asynchronously. 
 while the receiver's clock is stopped (a tester stops ``tck``) is therefore still seen when the clock runs
 again. The two flops behind the first take its fall as they take the release, so the clear reaches no other
 logic unsynchronized. Because the reset blocks the receiver within three edges and the cleared toggle takes
-four, the realignment always starts first. A reset on one side can therefore neither invent nor repeat an
-access on the other.
+four, the realignment always starts first.
+
+The request and start receivers also tell their sender when they are ready. The ready level comes from seven
+flops that either side's reset clears at once and that fill on the receiver's clock, so it rises only after
+the realignment is over, however long that clock was stopped. The sender takes it through two flops and keeps
+its own acknowledge or done receiver blocked until it is set. The register front end and the TAP send only
+while that receiver is unblocked, so nothing is sent into a realignment, and the same hold absorbs an
+acknowledge or done that the other side sent before it saw the sender's reset. A reset on one side can
+therefore never invent an access on the other, and it repeats only a cut one (below).
 
 The register front end sees the core's reset within three ``reg_clk`` cycles. From then until the core has
 left reset it keeps ``reg_ack`` low, and it issues a cut access again once the core is out, so the core
-executes it exactly once on its cleared registers (finding 2). An acknowledge that the core sent just before
-its reset can still arrive first, since no receiver can see a reset sooner, and that access then completes
-normally. The TAP does the same with MBIST starts. It holds a start while it sees the core in reset or
-settling and sends it once the core is out. A start that it sent before it saw the reset (an Update-DR up to
+executes it exactly once on its cleared registers (finding 2). An acknowledge takes four flops and the
+reset at most three, so an acknowledge that the core sent up to about three ``reg_clk`` cycles before its
+reset, or any while ``reg_clk`` is stopped, is absorbed, and that access counts as cut. If the core had
+already executed it, it executes it again. The reset has cleared everything that the first execution
+changed, and only a read shows it, whose data then comes from the cleared registers. The TAP does the same
+with MBIST starts. It holds a start while it sees the core in reset or settling, or the engine's start
+receiver not yet ready, and sends it once the core is out. A start that it sent before it saw the reset (an Update-DR up to
 three ``tck`` cycles after ``core_rst_n`` falls) is cut like a running run and reports no done. The MBIST
-result carries a valid flag that the core reset clears. The TAP takes the flag through two flops and loads a
+result carries a valid flag that the core reset clears, and that the engine clears when it sees a TAP
+reset. The TAP takes the flag through two flops and loads a
 done only with the flag set and the tag of its last start, so a result from before a core reset is never
 reported, even after ``trst_n`` has restarted the tags. The TAP reset reaches the MBIST engine's receiver
 in the same way, so it stops a run even with ``tck`` stopped. The engine then drops the BIST enables with a
@@ -1013,8 +1024,15 @@ loaded it with the result of the last reported run, which has no reset and kept 
 had restarted the tags that tag could match the newest start. A start whose Update-DR came while the core was
 in reset flipped the toggle into a receiver that absorbed it, so no done ever came. Each receiver now sees the
 other side's reset through a flop that the reset clears at once, the MBIST result carries a valid flag that
-the core reset clears, and the TAP holds a start while it sees the core in reset (see "Resets and
-crossings"). The register port's two receivers are the same module and gain the same.
+either side's reset clears, and the TAP holds a start while it sees the core in reset (see "Resets and
+crossings").
+
+A review of that change found that a sender still relied on its own settle time being longer than the
+receiver's realignment, which fails when the receiver's clock is stopped. With ``core_clk`` stopped across a
+register-port reset, the next access was absorbed and never acknowledged, and across ``trst_n`` the next
+MBIST start was absorbed while a run that ended as the clock came back reported its fail bits for that
+start. The request and start receivers therefore report when they are ready, and each sender waits for it.
+The register port's receivers are the same module and gain the same.
 
 The identity moves to IDCODE 0x5F4A0001 and ID 0x46520400, and every bench run of both design files gives
 ``+idcode_version=5 +id_revision=0400``. The testbench is revision 4's with three cases added at the end of
