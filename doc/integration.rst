@@ -294,7 +294,7 @@ the chip's ``tdo`` pad. The chip's chain description needs these values (Mankato
    * - After Test-Logic-Reset
      - IDCODE selected
    * - IDCODE
-     - instruction 0b0001, reads 0x4F4A0001 (version 4, part 0xF4A0, manufacturer field 0)
+     - instruction 0b0001, reads 0x5F4A0001 (version 5, part 0xF4A0, manufacturer field 0)
    * - MBIST
      - instruction 0b1000, 26-bit data register
    * - BYPASS

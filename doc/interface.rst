@@ -210,9 +210,9 @@ listed fields read as zero, and writes to them are ignored. Every access is ackn
    * - 0x0000
      - ``ID``
      - RO
-     - 0x46520300
+     - 0x46520400
      - Block identity. The second byte counts all-layer revisions and the low byte metal revisions, so a
-       metal change of revision 4 would read 0x46520301.
+       metal change of revision 5 would read 0x46520401.
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -350,7 +350,7 @@ Shift-DR only. Capture-IR loads 0b0101. Test-Logic-Reset selects IDCODE.
    * - IDCODE
      - 0b0001
      - 32 bits
-     - Reads 0x4F4A0001 (version 4 in bits 31:28, part 0xF4A0, manufacturer field 0 until the chip
+     - Reads 0x5F4A0001 (version 5 in bits 31:28, part 0xF4A0, manufacturer field 0 until the chip
        assigns one).
    * - MBIST
      - 0b1000
@@ -569,4 +569,9 @@ table says.
      - all
      - 0x4F4A0001
      - 0x46520300
+     - Read clears, as in revision 2.
+   * - 5
+     - all of the top
+     - 0x5F4A0001
+     - 0x46520400
      - Read clears, as in revision 2.
