@@ -72,8 +72,8 @@ reason = "held until the receiving side has seen the toggle that was sent after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*irq", "u_mbist.done_valid"]
-reason = "the interrupt level and the MBIST result's valid flag, which changes before the done toggle or at a core reset, reach the other clock through two flops"
+from = ["*irq", "u_mbist.done_valid", "*g_ready.u_ready.stage[6]"]
+reason = "the interrupt level, the MBIST result's valid flag, which changes before the done toggle or at a reset, and the request and start receivers' ready levels reach the other clock through two flops"
 
 # Each toggle receiver sees the sender's reset at once, even with its own clock stopped: the reset clears the
 # first of three flops, and the two behind it, which only the receiver's own reset clears, take its fall and

@@ -93,7 +93,19 @@ place_spares $block
 # part after the halving instead, the stages of the MBIST crossings made one segment six flops longer than
 # the rest, and the chains spread 2.45% against the 2% limit.
 set partitions {u_part_ll u_part_rr u_part_lr u_part_rl}
-set stage_pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
+
+# A synchronizer's stages by name: stage[N] is stage N, and a flop named first ahead of them (in the
+# crossings' synchronizers of the other side's reset) is stage -1
+proc synchronizer_stage {name} {
+  if {[regexp {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$} $name -> prefix stage]} {
+    return [list $prefix $stage]
+  }
+  if {[regexp {^(.*\.)first(\$.*)?$} $name -> prefix]} {
+    return [list $prefix -1]
+  }
+  return {}
+}
+
 set flops {}
 set singles {}
 set synchronizers [dict create]
@@ -102,7 +114,9 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
   set box [$inst getBBox]
   set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   lappend flops $flop
-  if {[regexp $stage_pattern [$inst getName] -> prefix stage]} {
+  set found [synchronizer_stage [$inst getName]]
+  if {[llength $found] > 0} {
+    lassign $found prefix stage
     dict lappend synchronizers $prefix [list $stage $flop]
   } else {
     lappend singles [list [list $flop] [lindex $flop 1] [lindex $flop 2]]
@@ -149,11 +163,11 @@ source flow/scan.tcl
 # wherever a first stage falls in a chain its later stages follow it at once. Both lie on one clock root. A
 # later stage joins them only if every stage before it is in the same segment; otherwise it keeps its own place.
 proc synchronizer_stages_together {ordered} {
-  set pattern {^(.*\.)stage\\?\[(\d+)\\?\](\$.*)?$}
   set stages {}
   foreach inst $ordered {
-    if {[regexp $pattern [$inst getName] -> prefix stage]} {
-      dict set stages $prefix $stage $inst
+    set found [synchronizer_stage [$inst getName]]
+    if {[llength $found] > 0} {
+      dict set stages {*}$found $inst
     }
   }
   set result {}
@@ -162,10 +176,16 @@ proc synchronizer_stages_together {ordered} {
     if {[dict exists $placed $inst]} {
       continue
     }
-    set stage -1
-    regexp $pattern [$inst getName] -> prefix stage
-    set pulled [expr {$stage > 0}]
-    for {set earlier 0} {$earlier < $stage} {incr earlier} {
+    set found [synchronizer_stage [$inst getName]]
+    if {[llength $found] == 0} {
+      lappend result $inst
+      dict set placed $inst 1
+      continue
+    }
+    lassign $found prefix stage
+    set lowest [expr {[dict exists $stages $prefix -1] ? -1 : 0}]
+    set pulled [expr {$stage > $lowest}]
+    for {set earlier $lowest} {$earlier < $stage} {incr earlier} {
       if {![dict exists $stages $prefix $earlier]} {
         set pulled 0
       }
@@ -175,8 +195,8 @@ proc synchronizer_stages_together {ordered} {
     }
     lappend result $inst
     dict set placed $inst 1
-    if {$stage == 0} {
-      for {set stage 1} {[dict exists $stages $prefix $stage]} {incr stage} {
+    if {$stage == $lowest} {
+      for {set stage [expr {$lowest + 1}]} {[dict exists $stages $prefix $stage]} {incr stage} {
         set next [dict get $stages $prefix $stage]
         if {![dict exists $placed $next]} {
           lappend result $next
@@ -355,13 +375,15 @@ puts "scan chains: $stitched flops stitched"
 set followed 0
 foreach flop $flops {
   set inst [lindex $flop 0]
-  if {![regexp $stage_pattern [$inst getName] -> prefix stage]} {
+  set found [synchronizer_stage [$inst getName]]
+  if {[llength $found] == 0} {
     continue
   }
+  lassign $found prefix stage
   foreach next $flops {
     set next_inst [lindex $next 0]
-    if {[regexp $stage_pattern [$next_inst getName] -> next_prefix next_stage] && $next_prefix eq $prefix
-        && $next_stage == $stage + 1} {
+    set next_found [synchronizer_stage [$next_inst getName]]
+    if {[llength $next_found] > 0 && [lindex $next_found 0] eq $prefix && [lindex $next_found 1] == $stage + 1} {
       if {[[$next_inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
         error "scan chain: [$inst getName] is not followed by [$next_inst getName]"
       }
