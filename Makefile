@@ -834,9 +834,9 @@ block-power: $(POWER)/accesses.json $(POWER)/frp_partition/report.json $(POWER)/
 power: workload-rtl power-frp_partition power-frp_top block-power
 
 # The third rate gives the idle floor and the energy per pair from a straight line through the three. The
-# bench's watchdog ends the workload at 200 us, which it reaches below about 1.95 MS/s, so the lowest rate is
-# 2 MS/s (196 us).
-BASELINE_RATES = 5 2
+# bench's watchdog ends the workload at 200 us, which it reaches below about 2.02 MS/s, so the lowest round
+# rate with some margin is 2.5 MS/s.
+BASELINE_RATES = 5 2.5
 power-baseline:
 	@mkdir -p $(B)/power
 	@rm -f $(foreach rate,$(BASELINE_RATES),$(B)/power/$(rate)msps/block.json) $(B)/power/full/block.json

@@ -59,7 +59,7 @@ RTL_UNITS = {
         ("register port", r"u_reg_port\.\S+"),
         ("TAP", r"u_tap\.\S+"),
         ("MBIST engine", r"u_mbist\.\S+"),
-        ("clock crossings", r"u_[a-z_]+_crossing\.\S+"),
+        ("clock crossings", r"u_[a-z_]+_crossing\.\S+|u_(mbist_valid|request_ready|start_ready)_sync\.\S+"),
         ("clock controllers", r"u_(core|reg)_clock\.\S+"),
         ("resets", r"u_(core|reg|tap)_reset\.\S+|partition_reset_buffer"),
         ("scan lockup latches", r"scan_lockup_\S+"),
