@@ -418,3 +418,40 @@ scan definitions of both levels are new and replace 1.3's as a whole.
      - As in 1.3, placed anew at both levels. A metal change of revision 4 reads ID 0x46520301.
    * - Scan
      - 32 chains through the same ports, traced again from the new netlists. Every flop stays a scan flop.
+
+Revision 5 note
+---------------
+
+Release 1.5 is the 1.4 partition with a revision 5 top (runs/20_revision5.rst). It replaces 1.4 as the release
+to integrate. Revision 5 mends what a reset of one clock domain does to the register and MBIST crossings and
+changes nothing else that the chip sees: the outline, the partitions' places, every port's position, layer
+and shape, and the pin order along each edge are 1.4's, and ``make abstract-check`` shows the top's LEF
+against the record of 1.1's top abstract. The partition's GDS has 1.4's layer digests. The top's GDS, netlist,
+parasitics, timing views and scan definitions are new and replace 1.4's as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Revision 5
+   * - Function
+     - As revision 4, except after a reset of one domain (Mankato-FRP interface, sections "MBIST data
+       register" and "Resets"). A core reset reports no MBIST done, with ``tck`` running or stopped. A start
+       whose Update-DR comes while the core is in reset runs once the core is out. A register access or MBIST
+       start sent after a reset waits until the other side has seen that reset, even if its clock was stopped.
+       IDCODE 0x5F4A0001 (version 5), ID 0x46520400.
+   * - Masks
+     - Every layer of the top is new. The partition's are 1.4's.
+   * - Clocks and resets
+     - As revision 4. The minimum reset lengths are unchanged. A reset that comes and goes while another
+       domain's clock is stopped is now seen by that domain when its clock runs again.
+   * - Power
+     - On the block's count, 349.05 mW at full rate and 114.91 mW at 5 MS/s for the block, the partition's 84.05
+       and 26.08 mW unchanged, at the typical corner over the workload's steady window (1.4: 349.29 and
+       115.18 mW). The partition's views are 1.4's.
+   * - Spares and identity partners
+     - As in 1.4, placed anew at the top. A metal change of revision 5 reads ID 0x46520401.
+   * - Scan
+     - 32 chains through the same ports, traced again from the new top netlist, which holds 30 more flops
+       than 1.4's. Every flop stays a scan flop.

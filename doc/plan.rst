@@ -1008,8 +1008,8 @@ replaced by the Liberty's energy per read (49.634 pJ) and per write (63.437 pJ) 
 counted from the time high of each macro's ``A_REN`` and ``A_WEN`` in the netlist run. On release 1.3's
 netlists the count equals the bench's 22,176 reads and 22,176 writes at every rate. ``make power-baseline``
 fails above 365 mW at the top and 86 mW in a partition at full rate, and above 130 mW and 29 mW at 5 MS/s. It
-also runs 2 MS/s, the lowest round rate that the bench's watchdog allows (1 MS/s stops at its 200 µs), and
-fits the idle floor and the energy per pair through the three rates. Sign-off's own ``power_mw`` is held to the
+also runs a third, low rate (2 MS/s in revision 4, 2.5 MS/s from revision 5, where 2 MS/s reaches the
+bench's 200 µs watchdog), and fits the idle floor and the energy per pair through the three rates. Sign-off's own ``power_mw`` is held to the
 full-rate bounds by goals in both sign-off configurations. ``make place-power`` gives the same figures on the
 placed layout of any build. On that count release 1.3 drew 413.57 mW at full rate and 244.82 mW at 5 MS/s, a
 partition 94.71 and 52.80 mW.
@@ -1017,22 +1017,13 @@ partition 94.71 and 52.80 mW.
 Revision 5 (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 5 mends the MBIST crossings against a core reset and changes nothing else. In revision 4 a receiver
-saw the other side's reset only on its own clock. With ``tck`` stopped for a whole core reset, the TAP's done
-receiver never realigned, and the done toggle that the reset had cleared then arrived as a new done. The TAP
-loaded it with the result of the last reported run, which has no reset and kept its tag, and after ``trst_n``
-had restarted the tags that tag could match the newest start. A start whose Update-DR came while the core was
-in reset flipped the toggle into a receiver that absorbed it, so no done ever came. Each receiver now sees the
-other side's reset through a flop that the reset clears at once, the MBIST result carries a valid flag that
+Revision 5 changes what a reset of one clock domain does to the register and MBIST crossings, and nothing
+else. Each receiver sees the other side's reset through a flop that the reset clears at once, so a reset is
+seen even while the receiver's clock is stopped. The request and start receivers report when they are ready
+after a reset of either side, and each sender waits for that. The MBIST result carries a valid flag that
 either side's reset clears, and the TAP holds a start while it sees the core in reset (see "Resets and
-crossings").
-
-A review of that change found that a sender still relied on its own settle time being longer than the
-receiver's realignment, which fails when the receiver's clock is stopped. With ``core_clk`` stopped across a
-register-port reset, the next access was absorbed and never acknowledged, and across ``trst_n`` the next
-MBIST start was absorbed while a run that ended as the clock came back reported its fail bits for that
-start. The request and start receivers therefore report when they are ready, and each sender waits for it.
-The register port's receivers are the same module and gain the same.
+crossings"). The faults that this mends, and those that a review of the first change found, are in run
+record 20.
 
 The identity moves to IDCODE 0x5F4A0001 and ID 0x46520400, and every bench run of both design files gives
 ``+idcode_version=5 +id_revision=0400``. The testbench is revision 4's with three cases added at the end of
@@ -1042,4 +1033,6 @@ its MBIST run: a run cut by a core reset with ``tck`` stopped, a core reset with
 The change adds registers, and there are no spare flops, so it is an all-layer change of the top. The top is
 laid out afresh by the normal flow on 1.4's scripts, with the same outline, partition places, ports, pin order
 and grid. The partition's RTL is not touched, but its synthesis reads every RTL file except the top's, so the
-build makes it again and both levels are signed off.
+build makes it again and both levels are signed off. The rebuilt partition GDS has 1.4's layer digests, so the
+partition is 1.4's layout. The workload now takes 2.5 µs longer to set up, and the power baseline's third
+rate moves from 2 to 2.5 MS/s to stay inside the bench's watchdog.
