@@ -60,6 +60,17 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        abstracts, a new partition layout (runs/19_revision4.rst). ``4cf04ef`` differs from ``e90ba6b``
        only in records, documents, the routed picture and signoff/pending's reason text. Runs 77 to
        80 at ``e32391b`` were the candidate's, with two misses since mended.
+   * - 1.5
+     - the commit that adds this row
+     - 90 (partition) and 91 (revision 5 top), at ``ceb8b22``, with ``--record``; the power baseline again on
+       the same build at ``b4905d9``
+     - 92 and 93, at ``b4905d9``
+     - Revision 5 of the top: the register and MBIST crossings see the other side's reset even with their own
+       clock stopped, each sender waits until the receiver has realigned, the MBIST result carries a valid
+       flag, and the TAP holds a start during a core reset. Identity at version 5 (IDCODE 0x5F4A0001, ID
+       0x46520400). The partition is 1.4's layout (its GDS has 1.4's digests), the top is laid out afresh
+       (runs/20_revision5.rst). It differs from ``b4905d9`` only in records, documents, the routed
+       picture and signoff/pending's reason text.
 
 Layer digests
 -------------
@@ -89,6 +100,10 @@ from a build of the release commit. Each file's first line names the build and t
      - release_1_4_layers.txt
      - the build of ``e90ba6b`` from an empty build folder (runs 84 to 87); the release commit changes no
        stage's input
+   * - 1.5
+     - release_1_5_layers.txt
+     - the build of ``ceb8b22`` from an empty build folder (runs 90 to 93); the later commits change no
+       layout stage's input, and the partition's rows equal 1.4's
 
 Once the testbench is locked, sign-off's lock check fails on the testbench of any older commit, so an old
 release can no longer be signed off again from its own commit. A rebuild of an old release is then judged by

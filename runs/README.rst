@@ -991,8 +991,78 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 31 checks (record compared)
      - 19_revision4
+   * - 88
+     - ``0e8bfb2``
+     - both levels
+     - dev sign-off of the first crossing change (``make signoff`` on a new build)
+     - partition +0.438, top not kept
+     - 0
+     - partition +0.048 fast, top not kept
+     - 0
+     - 0 router, 0 in the decks
+     - SIGNOFF FAIL at both: netlist pending rows that the lock does not allow and that had nothing left
+       under them, the steady window moved against the record, the top's crossings read before their
+       entries, and the top's levels check on the failed partition; every other check passed
+     - 20_revision5
+   * - 89
+     - ``27e9fa3``
+     - both levels
+     - dev sign-off with ``--record`` after the ready handshake
+     - partition +0.438, top +0.295
+     - 0
+     - partition +0.048, top +0.056 fast
+     - 0
+     - 0 router, 0 in the decks
+     - partition SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on crossings (a synchronizer's first flop ended a
+       scan segment, the ready levels unlisted)
+     - 20_revision5
+   * - 90
+     - ``ceb8b22``
+     - partition
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder), record written
+     - +0.438
+     - 0
+     - +0.048 fast
+     - 0 in every global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 29 checks; 73.99 mW; GDS with 1.4's layer digests
+     - 20_revision5
+   * - 91
+     - ``ceb8b22``
+     - revision 5 top
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder), record written
+     - +0.205 (sign-off), +0.187 (flat)
+     - 0
+     - +0.052 (sign-off, capture fast), +0.038 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 30 checks; every project script passes but the power baseline, which passed on the same
+       build at ``b4905d9``; crossing bench 15 of 15
+     - 20_revision5
+   * - 92
+     - ``b4905d9``
+     - partition
+     - release run (``signoff run --release``) on the build of run 90
+     - +0.438
+     - 0
+     - +0.048 fast
+     - as run 90
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 30 checks (record compared)
+     - 20_revision5
+   * - 93
+     - ``b4905d9``
+     - revision 5 top
+     - release run (``signoff run --release``) on the build of run 91
+     - +0.205
+     - 0
+     - +0.052 fast (capture)
+     - 0
+     - 0 router, 0 in the decks, density rules pass
+     - SIGNOFF PASS, 31 checks (record compared)
+     - 20_revision5
 
-Pictures: ``top_route.png`` is the routed top level of run 85 (commit ``e90ba6b``), drawn without metal fill, and
+Pictures: ``top_route.png`` is the routed top level of run 91 (commit ``ceb8b22``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
 partitions are drawn covered by their TopMetal1 strap pins. ``partition_congestion_before.png`` and
 ``partition_congestion_after.png`` are the partition's global-route congestion at the frozen outline (run
