@@ -61,7 +61,7 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        only in records, documents, the routed picture and signoff/pending's reason text. Runs 77 to
        80 at ``e32391b`` were the candidate's, with two misses since mended.
    * - 1.5
-     - the commit that adds this row
+     - ``af597ca``
      - 90 (partition) and 91 (revision 5 top), at ``ceb8b22``, with ``--record``; the power baseline again on
        the same build at ``b4905d9``
      - 92 and 93, at ``b4905d9``
