@@ -303,8 +303,9 @@ crossing-bench:
 	  || (tail -20 $(B)/crossing_bench/build.log; exit 1)
 	@status=0; for run in $(CROSSING_RUNS); do \
 	  scenario=$${run%%:*}; arguments=$$(echo "$${run#$$scenario}" | tr ',:' '  '); \
-	  $(B)/crossing_bench/obj/crossing_tb +scenario=$$scenario $$arguments > $(B)/crossing_bench/$$(echo $$run | tr ':,+=' '____').log 2>&1; \
-	  line=$$(grep '^PASS \|^FAIL ' $(B)/crossing_bench/$$(echo $$run | tr ':,+=' '____').log | tail -1); \
+	  log=$(B)/crossing_bench/$$(echo $$run | tr ':,+=' '____').log; \
+	  $(B)/crossing_bench/obj/crossing_tb +scenario=$$scenario $$arguments > $$log 2>&1; \
+	  line=$$(grep '^PASS \|^FAIL ' $$log | tail -1); \
 	  echo "$$run: $${line:-no result}"; \
 	  case "$$line" in "PASS $$scenario: 0 failing checks") ;; *) status=1 ;; esac; \
 	done; exit $$status
