@@ -165,8 +165,8 @@ result.
      - Toggle flops without reset stay unknown in a four-state simulation, so the register port and MBIST
        never answer there, although silicon would.
      - minor
-     - Each side's reset clears its own toggles. The receiver's two-flop view of that reset beats the
-       three-flop view of the cleared toggle, so it realigns first.
+     - Each side's reset clears its own toggles. The receiver's three-flop view of that reset beats the
+       four-flop view of the cleared toggle, so it realigns first.
      - four-state simulation after reset, and ``+test=resets``
    * - 23
      - With a two-pair input buffer, pairs after the last pulse's gate 63 were taken before the dump,

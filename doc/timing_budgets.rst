@@ -187,18 +187,19 @@ which ignores clock latency, and its hold check is dropped.
      - 2.05 ns
      - shift, capture
 
-The crossings are toggle handshakes through three flops, reset and interrupt levels through two, and
-addresses, data, masks and results that are held until the receiving side has seen the toggle sent after
-them. One core period is the shortest period of the three clocks. Held data that settles within it is stable
-at least two receiving cycles before the synchronized toggle selects it, whichever side receives, and a
-toggle cannot pass its own data. The same bound keeps the release of each reset to every synchronizer within
-one core cycle. In test mode the resets reach every flop straight from their ports, and the tester moves them
-only with the clocks stopped. In the functional modes the partition's ``rst_n`` gets half of that period,
-leaving the top the other half for its run from its core reset synchronizer to the partition's pin. In test
-mode ``rst_n`` reaches all of a partition's flops, not just its synchronizer, so the partition takes 4.4 ns
-for that tree and the top's run from ``core_rst_n`` to the pin gets the 2.05 ns left. The partitions' views
-are written in the functional mode and don't show the test-mode run, so the top bounds it in its own shift
-and capture constraints, and flat timing checks the sum.
+The crossings are toggle handshakes through four flops, and addresses, data, masks and results that are held
+until the receiving side has seen the toggle sent after them. The other side's reset reaches a receiver
+through three flops, the first of which it clears at once. The interrupt, the MBIST result's valid flag and
+the receivers' ready levels pass two flops. One core period is the shortest period of the three clocks. Held
+data that settles within it is stable at least three receiving cycles before the synchronized toggle selects
+it, whichever side receives, and a toggle cannot pass its own data. The same bound keeps the release of each
+reset to every synchronizer within one core cycle. In test mode the resets reach every flop straight from
+their ports, and the tester moves them only with the clocks stopped. In the functional modes the partition's
+``rst_n`` gets half of that period, leaving the top the other half for its run from its core reset
+synchronizer to the partition's pin. In test mode ``rst_n`` reaches all of a partition's flops, not just its
+synchronizer, so the partition takes 4.4 ns for that tree and the top's run from ``core_rst_n`` to the pin
+gets the 2.05 ns left. The partitions' views are written in the functional mode and don't show the test-mode
+run, so the top bounds it in its own shift and capture constraints, and flat timing checks the sum.
 
 In shift all three roots carry TCK, so the register and MBIST crossings are ordinary paths of one clock and
 are timed as such.

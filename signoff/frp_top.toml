@@ -63,7 +63,7 @@ output_ns = [0.0, 8.0]
 scheme = "synchroniser"
 from = ["*request_toggle", "*ack_toggle", "*start_toggle", "*done_toggle"]
 stages = 3
-reason = "request and acknowledge toggles, each through three flops without reset in the receiving clock"
+reason = "request, acknowledge, start and done toggles, each through four flops without reset in the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

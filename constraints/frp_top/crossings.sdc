@@ -1,10 +1,11 @@
 # frp_top clock domain crossings
 
 # Register port and MBIST handshakes
-# A request or acknowledge is a toggle through a three-stage synchronizer, resets and the interrupt pass two
-# stages, and the address, data, mask and results are held until the synchronized toggle selects them. Each
-# crossing is bounded to one core period, so held data settles at least two receiving cycles before it is
-# used. Hold has no meaning between unrelated clocks.
+# A request, acknowledge, start or done is a toggle through a four-stage synchronizer. The other side's reset
+# reaches a receiver through three stages, and the interrupt, valid and ready levels pass two. The address,
+# data, mask and results are held until the synchronized toggle selects them. Each crossing is bounded to one
+# core period, so held data settles at least three receiving cycles before it is used. Hold has no meaning
+# between unrelated clocks.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
