@@ -373,22 +373,20 @@ puts "scan chains: $stitched flops stitched"
 
 # Each synchronizer stage but the last followed at once by the next
 set followed 0
-foreach flop $flops {
-  set inst [lindex $flop 0]
-  set found [synchronizer_stage [$inst getName]]
-  if {[llength $found] == 0} {
-    continue
+dict for {prefix stages} $synchronizers {
+  set by_stage [dict create]
+  foreach stage $stages {
+    dict set by_stage [lindex $stage 0] [lindex $stage 1 0]
   }
-  lassign $found prefix stage
-  foreach next $flops {
-    set next_inst [lindex $next 0]
-    set next_found [synchronizer_stage [$next_inst getName]]
-    if {[llength $next_found] > 0 && [lindex $next_found 0] eq $prefix && [lindex $next_found 1] == $stage + 1} {
-      if {[[$next_inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
-        error "scan chain: [$inst getName] is not followed by [$next_inst getName]"
-      }
-      incr followed
+  dict for {stage inst} $by_stage {
+    if {![dict exists $by_stage [expr {$stage + 1}]]} {
+      continue
     }
+    set next_inst [dict get $by_stage [expr {$stage + 1}]]
+    if {[[$next_inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
+      error "scan chain: [$inst getName] is not followed by [$next_inst getName]"
+    }
+    incr followed
   }
 }
 puts "scan chains: $followed synchronizer stages followed by their next stage"
