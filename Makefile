@@ -356,6 +356,7 @@ signoff: handoff
 	  tail -3 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory -k layout-checks || status=1; \
+	$(MAKE) --no-print-directory wide-spacing || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory crossing-bench || status=1; \
 	$(MAKE) --no-print-directory power-baseline || status=1; \
@@ -464,6 +465,17 @@ antenna-strict:
 	nice $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top frp_top --work $(B)/antenna_strict \
 	  --summary $(B)/reports/antenna_strict.txt --threads $(THREADS) --allow $(ANTENNA_ALLOW) \
 	  --top-def $(ANTENNA_TOP_DEF) --block-def $(B)/frp_partition/final.def --lef $(LEFS_frp_top)
+
+# Space between two wide lines under the kit's wide-line spacing rules, on the top's merged GDS. The kit's deck,
+# which sign-off runs, reports these rules only beside a narrow line. It reads whatever GDS the build holds.
+WIDE_SPACING_GDS ?= $(B)/frp_top/final.gds
+KIT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+.PHONY: wide-spacing
+wide-spacing:
+	@mkdir -p $(B)/reports
+	$(PYTHON) scripts/wide_spacing.py $(WIDE_SPACING_GDS) --top frp_top --rules $(KIT_DRC_RULES) \
+	  --threads $(THREADS) --summary $(B)/reports/wide_spacing.txt
 
 # The netlist simulations on the final netlists, each run even where one before it failed, and their key lines
 # in $(B)/reports/test_results.txt. The old reports go first, so that a check that stops early leaves none.
