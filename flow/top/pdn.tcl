@@ -55,26 +55,27 @@ foreach offset [list [expr {$strap_edge + $strap_width / 2}] $east_offset] {
 }
 
 # TopMetal2 rows
-# The partitions' supply pins are the outer 20 um of their TopMetal1 straps, at the die's north and south
-# edges. Each edge gets a VDD and a VSS row of 8 um, 2 um apart, inside that band, from 1 um inside the
-# die's edge. The offset counts to the middle of the first row.
+# Each of the die's north and south edges gets a VDD and a VSS row of 8 um over the ends of the partitions'
+# TopMetal1 straps, from 1 um inside the die's edge. The kit's rule TM2.bR wants 5 um beside a line wider
+# than 5 um over a parallel run of 50 um, so the two rows of an edge stand 5 um apart, and the inner one
+# ends 22 um from the edge. The offset counts to the middle of the first row.
 set row_width 8.0
-set row_spacing 2.0
+set edge_row_spacing 5.0
 set row_margin 1.0
-set row_pitch [expr {$die_height - 2 * $row_margin - 2 * $row_width - $row_spacing}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $row_spacing -pitch $row_pitch \
+set row_pitch [expr {$die_height - 2 * $row_margin - 2 * $row_width - $edge_row_spacing}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $row_width -spacing $edge_row_spacing -pitch $row_pitch \
   -offset [expr {$row_margin + $row_width / 2}] -number_of_straps 2 -starts_with POWER -extend_to_boundary
 
 # The horizontal arm carries its own cells' current out from the vertical arm, up to 1.4 mm to the die's
 # east and west edges. One pair of rows along its middle left 14 mV of drop at its east end, against the
 # top's 12 mV, so six pairs fill the arm at a 28 um pitch, each row crossing the arm's TopMetal1 straps.
-# The arm's signal wires on TopMetal2 run between these rows. The kit's rule TM2.bR wants 5 um beside a
-# line of 5 um or wider over a parallel run of 50 um, which the router doesn't know, so the arm's rows are
-# 4.8 um wide and the router's own 2 um spacing holds.
+# The arm's signal wires on TopMetal2 run between these rows. The router doesn't know rule TM2.bR, so the
+# arm's rows are 4.8 um wide, under the rule's width, and the router's own 2 um spacing holds.
 set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster frp_partition] getHeight]]
 set arm_pairs 6
 set arm_pitch 28.0
 set arm_row_width 4.8
+set row_spacing 2.0
 set arm_first [expr {$die_height / 2 - ($arm_pairs - 1) * $arm_pitch / 2 - ($arm_row_width + $row_spacing) / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $arm_row_width -spacing $row_spacing -pitch $arm_pitch \
   -offset $arm_first -number_of_straps $arm_pairs -starts_with POWER -extend_to_boundary

@@ -98,6 +98,48 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $partner_obstructions] obstructions over the identity partners' output pins"
 
+# Wide supply rows kept clear
+# The kit's rule TM2.bR wants 5 um beside a TopMetal2 line wider than 5 um over a parallel run of 50 um,
+# and the router keeps only the layer's 2 um. A strip of 3 um along each long side of every such supply
+# row holds other wires to the rule's distance, and goes once the routing is done.
+set top_metal2 [[$db getTech] findLayer TopMetal2]
+set wide_row [ord::microns_to_dbu 5.0]
+set row_clearance [ord::microns_to_dbu 3.0]
+set die [$block getDieArea]
+set row_obstructions {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal2} {
+        continue
+      }
+      if {[$box getDX] <= $wide_row || [$box getDY] <= $wide_row} {
+        continue
+      }
+      if {[$box getDX] > [$box getDY]} {
+        set strips [list [$box xMin] [expr {[$box yMin] - $row_clearance}] [$box xMax] [$box yMin] \
+          [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_clearance}]]
+      } else {
+        set strips [list [expr {[$box xMin] - $row_clearance}] [$box yMin] [$box xMin] [$box yMax] \
+          [$box xMax] [$box yMin] [expr {[$box xMax] + $row_clearance}] [$box yMax]]
+      }
+      foreach {x1 y1 x2 y2} $strips {
+        set x1 [expr {max($x1, [$die xMin])}]
+        set y1 [expr {max($y1, [$die yMin])}]
+        set x2 [expr {min($x2, [$die xMax])}]
+        set y2 [expr {min($y2, [$die yMax])}]
+        if {$x2 > $x1 && $y2 > $y1} {
+          lappend row_obstructions [odb::dbObstruction_create $block $top_metal2 $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+}
+puts "[llength $row_obstructions] obstructions beside the TopMetal2 supply rows wider than 5 um"
+if {[llength $row_obstructions] == 0} {
+  error "no TopMetal2 supply row wider than 5 um was found"
+}
+
 # Global routing
 # The top may route signals on every layer. On Metal2 to Metal5 alone the cross is short of horizontal tracks
 # where the horizontal arm meets the vertical one, since some 600 wires pass there to the partitions' pins,
@@ -169,7 +211,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.rpt
 
 # Decap cells to fill
 decaps_to_fill $block
-foreach obstruction $partner_obstructions {
+foreach obstruction [concat $partner_obstructions $row_obstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
