@@ -93,9 +93,16 @@ pdngen
 
 # Taps: three a rail on each of the north and south rows, at a sixth, a half and five sixths of the
 # width, each 40 um long
+# The block's abstract has kept each edge's taps 8 um deep and 2 um apart since release 1.1, which is where
+# the chip joins its ring to them, so the inner row's taps reach 3 um out of the row towards the edge. Their
+# parallel run with the outer row is 40 um, under the 50 um at which rule TM2.bR starts. Each such tap is
+# drawn as a stripe of its net as well, since the router takes a supply pin without metal as not drawn.
 set tap_length 40.0
+set tap_spacing 2.0
 set top_metal [[$block getTech] findLayer TopMetal2]
 set band [ord::microns_to_dbu 20.0]
+set tap_shift [ord::microns_to_dbu [expr {$edge_row_spacing - $tap_spacing}]]
+set edge_margin [ord::microns_to_dbu $row_margin]
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
   set bterm [supply_port $block $name $type]
@@ -108,12 +115,24 @@ foreach {name type} {VDD POWER VSS GROUND} {
       if {[$box yMin] > $band && [$box yMax] < [$die yMax] - $band} {
         continue
       }
+      set tap_bottom [$box yMin]
+      set tap_top [$box yMax]
+      if {[$box yMin] < $band && [$box yMin] > $edge_margin} {
+        set tap_bottom [expr {$tap_bottom - $tap_shift}]
+        set tap_top [expr {$tap_top - $tap_shift}]
+      } elseif {[$box yMax] > [$die yMax] - $band && [$box yMax] < [$die yMax] - $edge_margin} {
+        set tap_bottom [expr {$tap_bottom + $tap_shift}]
+        set tap_top [expr {$tap_top + $tap_shift}]
+      }
       foreach share {0.16667 0.5 0.83333} {
         set x [ord::microns_to_dbu [expr {round($share * $die_width / 0.005) * 0.005}]]
         set half [ord::microns_to_dbu [expr {$tap_length / 2}]]
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $top_metal [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+        odb::dbBox_create $pin $top_metal [expr {$x - $half}] $tap_bottom [expr {$x + $half}] $tap_top
         $pin setPlacementStatus FIRM
+        if {$tap_bottom != [$box yMin]} {
+          odb::dbSBox_create $swire $top_metal [expr {$x - $half}] $tap_bottom [expr {$x + $half}] $tap_top STRIPE
+        }
         incr taps
       }
     }

@@ -101,41 +101,58 @@ puts "[llength $partner_obstructions] obstructions over the identity partners' o
 # Wide supply rows kept clear
 # The kit's rule TM2.bR wants 5 um beside a TopMetal2 line wider than 5 um over a parallel run of 50 um,
 # and the router keeps only the layer's 2 um. A strip of 3 um along each long side of every such supply
-# row holds other wires to the rule's distance, and goes once the routing is done.
+# row holds other wires to the rule's distance, and goes once the routing is done. The side that faces the
+# other row of its edge gets none, since no wire fits between them and the inner row's taps reach into it.
 set top_metal2 [[$db getTech] findLayer TopMetal2]
 set wide_row [ord::microns_to_dbu 5.0]
 set row_clearance [ord::microns_to_dbu 3.0]
 set die [$block getDieArea]
-set row_obstructions {}
+set wide_rows {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $top_metal2} {
-        continue
-      }
-      if {[$box getDX] <= $wide_row || [$box getDY] <= $wide_row} {
-        continue
-      }
-      if {[$box getDX] > [$box getDY]} {
-        set strips [list [$box xMin] [expr {[$box yMin] - $row_clearance}] [$box xMax] [$box yMin] \
-          [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_clearance}]]
-      } else {
-        set strips [list [expr {[$box xMin] - $row_clearance}] [$box yMin] [$box xMin] [$box yMax] \
-          [$box xMax] [$box yMin] [expr {[$box xMax] + $row_clearance}] [$box yMax]]
-      }
-      foreach {x1 y1 x2 y2} $strips {
-        set x1 [expr {max($x1, [$die xMin])}]
-        set y1 [expr {max($y1, [$die yMin])}]
-        set x2 [expr {min($x2, [$die xMax])}]
-        set y2 [expr {min($y2, [$die yMax])}]
-        if {$x2 > $x1 && $y2 > $y1} {
-          lappend row_obstructions [odb::dbObstruction_create $block $top_metal2 $x1 $y1 $x2 $y2]
-        }
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal2
+          && [$box getDX] > $wide_row && [$box getDY] > $wide_row} {
+        lappend wide_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
-puts "[llength $row_obstructions] obstructions beside the TopMetal2 supply rows wider than 5 um"
+# Each strip as its box, and the box of the rule's reach on that side, in which another row faces it. The
+# reach takes one unit more, so that a row exactly 5 um away counts.
+set reach [expr {$wide_row + 1}]
+set row_obstructions {}
+foreach row $wide_rows {
+  lassign $row x1 y1 x2 y2
+  if {$x2 - $x1 > $y2 - $y1} {
+    set sides [list \
+      [list $x1 [expr {$y1 - $row_clearance}] $x2 $y1] [list $x1 [expr {$y1 - $reach}] $x2 $y1] \
+      [list $x1 $y2 $x2 [expr {$y2 + $row_clearance}]] [list $x1 $y2 $x2 [expr {$y2 + $reach}]]]
+  } else {
+    set sides [list \
+      [list [expr {$x1 - $row_clearance}] $y1 $x1 $y2] [list [expr {$x1 - $reach}] $y1 $x1 $y2] \
+      [list $x2 $y1 [expr {$x2 + $row_clearance}] $y2] [list $x2 $y1 [expr {$x2 + $reach}] $y2]]
+  }
+  foreach {strip side} $sides {
+    lassign $side sx1 sy1 sx2 sy2
+    set facing 0
+    foreach other $wide_rows {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$ox1 < $sx2 && $ox2 > $sx1 && $oy1 < $sy2 && $oy2 > $sy1} {
+        set facing 1
+      }
+    }
+    lassign $strip left bottom right top
+    set left [expr {max($left, [$die xMin])}]
+    set bottom [expr {max($bottom, [$die yMin])}]
+    set right [expr {min($right, [$die xMax])}]
+    set top [expr {min($top, [$die yMax])}]
+    if {!$facing && $right > $left && $top > $bottom} {
+      lappend row_obstructions [odb::dbObstruction_create $block $top_metal2 $left $bottom $right $top]
+    }
+  }
+}
+puts "[llength $wide_rows] TopMetal2 supply shapes wider than 5 um, [llength $row_obstructions] obstructions beside them"
 if {[llength $row_obstructions] == 0} {
   error "no TopMetal2 supply row wider than 5 um was found"
 }
