@@ -505,9 +505,11 @@ full-height TopMetal1 straps. Its supply pins are only the ends of those straps 
 current's run down the straps counts in the partition's own share. Supply enters the top at six taps per
 rail on TopMetal2, three each on the north and south edges. The top joins each edge's taps with TopMetal2
 rows over the partitions' pin ends, and carries its own region's supply on TopMetal1 and TopMetal2 in the
-cross (finding 7). Six pairs of TopMetal2 rows, 4.8 µm wide at a 28 µm pitch, carry the horizontal arm's
-current out to the east and west. The top's signal wires on TopMetal2 run between them, so the rows stay
-under 5 µm, the width above which the kit's rule TM2.bR wants 5 µm of space beside a long parallel wire.
+cross (finding 7). Each edge has a VDD and a VSS row of 8 µm, from 1 µm inside the die's edge. They stand
+5 µm apart, because the kit's rule TM2.bR asks for that much space beside a TopMetal2 line wider than 5 µm
+over a parallel run of more than 50 µm, and the top's route stage keeps other wires as far from them. Six
+pairs of TopMetal2 rows, 4.8 µm wide at a 28 µm pitch, carry the horizontal arm's current out to the east and
+west. The top's signal wires on TopMetal2 run between them, so these rows stay under the rule's width.
 
 Those rows bring the horizontal arm's current to the vertical arm, whose full-height TopMetal1 straps take it
 to the edge rows. The horizontal arm's TopMetal1 straps are 10 µm wide at a 40 µm pitch, counted from the
