@@ -70,7 +70,10 @@ Each release is named by its commit, since a clone carries no tags. The whole si
        flag, and the TAP holds a start during a core reset. Identity at version 5 (IDCODE 0x5F4A0001, ID
        0x46520400). The partition is 1.4's layout (its GDS has 1.4's digests), the top is laid out afresh
        (runs/20_revision5.rst). It differs from ``b4905d9`` only in records, documents, the routed
-       picture and signoff/pending's reason text.
+       picture and signoff/pending's reason text. Known issue: the top breaks the kit's rule TM2.bR
+       twice (``frp_top:drc:rule/TM2.bR``), each edge's VDD and VSS rows on TopMetal2 standing 2 µm apart,
+       which sign-off's ``drc`` does not show. Main mends it from ``f3cf0fc`` with the same taps and
+       abstract, signed off in runs 94 and 95 and not released (runs/21_edge_rows.rst).
 
 Layer digests
 -------------

@@ -1061,6 +1061,29 @@ rebuild of their sources (run 47) has 8 edges over on Metal3.
      - 0 router, 0 in the decks, density rules pass
      - SIGNOFF PASS, 31 checks (record compared)
      - 20_revision5
+   * - 94
+     - ``b2e8ff1``
+     - partition
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder), record written
+     - +0.438
+     - 0
+     - +0.048 fast
+     - 0 in every global route
+     - 0 router, 0 in the decks
+     - SIGNOFF PASS, 28 checks (lock not applicable in the clone); the same 22 figures as run 90
+     - 21_edge_rows
+   * - 95
+     - ``b2e8ff1``
+     - revision 5 top, edge rows 5 µm apart
+     - whole sign-off (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder), record written
+     - +0.205 (sign-off), +0.187 (flat)
+     - 0
+     - +0.052 (sign-off, capture fast), +0.038 (flat)
+     - 0
+     - 0 router, 0 in the decks, density rules pass, 0 wide-line spacing markers (2 on release 1.5)
+     - SIGNOFF PASS, 29 checks (lock not applicable in the clone); the same 22 figures as run 91; every project
+       script passes; strict antenna deck 0 violations
+     - 21_edge_rows
 
 Pictures: ``top_route.png`` is the routed top level of run 91 (commit ``ceb8b22``), drawn without metal fill, and
 ``partition_place.png`` the placed partition of runs 43 and 44 (commit ``0651190``), drawn by flow/image.tcl at 700 and 600 pixels. In the top's picture the
